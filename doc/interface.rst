@@ -54,7 +54,7 @@ Port                    Dir    Width   Function
 ``scan_out``            out    16      scan chain outputs
 ======================  =====  ======  ==============================================
 
-N runs from 0 to 3. Every stream follows AXI4-Stream: a beat transfers in a
+N runs from 0 to 3. Every stream follows AXI4-Stream. A beat transfers in a
 cycle where valid and ready are both high, and valid, once high, holds with
 its data until the transfer.
 
@@ -67,7 +67,8 @@ order: byte 0 of the first beat first. Every beat but the last carries 8
 bytes, and ``inN_tkeep`` is ignored on it. On the last beat the number of
 bytes is the number of consecutive ones in ``inN_tkeep`` counted from bit 0
 (``8'b0000_0111`` gives 3 bytes, ``8'b0000_0000`` gives none). ``inN_tuser``
-is sampled on the first beat of the packet and gives the element size:
+is sampled on the first beat of the packet and gives the element size, as
+the following table shows.
 
 ==========  ==============  ===================================
 Code        Element size    Result
@@ -83,13 +84,14 @@ Code        Element size    Result
 
 Every block leaves as exactly 256 beats with ``out_tlast`` on the 256th.
 Byte i of beat k is byte 32k + i of the unshuffled block, so elements are
-little endian. ``out_tuser`` is constant within a packet:
+little endian. ``out_tuser`` is constant within a packet and holds the
+fields of the following table.
 
 =========  ===========================================================
 Bits       Field
 =========  ===========================================================
 1:0        element size code as received (3 is sent as 0)
-2          error: the block was malformed (section 4.3)
+2          error, set when the block was malformed (section 4.3)
 4:3        source lane
 =========  ===========================================================
 
@@ -149,16 +151,17 @@ cycle over the workload of the testbench.
 
 A block is malformed at the first of these events, checked in stream order:
 
-#. the element size code is 3 (detected on the first beat: no byte decoded);
-#. a literal length would take the output past 8192 bytes;
-#. a match offset is 0;
-#. a match offset exceeds the number of bytes already output in the block;
-#. a match length would take the output past 8192 bytes;
-#. the packet ends anywhere but directly after the literals of a sequence
+#. The element size code is 3 (detected on the first beat, before any byte
+   is decoded).
+#. A literal length would take the output past 8192 bytes.
+#. A match offset is 0.
+#. A match offset exceeds the number of bytes already output in the block.
+#. A match length would take the output past 8192 bytes.
+#. The packet ends anywhere but directly after the literals of a sequence
    (inside a length extension, inside the literals, inside the offset, or
-   after a match);
-#. the packet ends where allowed with fewer than 8192 bytes output;
-#. the output reaches 8192 bytes and the packet has more bytes.
+   after a match).
+#. The packet ends where allowed with fewer than 8192 bytes output.
+#. The output reaches 8192 bytes and the packet has more bytes.
 
 Lengths accumulate with saturation, so a chain of 255 bytes cannot wrap
 back into range. The bytes output before the event are kept. Literals of a
@@ -186,16 +189,17 @@ s div 2.
 Word a of a block in slot s lies in bank ``16h + (k + r) mod 16`` at row
 ``32s + r``, with h, r and k from the table below, where p and w are the
 plane and offset of section 3.2. The transposer reads 64 groups j = 0 to 63
-of 16 words, each group in one half at one row: half ``h = j mod 2``, row
-``r = j div 2``, and k is the index of the word in its group.
+of 16 words, each group in one half at one row. Group j lies in half
+``h = j mod 2`` at row ``r = j div 2``, and k is the index of the word in
+its group.
 
-=====  ==============================  ===============================  ======================================
-Size   Group j of word (p, w)          Half h                           Index k in group
-=====  ==============================  ===============================  ======================================
-1      w div 2                         j mod 2                          4(p div 2) + (p mod 2) + 2(w mod 2)
-2      w                               j mod 2                          p
-4      2w + h                          (p div 16) xor ((w div 4) mod 2) p mod 16
-=====  ==============================  ===============================  ======================================
+=====  ======================  ==================================  ======================================
+Size   Group j of word (p, w)  Half h                              Index k in group
+=====  ======================  ==================================  ======================================
+1      w div 2                 j mod 2                             4(p div 2) + (p mod 2) + 2(w mod 2)
+2      w                       j mod 2                             p
+4      2w + h                  (p div 16) xor ((w div 4) mod 2)    p mod 16
+=====  ======================  ==================================  ======================================
 
 The mapping places every word of a slot in its own (bank, row). The 16
 words of every group lie in 16 different banks. Every aligned run of eight
@@ -206,8 +210,11 @@ words (a = 8m to 8m+7) of every element size covers all eight pairs of
 5.3 Bank ownership
 ~~~~~~~~~~~~~~~~~~
 
-Banks are owned by time, so no request is ever refused. Number the rising
-edges of ``clk`` after reset by e. At an edge with e mod 4 = 0, half
+Banks are owned by time, so no request is ever refused. The rising edges of
+``clk`` are numbered e, from e = 0 at the first edge after the core reset
+has been released inside the tile. The numbering is not visible at the tile
+ports, and the partitions receive it on ``wr_class``, ``wr_resv``,
+``wr_resv_half`` and ``rd_phase``. At an edge with e mod 4 = 0, half
 ``(e mod 8) div 4`` is reserved for transposer reads, whether or not the
 transposer reads. Every other (bank, edge) belongs to lane ``(b + e) mod 4``
 for bank b. A lane writes a bank only at an edge that it owns, so a write
@@ -237,7 +244,7 @@ n mod 4 and slot 2(n mod 4) + ((n div 4) mod 2).
 6.1 Frames
 ~~~~~~~~~~
 
-A ring frame is 46 bits:
+A ring frame is 46 bits, with the fields of the following table.
 
 =========  ==========  ==================================================
 Bits       Field       Function
@@ -262,7 +269,9 @@ after a frame is accepted until the frame or its response has left on
 
 The registers are listed in the following table. Addresses not listed read
 as 0 and ignore writes. Counters are 32 bits, saturate at ``0xFFFF_FFFF``,
-and are cleared by a core reset and by a write of 1 to ``CONTROL[1]``.
+and are cleared by a core reset and by a write of 1 to ``CONTROL[1]``. A
+clear takes effect at one core edge, and an event at that edge is not
+counted.
 
 =========  ==============  ======  ===========  ==========================================
 Address    Name            Access  Reset        Function
@@ -277,16 +286,21 @@ Address    Name            Access  Reset        Function
 =========  ==============  ======  ===========  ==========================================
 
 ``ID`` and ``SCRATCH`` are in the ring domain and answer during a core
-reset. The other registers are in the core domain: an access to one of them
+reset. The other registers are in the core domain. An access to one of them
 waits for the core domain, and during a core reset it waits until the reset
-has ended, then completes against the reset values. ``CONTROL`` is reset by
+has ended, then completes against the reset values. An access that the core
+domain took before the core reset reached it completes with the value it
+read, and a write that it made is then cleared by the reset. A core reset
+is counted here as it acts on the logic, which lags ``rst_n`` by the
+synchronizer and reset pipeline of section 7. ``CONTROL`` is reset by
 the core reset, ``SCRATCH`` by the ring reset.
 
 7. Resets
 ---------
 
 Each reset is synchronized in its own domain by three flip-flops and then
-applied synchronously. A reset acts on its domain alone:
+applied synchronously. A reset acts on its domain alone, as the following
+table shows.
 
 ==============  ===========================================================
 Reset           Effect
@@ -301,9 +315,14 @@ Reset           Effect
                 Decoding goes on.
 ==============  ===========================================================
 
-Bank contents are not reset. The minimum reset lengths and the cycle at
-which each port accepts its first transfer after a reset are derived in the
-plan.
+Bank contents are not reset. ``rst_n`` must stay low for at least 8
+``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with
+the clocks running. A reset reaches the logic through its synchronizer and
+pipeline, so ``inN_tready``, ``out_tvalid``, ``ring_in_ready`` and
+``ring_out_valid`` are low from at most 8 cycles of their domain after the
+reset falls until at least 4 cycles after it rises, and a port can take a
+transfer in the first cycle in which its ready or valid rises again. These
+figures are derived in doc/plan.rst, section 2.4.
 
 7.1 Integration requirements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,11 +365,11 @@ Port                    Dir    Width  Function
 ``wr_slot``             out    1      slot 2N + ``wr_slot``
 ``wr_row``              out    5      r, the row within the slot
 ``wr_data``             out    64     word
-``slot_done``           out    1      pulse: the last word of a block is on ``wr_*``
+``slot_done``           out    1      pulse while the last word of a block is on ``wr_*``
 ``slot_done_sel``       out    1      which of the lane's slots
 ``slot_done_size``      out    2      element size code of the block (0 for code 3)
 ``slot_done_error``     out    1      the block was malformed
-``slot_release``        in     1      pulse: a slot of this lane is free again
+``slot_release``        in     1      pulse when a slot of this lane is free again
 ``slot_release_sel``    in     1      which slot
 ``ev_stall``            out    1      the lane held an output word for the write window this cycle
 ======================  =====  =====  ==============================================
@@ -376,15 +395,15 @@ Port                    Dir    Width  Function
 ``scan_out``            out    4      scan chain outputs
 ``rd_phase``            in     3      e mod 8 of the edge at which a request on
                                       ``rd_*`` two cycles later reads the banks
-``rd_valid``            out    1      read request: one group
+``rd_valid``            out    1      read request for one group
 ``rd_half``             out    1      half of the group
 ``rd_row``              out    8      bank row, 32s + r
 ``rd_data``             in     1024   word of pair k in bits 64k+63:64k, 6 cycles after the
                                       request register
-``blk_start``           in     1      pulse: start a block
+``blk_start``           in     1      pulse that starts a block
 ``blk_slot``            in     3      its slot
 ``blk_tuser``           in     5      its ``out_tuser``
-``blk_done``            out    1      pulse: the block's last request is on ``rd_*``
+``blk_done``            out    1      pulse while the block's last request is on ``rd_*``
 ``out_tdata``           out    256    output stream, the tile's ``out_*``
 ``out_tuser``           out    5
 ``out_tlast``           out    1

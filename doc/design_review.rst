@@ -1,0 +1,209 @@
+.. ============================================================================
+.. design_review.rst: review findings, fixes and their coverage
+.. ============================================================================
+
+Echinacea-LZD design review
+===========================
+
+1. First review
+---------------
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through it. Their findings are given in the
+following table with the fix now in the specification and the check that
+covers each one. No check has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 330 um by 330 um the arms and the southwest quarter hold 13 to 15
+       pair sites for 16 pairs.
+     - high
+     - The outline is set by packing. At 360 um by 360 um it holds exactly
+       16 sites (plan, section 5).
+     - ``scripts/check_floorplan.py`` (not yet run)
+   * - R2
+     - A lane of 6,914 um2 with eight haloed macros puts 2,520 um2 of cells
+       in 3,197 um2 of placeable area, which is 79%, not 54%.
+     - high
+     - Utilization is cell area over the core less macros and halos. A lane
+       is 120 um by 74 um (plan, section 5.4).
+     - ``scripts/check_floorplan.py`` (not yet run)
+   * - R3
+     - 32-bit groups 2w+1 and 2w+2 fell in one half at every change of w,
+       which gave 380 cycles a block and 21.6 bytes per cycle.
+     - high
+     - Group j lies in half j mod 2, and the planes stored in half 0
+       alternate with (w div 4) mod 2 (interface, section 5.2).
+     - ``model/check_mapping.py``, testbench ``sizes`` (not yet run)
+   * - R4
+     - With reads every fourth edge, lane L never got class L in the
+       reserved half, so 32-bit data reached 16 bytes per cycle.
+     - high
+     - The mapping, the rotation and the 8-bit word order make every aligned
+       run of eight words cover all eight (bank mod 4, half) pairs (plan,
+       sections 3.1 and 3.2).
+     - ``model/check_mapping.py``, ``model/murphi/bank.m``, testbench
+       ``workload`` stall counts (not yet run)
+   * - R5
+     - The kit's ``fakeram_256x64`` model ORs a write into the old word, so
+       block 8 in slot 0 read back as its OR with block 0. The kit's
+       ``fakeregfile_128x64`` model did not match its LEF pins.
+     - high
+     - Own behavioural models with plain writes and the LEF's pins are used
+       in RTL and netlist runs.
+     - testbench ``workload`` and ``random`` on RTL and netlists, signoff
+       (not yet run)
+   * - R6
+     - ``rst_n`` pulsed while lane 2 held 40 beats of a block. The DMA
+       engine went on with beat 41, and every later block left one turn out
+       of place.
+     - high
+     - ``rst_n`` also resets the DMA engine's stream masters, and
+       ``out_tuser`` carries the source lane (interface, section 7.1).
+     - testbench ``reset_core`` (not yet run)
+   * - R7
+     - A write-window valid bit behind a closed clock gate got no edge in
+       reset and issued a random write after release.
+     - high
+     - Clock gates open in reset, and reset pipelines and synchronizers are
+       never gated (plan, section 2.2).
+     - testbench ``reset_core`` and ``reset_both`` from a random start,
+       four-state reset simulation (not yet run)
+   * - R8
+     - Nine literals and then a match of offset 4 need three bytes from the
+       beat before, which the last beat alone does not hold.
+     - high
+     - The replication state is the last 8 bytes output, and the loop is
+       budgeted as two 8:1 byte selects.
+     - testbench ``replicate``, signoff timing (not yet run)
+   * - R9
+     - A literal field of 15 with 65 bytes of 255 needs 16,590 bytes, which
+       a 14-bit accumulator keeps as 206 with no flag.
+     - medium
+     - A length beyond the bytes left is malformed, and accumulators
+       saturate (interface, section 4.3).
+     - testbench ``malformed``, ``model/check_model.py`` (not yet run)
+   * - R10
+     - At 1.5 W/mm2 in the bank field, one feed point per bump read about
+       2.5% against the 2.0% first given to the top.
+     - high
+     - The drop is split 0.75% in a partition and 2.25% in the top, bumps
+       are fed as their pad footprints, macro clocks are gated per access,
+       and the straps are derived (plan, section 6).
+     - signoff ir at each level and the sum of the two levels' worst drops
+       (not yet run)
+   * - R11
+     - Every SRAM input needs 50 ps of hold, and a register beside the pin
+       gives about 47 ps at FF, so thousands of inputs could take buffers.
+     - medium
+     - Macro clock pins are hung on the register tree about 50 ps early,
+       the history write mask is tied high, and hold buffers count in the
+       cell budgets.
+     - signoff hold at FF in every mode, cell counts after repair (not yet
+       run)
+
+2. Second review
+----------------
+
+A second review of the interface found three cases, which are given in the
+following table with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 55
+
+   * - ID
+     - Failing case
+     - Outcome
+   * - S1
+     - ``rst_n`` falls after beat 100 of a 256-beat output block. The rest of
+       the block and its ``out_tlast`` are never sent, and after the reset
+       lane 0 sends a new block of 256 beats, which a router that was not
+       reset joins to the first as one packet of 356 beats.
+     - Accepted. ``rst_n`` also resets the NoC router's receiving port,
+       which discards an open packet (interface, section 7.1). Covered by
+       testbench ``reset_core`` (not yet run).
+   * - S2
+     - The ring ports had no ready, so a node in ring reset could not hold
+       off a frame from the previous node, and the frame was lost.
+     - Accepted. ``ring_in_ready`` and ``ring_out_ready`` now exist, and
+       ``ring_in_ready`` is low in ring reset (interface, sections 2 and
+       7). A frame accepted in the few cycles before the reset reaches the
+       node is still dropped, which the ring master covers because it
+       treats an unanswered request as lost after a ring reset. Covered by
+       testbench ``reset_ring`` and ``ring`` (not yet run).
+   * - S3
+     - No mapping can put every eight consecutive words in eight different
+       (bank mod 4, half) pairs, because word a+8 always has the pair of
+       word a.
+     - Accepted. The condition now holds for each aligned group of eight
+       words, which the mapping meets. Planes are multiples of 8 words, so
+       there are no stalls at plane boundaries, and the 146 spare cycles per
+       lane block are left for sequence overhead and slot waits (plan,
+       sections 1 and 3). Covered by ``model/check_mapping.py`` (not yet
+       run).
+
+3. Findings while writing the specification
+-------------------------------------------
+
+The faults found while the specification was written are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ring reads ``BLOCKS_0``. The core half of the crossing raises its
+       acknowledge, the ring side samples it, and ``rst_n`` then clears it.
+       After the reset the core half still sees the old request high and
+       answers again, while the ring side has already moved on to a read of
+       ``ERRORS_0``, which takes the second answer, the value of
+       ``BLOCKS_0``.
+     - high
+     - The core half of the crossing is reset by the ring reset only and
+       holds a request while the core is in reset (plan, section 2.2). The
+       interface states the outcome for an access taken before a core reset
+       (section 6.2).
+     - testbench ``reset_core`` with a ring access in each cycle of the
+       crossing, ``ring`` (not yet run)
+   * - F2
+     - A write of ``0x3`` to ``CONTROL`` takes effect at the edge at which
+       lane 0 finishes a block. ``BLOCKS_0`` then reads 0 or 1, and the
+       interface did not say which.
+     - low
+     - A clear takes effect at one core edge, and an event at that edge is
+       not counted (interface, section 6.2).
+     - testbench ``ring`` (not yet run)
+   * - F3
+     - ``rst_n`` is held low for 1 ms to park the tile, and the ring master
+       reads ``BLOCKS_0``. The frame waits in the node until the reset ends,
+       ``ring_in_ready`` stays low, and a read of another node's register
+       queued behind it waits 1 ms as well.
+     - medium
+     - Open. Answering at once from the reset values would change the
+       interface for writes during a core reset.
+     - testbench ``ring`` with ``reset_core`` (not yet run)
+   * - F4
+     - One literal, a match of offset 1 and length 8190, and a last sequence
+       of one literal form a valid block of 8192 bytes under interface
+       section 4.3. The ``lz4`` package's decoder refuses it, because it
+       requires the last 5 bytes of a block to be literals.
+     - low
+     - None to the rule, since the ``lz4`` compressor always ends a block
+       with literals. The reference model follows section 4.3 and is
+       compared with the package only on blocks that the package decodes.
+     - ``model/check_model.py``, testbench ``malformed`` (not yet run)

@@ -1,0 +1,628 @@
+.. ============================================================================
+.. plan.rst: specification, floorplan and clocking of the tile
+.. ============================================================================
+
+Echinacea-LZD specification
+===========================
+
+1. Design
+---------
+
+Echinacea-LZD decodes Bitshuffle-LZ4 blocks for the detector data server. A
+compressed 8 KB block arrives on one of four 64-bit AXI4-Stream inputs and
+leaves as 8192 bytes of unshuffled pixels on one 256-bit AXI4-Stream output.
+The kit is ASAP7 and the core clock is 1.0 GHz. The ports, the register
+map and every rule that is visible at the ports are given in
+doc/interface.rst.
+
+The tile has three hardened levels. Four identical lane partitions
+(``lzd_lane``, instances ``u_lane0`` to ``u_lane3``) decode LZ4 sequences at
+up to 8 bytes per cycle and keep the block's history in eight
+``fakeregfile_128x64`` macros each. The top (``lzd_tile``) holds the block
+buffer of 32 ``fakeram_256x64`` banks, the write and read networks, the slot
+controller and the register ring node. One transposer partition
+(``lzd_transposer``, instance ``u_transposer``) reads finished blocks, rotates
+each group of words into plane order and undoes the bit shuffle for 8-, 16-
+and 32-bit elements.
+
+Data flows in one direction. A lane parses its input packet, produces output
+bytes in order and packs them into aligned 64-bit words. Each word enters the
+lane's write window of ``WQ_DEPTH`` = 8 words and is written into the lane's
+current slot through the top's 4-to-32 write network. When a slot is full,
+the slot controller hands it to the transposer in strict lane round robin.
+The transposer reads the slot as 64 groups of 16 words, one group every
+fourth cycle, and sends 32 bytes per cycle.
+
+The main rates follow from the block size. A lane writes at most one word
+per cycle, so a block takes at least 1024 cycles in a lane and four lanes
+give one block per 256 cycles. The transposer drains a block in exactly 256
+cycles. The sustained target of 28 bytes per cycle needs 8192 / 28 = 292.6
+cycles per output block, which is 4 x 292.6 = 1170.3 cycles per lane block.
+A lane therefore has 146 cycles per block for sequence overhead, slot waits
+and write stalls beyond its 1024 write cycles.
+
+2. Clocks, resets and modes
+---------------------------
+
+2.1 Clocks and modes
+~~~~~~~~~~~~~~~~~~~~
+
+The tile has two asynchronous clocks, given in the following table.
+
+============  ==========  =========  ==============================================
+Clock         Function    Shift      Contents
+============  ==========  =========  ==============================================
+``clk``       1.000 ns    10.0 ns    lanes, block buffer, transposer, core half of
+                                     the ring crossing
+``ring_clk``  5.000 ns    10.0 ns    ring node and the ring half of the crossing
+============  ==========  =========  ==============================================
+
+The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
+``func`` and 1 in ``shift``, where both clocks run at 100 MHz. The tile has
+16 scan chains: two in each lane, four in the transposer, three of the top's
+core registers and one of the ring registers. No chain mixes clocks. Every
+clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``lzd_clock_gate``, with SE
+driven by ``scan_en``.
+
+2.2 Reset structure
+~~~~~~~~~~~~~~~~~~~
+
+Both resets are active low and asynchronous at the ports. ASAP7 has no scan
+flip-flop with an asynchronous reset, so each reset is synchronized by a
+3-flop ``lzd_sync`` in its own domain and every register uses a synchronous
+reset or none. The core reset then passes one reset register in the top and
+one at the edge of each partition (the ``rst`` input of ``lzd_lane`` and
+``lzd_transposer`` is registered once inside). The top's own core logic sees
+the same two registers, so every core register leaves reset in the same
+cycle. The ring reset passes one reset register in the top.
+
+Registers that hold a valid bit, an enable, a state, a count or the phase
+have a synchronous reset, and data registers have none. The exceptions are
+the enables in the top's write and read pipelines, which the reset flushes
+(section 2.4). A clock gate opens while
+its domain is in reset (its enable is ORed with the pipelined reset), so a
+gated register sees its reset at the same edge as an ungated one. Reset
+pipelines and synchronizers are never gated.
+
+The register crossing between the ring node and the core registers is a
+four-phase request and acknowledge handshake with a 3-flop synchronizer each
+way. Its core half is reset by the ring reset, taken from the ring node's
+reset register through a 3-flop synchronizer in the ``clk`` domain, and not
+by the core reset. While the core domain is in reset the core half holds a
+request it has received and serves it after the reset, so a core reset never
+breaks the handshake (see doc/design_review.rst, F1). The ring node raises a
+request only after it has seen the acknowledge low.
+
+2.3 What each reset does
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The effect of each reset alone is given in doc/interface.rst, section 7. A
+core reset leaves the ring node, ``ID``, ``SCRATCH`` and the crossing
+untouched, and a ring reset leaves decoding untouched. Bank and history
+contents are never reset. The rules for slots, the output order and the
+block buffer make stale contents harmless, because a lane writes all 1024
+words of a block before its slot is read, and a match may only reach bytes
+already output in the block.
+
+2.4 Reset latency and minimum length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sample of an asynchronous edge may be metastable, so the
+synchronizer can take one extra cycle. A pulse of N cycles of its domain
+therefore holds the synchronized reset asserted for at least N - 1 cycles.
+
+The latency of each reset at the ports follows from its pipeline, as the
+following table shows. A port output is a register, so it changes one edge
+after its logic sees the reset.
+
+==================================  ===================  ===================
+Step                                ``rst_n`` (``clk``)  ``ring_rst_n``
+==================================  ===================  ===================
+synchronizer, 3 flops               3 or 4 edges         3 or 4 edges
+top reset register                  1 edge               1 edge
+partition reset register            1 edge               none
+logic and output register           1 edge               1 edge
+ports low after the fall, at most   7 cycles             6 cycles
+ports low after the rise, at least  5 cycles             4 cycles
+==================================  ===================  ===================
+
+doc/interface.rst, section 7, states the bound of 8 cycles after the fall,
+which both domains meet, and at least 4 cycles after the rise. The ring
+domain meets the second bound exactly.
+
+The minimum length must cover everything that the reset clears. The core
+reset needs the following.
+
+* Every register with a synchronous reset, gated or not, needs one edge.
+* The enables of the top's write pipeline (edge and cluster registers) and
+  read pipeline (distribution and cluster registers) have no reset. They are
+  flushed by the partitions' reset outputs in two edges, so no access from
+  before the reset reaches a bank after it.
+* The transposer's record of requests in flight has a reset, so read data
+  that returns after the reset is ignored.
+* The core half of the ring crossing holds its request while the core is in
+  reset and needs no length.
+
+The core reset therefore needs 2 asserted cycles, which a pulse of 3 cycles
+gives. The specified minimum of 8 ``clk`` cycles holds with 5 cycles of
+margin.
+
+The ring reset must clear the ring node and both halves of the crossing. The
+core half drops its acknowledge at most 5 ``clk`` edges after the ring
+node's reset register asserts (up to 4 through its synchronizer and 1 for
+the acknowledge register), which is within one ring cycle. The ring side's
+synchronizer may still take that last acknowledge at the first ring edge
+after the assertion. The ring node raises a request only after it has seen
+the acknowledge low, and its first request after the reset can be decided
+at the edge that accepts its first frame, one edge after ``ring_in_ready``
+rises. That decision must not rest on a low acknowledge that is older than
+the stale one, or the node would take the stale acknowledge as its answer.
+This holds when the ring reset is asserted for at least 2 cycles, which a
+pulse of 3 ``ring_clk`` cycles gives. The specified minimum of 4 cycles
+holds with one cycle of margin. When the core half leaves reset, 3 to 5
+``clk`` cycles after the ring node, the ring's request has been low for the
+whole reset, so the core half never serves a request from before it.
+
+Both minima assume that the clocks run. The testbench applies each reset at
+its minimum length, alone and together, from a random start state, in
+mid-traffic, and in each cycle of a crossing transfer.
+
+3. Block buffer
+---------------
+
+3.1 Mapping
+~~~~~~~~~~~
+
+The banks, slots and the mapping of word a of a block to (bank, row) are
+fixed in doc/interface.rst, sections 5.1 and 5.2. The mapping is a
+digit-sum rotation adapted from the conflict-free multi-bank addressing in
+"Highly Efficient Architecture of NewHope-NIST on FPGA using Low-Complexity
+NTT/INTT" (CHES 2020), section 3. A group j of 16 words lies in half
+h = j mod 2 at row r = j div 2, and the word with index k in the group lies
+in bank 16h + (k + r) mod 16. The rotation by r moves a plane to another
+bank from row to row, which spreads every plane over all 16 banks of a half.
+
+The mapping has three properties, which follow from the formulas.
+
+#. Every word has its own (bank, row). The half and row give j, the bank
+   then gives k, and (j, k) gives the plane and offset (p, w).
+#. The 16 words of a group lie in 16 different banks. Within a group h and
+   r are fixed, and k takes each value 0 to 15 once. For 8-bit elements
+   k = 4(p div 2) + (p mod 2) + 2(w mod 2) runs over planes 0 to 7 and the
+   two offsets of the group, for 16-bit elements k = p, and for 32-bit
+   elements k = p mod 16 runs over the 16 planes stored in that half. So sixteen planes at
+   one offset lie in sixteen different banks, as required, and the 32 planes
+   of a 32-bit offset lie in 32 different banks.
+#. Every aligned run of eight words, a = 8m to 8m+7, covers all eight pairs
+   of (bank mod 4, half). A plane is 128, 64 or 32 words long, all multiples
+   of 8, so such a run lies in one plane p at offsets w = 8q + i for
+   i = 0 to 7. Its pairs, relative to a class c that depends on p and q,
+   are given in the following table.
+
+=====  ====================================  ==============================
+Size   Bank mod 4 for i = 0 to 7             Half for i = 0 to 7
+=====  ====================================  ==============================
+1      c, c+2, c, c+2, c+1, c+3, c+1, c+3    h, h, h', h', h, h, h', h'
+2      c, c, c+1, c+1, c+2, c+2, c+3, c+3    h, h', h, h', h, h', h, h'
+4      c, c+1, c+2, c+3, c, c+1, c+2, c+3    h, h, h, h, h', h', h', h'
+=====  ====================================  ==============================
+
+Here h' is the other half and classes are mod 4. For 8-bit elements the run
+spans two rows (r steps at i = 4) and two groups per row, and the factor 2
+on (w mod 2) in k puts the two words of one half and row into classes two
+apart. This is the word order inside an 8-bit group. An unaligned run of
+eight does not have the property, since word a+8 always has the pair of
+word a, which is why the condition is stated for aligned runs.
+
+3.2 Ownership rotation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bank ownership is fixed by time (doc/interface.rst, section 5.3). At edge e,
+lane L owns the banks with bank mod 4 = (L - e) mod 4, except that at an
+edge with e mod 4 = 0 the half (e mod 8) div 4 is reserved for the
+transposer. The pairs that lane L owns in each run of eight edges are given
+in the following table.
+
+===========  ===========  ===============
+e mod 8      Class        Halves
+===========  ===========  ===============
+0            L            1
+1            L - 1        0 and 1
+2            L - 2        0 and 1
+3            L - 3        0 and 1
+4            L            0
+5            L - 1        0 and 1
+6            L - 2        0 and 1
+7            L - 3        0 and 1
+===========  ===========  ===============
+
+Every run of eight consecutive edges therefore offers each of the eight
+pairs to the lane, and the eight words of an aligned run can be written at
+eight consecutive edges, one per edge. The pairs (L, 1) and (L, 0) go to
+edges 0 and 4, and the two words of each other class go to the two edges of
+that class, one in each half. A window of 8 words holds the unwritten rest
+of one aligned run together with the start of the next, so the lane finds an
+owned word at every edge and sustains one write per cycle. A block never
+ends inside an aligned run (1024 is a multiple of 8), so block and slot
+changes do not break this. ``model/check_mapping.py`` checks it by
+enumeration for every element size, lane and start phase, with a word
+offered in every cycle, and ``model/murphi/bank.m`` checks the rate as a
+bound on stall cycles.
+
+Stalls at plane boundaries are none, because planes are multiples of 8
+words and every aligned run lies inside one plane. The 146 spare cycles per
+lane block of section 1 are then left for sequence overhead and slot waits.
+
+3.3 Read and write pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read takes the same path for every bank. The stages for a request that is
+on ``rd_*`` in cycle n are given in the following table.
+
+=========================================  ============  ==================
+Stage                                      Place         Holds it in cycle
+=========================================  ============  ==================
+request register                           transposer    n
+distribution register                      top           n+1
+cluster register, drives the SRAM inputs   top, pair     n+2
+SRAM read at the edge that ends n+2        bank          n+3 (output)
+pair register, after the 2:1 half select   top, pair     n+4
+return register, drives ``rd_data``        top, edge     n+5
+data register                              transposer    n+6
+=========================================  ============  ==================
+
+The data register holds the word 6 cycles after the request register, the
+fixed read latency of every bank. The SRAM read and the half select
+share one cycle beside the bank, so a bank's distance from the transposer
+only lengthens the register-to-register wires from the distribution register
+to the cluster register and from the pair register to the return register.
+The farthest pair in the floorplan of section 5 is about 370 um from the
+transposer, so each of these wires must cross about 370 um in one cycle.
+The SRAM access time comes from a typical-only model, so the read path
+timing is an estimate until signoff measures it with the 10% derate.
+
+A write takes the same depth. The stages for a word on ``wr_*`` in cycle n
+are given in the following table.
+
+=========================================  ============  ==================
+Stage                                      Place         Holds it in cycle
+=========================================  ============  ==================
+lane write register                        lane          n
+top edge register                          top, lane     n+1
+cluster register, lane select              top, pair     n+2
+SRAM write at the edge that ends n+2       bank          written
+=========================================  ============  ==================
+
+The cluster register of each bank takes the read request at a reserved edge
+of its half, and otherwise the word of the lane that owns the bank at that
+edge. ``lzd_phase`` counts e mod 8 once and sends it with matched pipeline
+depths. A lane gets ``wr_class``, ``wr_resv`` and ``wr_resv_half``
+for the edge at which a word that it puts on ``wr_*`` two cycles later is
+written, and the transposer gets ``rd_phase`` in the same way for its
+requests (doc/interface.rst, section 8). Both partitions register these inputs and choose the next
+word or group from them in the following cycle.
+
+A stall of the output stream stops new requests, never data in flight. A
+request every fourth cycle and a latency of 6 cycles put at most two
+requests in flight, so ``lzd_tp_out`` holds 8 beats (two requests of four
+beats) beyond what its output rate needs, and the transposer issues a
+request only while its buffer has room for every request in flight.
+
+3.4 Slot states and output order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``lzd_slot_ctrl`` changes a slot's state. The transitions are given in
+the following table, where the last word of a block is on ``wr_*`` in cycle
+n and the transposer's last request of it is on ``rd_*`` in cycle m.
+
+=========  =========  ====================================================
+From       To         Event
+=========  =========  ====================================================
+free       filling    the lane's first write into the slot
+filling    full       ``slot_done``, taken as landed after the edge that
+                      ends n+2
+full       reading    ``blk_start`` for the slot, in output order
+reading    free       ``blk_done``, taken as passed after the edge that ends
+                      m+2, then ``slot_release`` to the lane
+=========  =========  ====================================================
+
+Block n after a core reset comes from lane n mod 4 and slot
+2(n mod 4) + ((n div 4) mod 2) (doc/interface.rst, section 5.5). A slot is
+read only after every one of its writes has landed, and a lane writes into a
+freed slot only after the last read of it has passed the banks, because
+``slot_release`` follows the read edge by at least one cycle and a new word
+then needs two more edges to land. The transposer holds at most two started
+blocks. ``model/murphi/slot.m`` checks these messages with two lanes, one
+transposer and resets.
+
+4. Lane decoding
+----------------
+
+4.1 Sources of output bytes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane produces each output beat of up to 8 bytes from one of three
+sources. Literals come from the input byte window. A match with an offset of
+1 to 7 comes from the replication path, whose state is the last 8 bytes
+output in byte order, so one beat follows the next in one cycle. Any other
+match reads two adjacent history words, which lie in two different history
+macros (word A in macro A mod 8). A match whose source bytes have not yet
+reached the history macros is served from the recent-output window register.
+The source is chosen by the match distance, and the distances at which each
+source is used follow from the depths of the lane's history write and read
+pipelines.
+
+4.2 Malformed blocks
+~~~~~~~~~~~~~~~~~~~~
+
+The rules for a malformed block, its output and its counting are given in
+doc/interface.rst, section 4.3. Length accumulators saturate, so a chain of
+255 bytes never wraps back into range. A malformed block still takes a slot
+and its turn in the output order.
+
+5. Floorplan
+------------
+
+5.1 Outline
+~~~~~~~~~~~
+
+The outline is an L, a bounding box of W by H with its northeast quarter
+(W/2 by H/2) removed for the DMA engine. The outline is set by packing.
+A bank pair tile holds two 16.72 um by 42 um banks, mirrored so that their
+M4 pins face a logic column between them, with halos of at least 2 um. Its
+size is about 46 um by 46 um. The partition outlines are given in the
+following table.
+
+=================  ==============  ==========  =================================
+Block              Outline (um)    Area (um2)  Basis
+=================  ==============  ==========  =================================
+lane               120 x 74        8,880       18,000 cells, 8 haloed macros
+transposer         122 x 46        5,612       20,000 cells at 50%
+bank pair tile     46 x 46         2,116       2 banks, logic column, halos
+=================  ==============  ==========  =================================
+
+Two sums fix the outline. The north arm must hold a pair tile, a channel of
+8 um, a lane and the 6 um between a lane and the notch, which is
+46 + 8 + 120 + 6 = 180 um, so W = 360 um. The west column must hold seven
+pair tiles at a pitch of 52 um, which is 7 x 46 + 6 x 6 = 358 um, so
+H = 360 um. The east arm holds a pair tile, a channel of 6 um, a lane and
+the 8 um input strip along the east die edge, which is again 180 um. The
+outline is therefore 360 um by 360 um with a 180 um by 180 um notch, and it
+has no spare site. It is fixed from the first synthesis.
+
+5.2 Placement
+~~~~~~~~~~~~~
+
+All partitions are placed R0 or MX, since ASAP7 rows cannot turn. The
+placement follows the data flow, and the lower left corners are given in the
+following table (origin at the southwest corner of the die).
+
+=================  ==========================  ================================
+Block              Lower left corner (um)      Remark
+=================  ==========================  ================================
+``u_lane0``        (54, 286)                   north arm, east edge 6 um from
+                                               the notch
+``u_lane1``        (54, 208)                   below lane 0, channel 4 um
+``u_lane2``        (232, 100)                  east arm, north edge 6 um below
+                                               the notch
+``u_lane3``        (232, 22)                   below lane 2, channel 4 um
+``u_transposer``   (104, 0)                    south edge, under the inner
+                                               corner
+pair tiles         x = 0, 52, 104, 180         columns, see section 5.3
+                   y = 0, 52, ... 312          rows at a pitch of 52 um
+=================  ==========================  ================================
+
+Lanes 0 and 1 take their inputs on their east edges near the north end,
+facing the notch's west edge. Lanes 2 and 3 take theirs through the 8 um top
+strip along the east die edge from the notch's south edge, and the longest
+route is lane 3's, about 90 um. The write and slot pins of every lane are on
+its west edge. The transposer has its output pins on its south edge and its
+read-data pins on its north and west edges, which face the pairs. Its east
+edge faces lane 3 across a 6 um channel. The ring node, the clock and reset
+entry and the scan ports are on the west edge. Channels between partitions
+are 4 um or 6 um, within the limit of 12 um.
+
+The top routes M1 to M7 and the partitions M1 to M6. M7 is vertical, so the
+top crosses a partition only north to south, and every east to west top bus
+runs in top area. The banks block M1 to M4 only, so the read and write
+buses cross the pair tiles on M5 to M7.
+
+Every SRAM input has 50 ps of hold at every corner. The macro clock pins
+are hung on the register tree, clocked about 50 ps ahead of the registers
+that drive them, so hold is met without buffer chains. Remaining hold
+buffers count in the top's cell budget.
+
+5.3 Pair sites
+~~~~~~~~~~~~~~
+
+The 16 pair sites are counted per region in the following table. Columns
+0 to 3 start at x = 0, 52, 104 and 180 um, and rows 0 to 6 at y = 0, 52,
+104, 156, 208, 260 and 312 um.
+
+===================  ===============================================  =====
+Region               Sites                                            Count
+===================  ===============================================  =====
+north arm            column 0, rows 4 to 6, west of lanes 0 and 1     3
+southwest quarter    column 0, rows 0 to 3                            4
+southwest quarter    column 1, rows 0 to 3                            4
+southwest quarter    column 2, rows 1 to 3, above the transposer      3
+east arm             column 3, rows 1 and 2, west of lanes 2 and 3    2
+total                                                                 16
+===================  ===============================================  =====
+
+The 30 um between columns 2 and 3 and the top area at the inner corner
+hold the write network's root and the slot controller. The farthest pair is
+the top site of column 0, about 370 um from the transposer.
+``scripts/check_floorplan.py`` checks the placed design against this
+floorplan.
+
+5.4 Area
+~~~~~~~~
+
+At about 0.14 um2 per cell after scan and repair, a lane of 18,000 cells
+needs 2,520 um2 of cells. Its eight history macros with 2 um halos take
+8 x 12.36 x 37.6 = 3,718 um2, so the 120 um by 74 um lane leaves 5,162 um2
+of placeable area and its utilization is 49%. Utilization is cell area over
+the core less macros and halos. The lane reaches the target of 54% at about
+19,900 cells. That leaves room for an input buffer of 24 beats, which adds
+about 600 flip-flops, and a lane beyond it needs a larger outline. The transposer of 20,000 cells needs 2,800 um2 of cells,
+and 122 um by 46 um gives 50%. The top's 16,000 cells (2,240 um2) are placed
+in the pair tiles' logic columns and in the channels and strips, which hold
+about 22,000 um2 outside the partitions and tiles.
+
+6. Power grid
+-------------
+
+6.1 Grid
+~~~~~~~~
+
+The static drop limit of 3% per rail is shared between the levels, since
+their drops add. A partition gets 0.75% (4.7 mV of 0.63 V) and the top
+2.25% (14.2 mV). The grid is sized for a density of about 2.5 W/mm2, which
+is 2.5 / 0.63 = 3.97 uA/um2. A bank at 1.5 mW over 702 um2 is 2.1 W/mm2,
+inside that figure. A history macro at 1.0 mW over 281 um2 is 3.6 W/mm2,
+1.4 times the figure, which the partition grid covers with margin. The
+chip's bumps are at a pitch of 50 um per rail, so one bump feeds
+50 x 50 x 3.97 uA = 9.9 mA per rail. Each bump is fed as its pad
+footprint on the M9 straps, and the arithmetic below takes it as a point,
+which gives the larger drop. Sheet resistances are 0.4 ohm per
+square on M9 in signoff's extraction, the same taken for M8, and the kit's
+figures of 0.40 on M7, 0.38 on M6, 0.46 on M5, 1.27 on M1 and 0.83 on M2.
+
+The straps are given in the following table. Pitches are per rail, and VDD
+and VSS alternate at half the pitch.
+
+=======  ===========  =========  =========  =====================================
+Layer    Direction    Width      Pitch      Use
+=======  ===========  =========  =========  =====================================
+M9       vertical     5.0 um     50 um      top, one strap under each bump column
+M8       horizontal   1.0 um     10 um      top
+M7       vertical     0.5 um     10 um      top, joins M8 to the partitions' M6
+M6       horizontal   0.288 um   5.4 um     partitions and top, supply pins
+M5       vertical     0.12 um    5.4 um     partitions, top, and over the banks
+M1, M2   horizontal   0.018 um   0.54 um    rails on every cell row
+=======  ===========  =========  =========  =====================================
+
+Power takes 20% of M9, 20% of M8, 10% of M7, 11% of M6 and 4% of M5. The
+banks' supply pins are M4, so the top's M5 straps over the banks reach them
+directly. Macro clocks are gated per access, which keeps the Liberty energy
+per clock edge that signoff adds to the stated macro power small.
+
+6.2 Drop
+~~~~~~~~
+
+A strap fed at both ends with a uniform load of i per um over a length l
+drops i l\ :sup:`2` R' / 8 at its middle, where R' is its resistance per um.
+The straps of the following table use that formula, and the via lines give
+current times resistance.
+
+=======================  ==============  ========  ============  ========
+Part                     i               l         R'            Drop
+=======================  ==============  ========  ============  ========
+M9, between two bumps    198 uA/um       50 um     0.08 ohm/um   4.96 mV
+M8, between M9 straps    39.7 uA/um      50 um     0.4 ohm/um    4.96 mV
+M7, between M8 straps    39.7 uA/um      10 um     0.8 ohm/um    0.40 mV
+V6 to V8                 0.21 mA         4 cuts    2.1 ohm       0.5 mV
+top total                                                        10.8 mV
+M6, between M7 straps    21.4 uA/um      10 um     1.32 ohm/um   0.35 mV
+M5, between M6 straps    21.4 uA/um      5.4 um    3.86 ohm/um   0.30 mV
+V2 to V4, rail stack     11.6 uA         1 cut     46 ohm        0.54 mV
+V5, M5 to M6             0.12 mA         2 cuts    5.9 ohm       0.68 mV
+M1 and M2 rails          2.14 uA/um      5.4 um    27.9 ohm/um   0.22 mV
+partition total                                                  2.1 mV
+=======================  ==============  ========  ============  ========
+
+The top reaches 10.8 mV of its 14.2 mV and a partition 2.1 mV of its
+4.7 mV, or 3.0 mV over the history macros. In a partition the rails and the
+single-cut via stacks that feed them dominate, and both grow with the M5
+pitch. The same metal at twice the pitch (M5 0.216 um and M6 0.576 um at
+10.8 um) gives about 4.4 mV by this arithmetic, and 6.3 mV over the history
+macros, which is over the share, so the partition straps stay at 5.4 um. These figures are estimates.
+They rest on the assumed density and on the macros' typical-only Liberty,
+and signoff's ir check at each level gives the measured drop.
+
+7. Budgets
+----------
+
+7.1 Timing and cells
+~~~~~~~~~~~~~~~~~~~~
+
+The timing targets, port delays and loads are given in
+``signoff/NAME.limits.toml`` and ``constraints/``. Both SRAM views are typical
+only, so signoff applies a 10% derate to them, and every figure that rests on
+them is an estimate. SLVT cells are at most 35% of the cells at every level.
+The cell estimates are given in the following table.
+
+==============  ===========  ==========================================
+Level           Cells        Remark
+==============  ===========  ==========================================
+lane            18,000       each of four, input buffer of 16 beats
+transposer      20,000
+top             16,000       own cells, hold buffers included
+tile            108,000      with 64 macros
+==============  ===========  ==========================================
+
+7.2 Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are given in constraints/README.rst. Every partition output
+is registered, and every partition input reaches a register through little
+logic, so each path across a partition edge is one register, a wire in the
+top and one register. The cycle is split so that the partition keeps its
+clock-to-output time and its own wire to the pin, and the top gets the rest
+less its setup and the uncertainty. The four lanes are one hardened block, so
+one set of lane budgets must hold in every placement. Each lane budget is
+set by the worst of the four placements for that port, which is lane 3's
+input route of about 90 um for the inputs and the route to the farthest bank
+cluster for the write outputs. Signoff's port budget check and the flat
+timing of all levels check them.
+
+8. Verification
+---------------
+
+The checks of the design are given in the following table. None of them
+has been run yet.
+
+====================================  ================================================  ============
+Check                                 What it covers                                    Status
+====================================  ================================================  ============
+reference model,                      LZ4 decoding, the malformed rules and the         not yet run
+``model/check_model.py``              unshuffle, against the ``lz4`` and
+                                      ``bitshuffle`` packages
+``model/check_mapping.py``            mapping properties of section 3.1, one word per   not yet run
+                                      cycle with a window of 8 for every size, lane
+                                      and start phase
+``model/murphi/slot.m``               slot messages with two lanes, one transposer and  not yet run
+                                      resets, for ownership, order and deadlock
+``model/murphi/bank.m``               bank schedule pipeline cycle by cycle, for        not yet run
+                                      ownership, no lost or early write, reads of
+                                      completed writes and the stall bound
+testbench ``workload``                detector workload at a ratio near 3,              not yet run
+                                      ``FIGURE sustained_bytes_per_cycle`` of at
+                                      least 28, stall counts, activity for power
+testbench ``sizes``                   every element size, 32-bit rate                   not yet run
+testbench ``malformed``               every rule of interface section 4.3, long         not yet run
+                                      length chains
+testbench ``replicate``               offsets 1 to 7 after 0 to 8 literal bytes         not yet run
+testbench ``random``                  random blocks, sizes and input gaps               not yet run
+testbench ``backpressure``            output stalls, order and fixed read latency       not yet run
+testbench ``reset_core``              ``rst_n`` alone at 8 cycles in mid-traffic, a     not yet run
+                                      ring access in each cycle of the crossing,
+                                      first-cycle access
+testbench ``reset_ring``              ``ring_rst_n`` alone at 4 cycles, mid-frame,      not yet run
+                                      first-cycle access
+testbench ``reset_both``              both resets together and overlapping, from a      not yet run
+                                      random start state
+testbench ``ring``                    frames, hops, every register, counters and        not yet run
+                                      clear
+``scripts/check_floorplan.py``        outline, utilization, keep-outs, pin sides,       not yet run
+                                      orientation, chains, routing layers
+own scripts                           scan shift through every chain, four-state        not yet run
+                                      reset simulation, flat timing, read latency
+                                      of every bank in RTL and netlist simulation,
+                                      the bank table, SLVT share
+signoff                               testbench on RTL and netlists, equivalence,       not yet run
+                                      timing, port budgets, ir, DRC and LVS
+====================================  ================================================  ============
+
+The testbench is written from doc/interface.rst, not from the RTL.
