@@ -161,7 +161,13 @@ A block is malformed at the first of these events, checked in stream order:
    (inside a length extension, inside the literals, inside the offset, or
    after a match).
 #. The packet ends where allowed with fewer than 8192 bytes output.
-#. The output reaches 8192 bytes and the packet has more bytes.
+#. The output reaches 8192 bytes at the end of a sequence's literals and
+   the packet has more bytes.
+
+A match that fills the block to 8192 bytes is followed by the last
+sequence, whose token must have a literal length of 0 and end the packet.
+A packet that holds no byte at all breaks rule 6. A longer literal length
+in that last token breaks rule 2.
 
 Lengths accumulate with saturation, so a chain of 255 bytes cannot wrap
 back into range. The bytes output before the event are kept. Literals of a
