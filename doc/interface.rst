@@ -291,6 +291,10 @@ Address    Name            Access  Reset        Function
 0x1C       ``OUT_BLOCKS``  RO      0            blocks sent on ``out_*``
 =========  ==============  ======  ===========  ==========================================
 
+A write to ``CONTROL`` always takes bit 0 from its data, so 0x3 clears
+the counters and keeps counting, and 0x2 clears them and stops counting.
+Addresses that are not listed are answered in the ring domain at once.
+
 ``ID`` and ``SCRATCH`` are in the ring domain and answer during a core
 reset. The other registers are in the core domain. An access to one of them
 waits for the core domain, and during a core reset it waits until the reset
@@ -322,7 +326,7 @@ Reset           Effect
 ==============  ===========================================================
 
 Bank contents are not reset. ``rst_n`` must stay low for at least 8
-``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with
+``clk`` cycles and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles, with
 the clocks running. A reset reaches the logic through its synchronizer and
 pipeline, so ``inN_tready``, ``out_tvalid``, ``ring_in_ready`` and
 ``ring_out_valid`` are low from at most 8 cycles of their domain after the

@@ -135,8 +135,8 @@ reset needs the following.
 
 * Every register with a synchronous reset, gated or not, needs one edge.
 * The enables of the top's write pipeline (edge and cluster registers) and
-  read pipeline (distribution and cluster registers) have no reset. They are
-  flushed by the partitions' reset outputs in two edges, so no access from
+  read pipeline (distribution and cluster registers) have a synchronous
+  reset at the same depth as every other core register, so no access from
   before the reset reaches a bank after it.
 * The transposer's record of requests in flight has a reset, so read data
   that returns after the reset is ignored.
@@ -158,8 +158,12 @@ at the edge that accepts its first frame, one edge after ``ring_in_ready``
 rises. That decision must not rest on a low acknowledge that is older than
 the stale one, or the node would take the stale acknowledge as its answer.
 This holds when the ring reset is asserted for at least 2 cycles, which a
-pulse of 3 ``ring_clk`` cycles gives. The specified minimum of 4 cycles
-holds with one cycle of margin. When the core half leaves reset, 3 to 5
+pulse of 3 ``ring_clk`` cycles gives. The ring reset must also cover the
+latency of ``ring_in_ready``, which falls up to 6 ring edges after
+``ring_rst_n`` falls. A pulse of 4 cycles could end before the port is
+closed, and a frame sent just after it would then be dropped by the node,
+as the top's own testbench showed. The specified minimum is therefore 8
+``ring_clk`` cycles. When the core half leaves reset, 3 to 5
 ``clk`` cycles after the ring node, the ring's request has been low for the
 whole reset, so the core half never serves a request from before it.
 
@@ -609,7 +613,7 @@ testbench ``backpressure``            output stalls, order and fixed read latenc
 testbench ``reset_core``              ``rst_n`` alone at 8 cycles in mid-traffic, a     not yet run
                                       ring access in each cycle of the crossing,
                                       first-cycle access
-testbench ``reset_ring``              ``ring_rst_n`` alone at 4 cycles, mid-frame,      not yet run
+testbench ``reset_ring``              ``ring_rst_n`` alone at 8 cycles, mid-frame,      not yet run
                                       first-cycle access
 testbench ``reset_both``              both resets together and overlapping, from a      not yet run
                                       random start state
