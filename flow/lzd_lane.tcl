@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# lzd_lane.tcl: lane partition outline, macros and pins
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# Sites are 0.054 um wide and rows 0.27 um high
+set site_width         0.054
+set row_height         0.270
+set core_sites         2160
+set core_rows          254
+set core_margin        1.08
+set utilization        54
+set utilization_range  3
+
+set core_width   [expr {$core_sites * $site_width}]
+set core_height  [expr {$core_rows * $row_height}]
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
+set die_area     [list 0 0 $die_width $die_height]
+set core_area    [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+set tap_distance 25
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set top_layer      M6
+set supply_layers  {M1 M2 M5 M6}
+set supply_pins    M6
+
+# ============================================================================
+# History macros
+# ============================================================================
+
+# The eight macros form a band along the south edge in four facing pairs.
+# Even macros are mirrored so that both macros of a pair have their pins in
+# the channel between them, which the logic above reaches from the north.
+# A macro's index is the only number in its instance name.
+set macro_width    8.36
+set macro_height   33.6
+set macro_halo     1.08
+set macro_channel  9.72
+set macro_gap      [expr {2 * $macro_halo}]
+set macro_orients  {fakeregfile_128x64 {R0 MY}}
+set pin_facing     {fakeregfile_128x64}
+set pin_clearance  [expr {$macro_channel - 2 * $macro_halo}]
+
+set band_y      [expr {$core_margin + $macro_halo}]
+set band_top    [expr {$band_y + $macro_height + $macro_halo}]
+set pair_pitch  [expr {2 * $macro_width + $macro_channel + $macro_gap}]
+set macro_places {}
+for {set index 0} {$index < 8} {incr index} {
+  set x [expr {$core_margin + $macro_halo + ($index / 2) * $pair_pitch}]
+  if {$index % 2} {
+    lappend macro_places [list $index [expr {$x + $macro_width + $macro_channel}] $band_y R0]
+  } else {
+    lappend macro_places [list $index $x $band_y MY]
+  }
+}
+set macro_groups [list fakeregfile_128x64 {$1} $macro_places]
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Each group is an edge, a layer, the edge's coordinate, a span along the
+# edge and the ports in order. The write side faces the top's crossbar on
+# the west above the macro band, and the input stream enters at the north
+# end of the east edge.
+set west_top  [expr {$die_height - 2.0}]
+set west_low  [expr {$band_top + 1.0}]
+set east_top  [expr {$die_height - 2.0}]
+set east_low  [expr {$die_height - 18.0}]
+
+set pin_groups [list \
+  [list west M4 0.0 $west_top $west_low {
+    clk rst scan_en scan_in[1:0] scan_out[1:0]
+    slot_release slot_release_sel
+    wr_class[1:0] wr_resv wr_resv_half
+    wr_valid wr_slot wr_bank[4:0] wr_row[4:0] wr_data[63:0]
+    slot_done slot_done_sel slot_done_size[1:0] slot_done_error
+    ev_stall
+  }] \
+  [list east M4 $die_width $east_top $east_low {
+    in_tvalid in_tready in_tlast in_tuser[1:0] in_tkeep[7:0] in_tdata[63:0]
+  }] \
+]
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails on M1 and M2, M5 straps across the macros' M4 supply pins, and M6
+# straps that are the partition's supply pins. Each strap is a layer, width,
+# pitch of a VDD and VSS pair and offset of the first, in um.
+set grid_rails    {M1 M2}
+set grid_straps   {
+  {M5 0.216 10.8 2.70}
+  {M6 0.576 10.8 2.70}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+}
+set macro_grids {
+  {history fakeregfile_128x64 {{M4 M5}}}
+}
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set place_density 0.62
+
+# Clock, then the scan_in and scan_out indices of its chains
+set scan_chains {
+  {clk {0 1}}
+}
+set scan_strip        5.4
+set scan_async_inputs {}

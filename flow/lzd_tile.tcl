@@ -1,0 +1,239 @@
+# ----------------------------------------------------------------------------
+# lzd_tile.tcl: tile outline, partitions, bank pairs and pins
+# ----------------------------------------------------------------------------
+
+# The partitions' own settings give their outlines and pin spans
+foreach partition {lzd_lane lzd_transposer} {
+  namespace eval $partition [list source [file join [file dirname [info script]] $partition.tcl]]
+}
+set lane_width        $lzd_lane::die_width
+set lane_height       $lzd_lane::die_height
+set transposer_width  $lzd_transposer::die_width
+set transposer_height $lzd_transposer::die_height
+
+# ============================================================================
+# Packing
+# ============================================================================
+
+# A bank pair tile holds two banks whose pins face a logic column, each with
+# its halo. The bottom row of the tile sets the width: two columns of pair
+# tiles, the transposer, one column of pair tiles, lanes 2 and 3 and the
+# strip that carries their inputs down the east edge. Each arm is as high as
+# four pair tiles or two stacked lanes, whichever is more.
+set site_width      0.054
+set row_height      0.270
+set bank_width      16.72
+set bank_height     42.0
+set macro_halo      2.0
+set pair_column     10.8
+set pair_width      [expr {2 * $bank_width + $pair_column + 2 * $macro_halo}]
+set pair_height     [expr {$bank_height + 2 * $macro_halo}]
+set pair_rows       4
+set pair_margin     2.0
+set return_channel  10.0
+set column_gap      5.0
+set input_strip     9.5
+set lane_channel    8.0
+set notch_gap       6.0
+set edge_gap        2.0
+
+set transposer_x  [expr {$pair_margin + 2 * $pair_width + $return_channel}]
+set east_column_x [expr {$transposer_x + $transposer_width + $return_channel}]
+set east_lane_x   [expr {$east_column_x + $pair_width + $column_gap}]
+set tile_width    [expr {$east_lane_x + $lane_width + $input_strip}]
+set lane_stack    [expr {2 * $lane_height + $lane_channel + $notch_gap + $edge_gap}]
+set pair_stack    [expr {$pair_rows * $pair_height + $edge_gap}]
+set tile_height   [expr {2 * max($lane_stack, $pair_stack)}]
+
+# Round up to whole sites and rows, and keep the notch on the grid too
+set tile_width  [expr {ceil($tile_width / (4 * $site_width)) * 4 * $site_width}]
+set tile_height [expr {ceil($tile_height / (4 * $row_height)) * 4 * $row_height}]
+set half_width  [expr {$tile_width / 2}]
+set half_height [expr {$tile_height / 2}]
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The die is the L itself. The router takes a polygon die, so the notch
+# holds no rows, pins or wires without any blockage. The partitions hold the
+# utilization targets, and the top's own is only reported.
+set core_margin        1.08
+set utilization        {}
+set utilization_range  {}
+set tap_distance       25
+
+set die_area [list 0 0  $tile_width 0  $tile_width $half_height \
+                   $half_width $half_height  $half_width $tile_height  0 $tile_height]
+set core_area [list $core_margin $core_margin \
+                    [expr {$tile_width - $core_margin}] $core_margin \
+                    [expr {$tile_width - $core_margin}] [expr {$half_height - $core_margin}] \
+                    [expr {$half_width - $core_margin}] [expr {$half_height - $core_margin}] \
+                    [expr {$half_width - $core_margin}] [expr {$tile_height - $core_margin}] \
+                    $core_margin [expr {$tile_height - $core_margin}]]
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set top_layer      M7
+set supply_layers  {M1 M2 M5 M6 M7 M8 M9}
+set supply_pins    M9
+
+# ============================================================================
+# Partitions and banks
+# ============================================================================
+
+# Lanes 0 and 1 sit at the foot of the north arm, mirrored so that their
+# logic halves and write pins face the tile's middle. Lanes 2 and 3 fill the
+# east arm unmirrored, with their input pins at the north end by the notch.
+set lane_x_north [expr {$half_width - $notch_gap - $lane_width}]
+set lane1_y      [expr {$half_height + $notch_gap}]
+set lane0_y      [expr {$lane1_y + $lane_height + $lane_channel}]
+set lane2_y      [expr {$half_height - $notch_gap - $lane_height}]
+set lane3_y      [expr {$lane2_y - $lane_channel - $lane_height}]
+set lane_places [list \
+  [list 0 $lane_x_north $lane0_y MX] \
+  [list 1 $lane_x_north $lane1_y MX] \
+  [list 2 $east_lane_x  $lane2_y R0] \
+  [list 3 $east_lane_x  $lane3_y R0] \
+]
+set transposer_places [list [list 0 $transposer_x $edge_gap R0]]
+
+# Pair k holds bank k (west, mirrored, pins east) and bank 16+k (east, pins
+# west). Pairs 0 to 5 lie west of the transposer, 6 to 11 north of it in
+# the southwest quarter and the north arm, and 12 to 15 east of it.
+set north_column_x [expr {$lane_x_north - $return_channel - $pair_width}]
+set pair_sites {}
+foreach {column row} {1 2  0 2  1 1  0 1  1 0  0 0} {
+  lappend pair_sites [list [expr {$pair_margin + $column * $pair_width}] [expr {$row * $pair_height}]]
+}
+foreach {column row} {1 3  0 3} {
+  lappend pair_sites [list [expr {$pair_margin + $column * $pair_width}] [expr {$row * $pair_height}]]
+}
+for {set row 0} {$row < $pair_rows} {incr row} {
+  lappend pair_sites [list $north_column_x [expr {$half_height + $row * $pair_height}]]
+}
+for {set row [expr {$pair_rows - 1}]} {$row >= 0} {incr row -1} {
+  lappend pair_sites [list $east_column_x [expr {$row * $pair_height}]]
+}
+
+set bank_places {}
+for {set pair 0} {$pair < 16} {incr pair} {
+  lassign [lindex $pair_sites $pair] x y
+  set bank_y [expr {$y + $macro_halo}]
+  lappend bank_places [list $pair [expr {$x + $macro_halo}] $bank_y MY]
+  lappend bank_places [list [expr {16 + $pair}] \
+    [expr {$x + $macro_halo + $bank_width + $pair_column}] $bank_y R0]
+}
+
+# A bank's index is 16 h + k from g_pair[k] and g_half[h] in its name
+set macro_groups [list \
+  fakeram_256x64 {16 * $2 + $1} $bank_places \
+  lzd_lane       {$1}           $lane_places \
+  lzd_transposer {0}            $transposer_places \
+]
+set macro_orients {
+  fakeram_256x64 {R0 MY}
+  lzd_lane       {R0 MX}
+  lzd_transposer {R0 MX}
+}
+set pin_facing    {fakeram_256x64}
+set pin_clearance [expr {$pair_column - 2 * $macro_halo}]
+set channel_max   12.0
+set channel_pairs {
+  {u_lane0 u_lane1}
+  {u_lane2 u_lane3}
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# A lane's input pins sit on its east edge between these heights, which a
+# mirrored lane turns upside down
+set lane_in_top $lzd_lane::east_top
+set lane_in_low $lzd_lane::east_low
+
+proc stream {lane} {
+  return [list in${lane}_tvalid in${lane}_tready in${lane}_tlast in${lane}_tuser\[1:0\] \
+    in${lane}_tkeep\[7:0\] in${lane}_tdata\[63:0\]]
+}
+
+# Lanes 0 and 1 take their streams straight across the 6 um gap to the
+# notch's west edge. Lanes 2 and 3 take theirs from the notch's south edge
+# down the strip along the east die edge.
+set in0_low  [expr {$lane0_y + $lane_height - $lane_in_top}]
+set in0_high [expr {$lane0_y + $lane_height - $lane_in_low}]
+set in1_low  [expr {$lane1_y + $lane_height - $lane_in_top}]
+set in1_high [expr {$lane1_y + $lane_height - $lane_in_low}]
+set strip_x  [expr {$east_lane_x + $lane_width}]
+
+set ring_ports {
+  ring_in_valid ring_in_ready ring_in_data[45:0]
+  ring_out_valid ring_out_ready ring_out_data[45:0]
+}
+set entry_ports {
+  ring_clk ring_rst_n clk rst_n scan_en scan_in[15:0] scan_out[15:0]
+}
+set out_ports {
+  out_tvalid out_tready out_tlast out_tuser[4:0] out_tdata[0:255]
+}
+
+set pin_groups [list \
+  [list west  M4 0.0 [expr {$tile_height - 4.0}] [expr {$half_height + 60.0}] $ring_ports] \
+  [list west  M4 0.0 [expr {$half_height + 40.0}] [expr {$half_height + 4.0}] $entry_ports] \
+  [list east  M4 $half_width $in0_low $in0_high [stream 0]] \
+  [list east  M4 $half_width $in1_low $in1_high [stream 1]] \
+  [list north M5 $half_height [expr {$strip_x - 1.0}] [expr {$strip_x - 16.0}] [stream 2]] \
+  [list north M5 $half_height [expr {$strip_x + 0.5}] [expr {$tile_width - 0.5}] [stream 3]] \
+  [list south M5 0.0 [expr {$transposer_x + 2.0}] \
+    [expr {$transposer_x + $transposer_width - 2.0}] $out_ports] \
+]
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails and M5 and M6 straps serve the top's own cells, the M5 straps also
+# cross the banks' M4 supply pins. M7 straps land on the partitions' M6
+# supply pins and join M8, and M8 and M9 carry power alone. The pitch of
+# the M9 pair matches the 50 um bump pitch of each rail. Vias above M6 take
+# wider cut pitches, which the kit's spacing rules need.
+set grid_rails    {M1 M2}
+set grid_straps   {
+  {M5 0.216 10.8  2.70}
+  {M6 0.576 10.8  2.70}
+  {M7 0.544 21.6  5.40}
+  {M8 1.600 25.0  6.25}
+  {M9 1.600 50.0 12.50}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set macro_grids {
+  {banks      fakeram_256x64 {{M4 M5}}}
+  {partitions {lzd_lane lzd_transposer} {{M6 M7 0.078}}}
+}
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set place_density 0.55
+
+# Clock, then the scan_in and scan_out indices of its chains; the
+# partitions' chains 0 to 11 are stitched inside them
+set scan_chains {
+  {clk      {12 13 14}}
+  {ring_clk {15}}
+}
+set scan_strip        5.4
+set scan_async_inputs {rst_n ring_rst_n}

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl: supply nets, rails, straps and macro connections
+# ----------------------------------------------------------------------------
+
+proc grid_connects {grid connects} {
+  foreach connect $connects {
+    lassign $connect lower upper cut_pitch
+    if {$cut_pitch eq ""} {
+      add_pdn_connect -grid $grid -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    }
+  }
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -starts_with POWER -pins $supply_pins
+foreach layer $grid_rails {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -followpins
+}
+foreach strap $grid_straps {
+  lassign $strap layer width pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+    -offset $offset -extend_to_boundary
+}
+grid_connects core $grid_connects
+
+# ============================================================================
+# Macro and block grids
+# ============================================================================
+
+# Each macro grid joins the instances' own supply pins to the core straps
+# that cross them
+foreach macro_grid $macro_grids {
+  lassign $macro_grid name cells connects
+  define_pdn_grid -macro -name $name -cells $cells -starts_with POWER \
+    -halo [list $macro_halo $macro_halo]
+  grid_connects $name $connects
+}
+
+pdngen
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "supply $net has unconnected shapes or pins"
+  }
+}

@@ -1,0 +1,204 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl: scan chains stitched by placed location
+# ----------------------------------------------------------------------------
+
+set db          [ord::get_db]
+set block       [ord::get_db_block]
+set dbu         [$block getDefUnits]
+set core        [$block getCoreArea]
+set strip       [expr {round($scan_strip * $dbu)}]
+set link_master [$db findMaster BUFx2_ASAP7_75t_R]
+
+proc scan_flops_of {clock_name} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock_name] -cells -edge_triggered] {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# A first synchronizer stage has its D fed, through buffers or inverters
+# only, by an asynchronous input or by a flop of another clock.
+proc first_stage {inst domain_flops} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $::scan_async_inputs} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [[$source getMaster] getName]]} {
+      return [expr {$source ni $domain_flops}]
+    }
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Serpentine over horizontal strips, so that neighbours in a chain are near
+proc serpentine_key {inst} {
+  lassign [$inst getLocation] x y
+  set row [expr {($y - [$::core yMin]) / $::strip}]
+  if {$row % 2} {
+    set x [expr {-$x}]
+  }
+  return [list $row $x]
+}
+
+proc by_serpentine {a b} {
+  lassign [serpentine_key $a] row_a x_a
+  lassign [serpentine_key $b] row_b x_b
+  if {$row_a != $row_b} {
+    return [expr {$row_a - $row_b}]
+  }
+  return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
+}
+
+proc scan_port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan port $name is missing"
+  }
+  return $bterm
+}
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+set chain_report [open $results/scan_chains.txt w]
+puts $chain_report [format "# %-6s %-9s %-13s %-14s %6s  %s" chain clock scan_in scan_out flops inverting]
+set stitched {}
+
+foreach domain $scan_chains {
+  lassign $domain clock_name indices
+  set flops [lsort -command by_serpentine [scan_flops_of $clock_name]]
+  set chain_count [llength $indices]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "clock $clock_name has $total scan flops for $chain_count chains"
+  }
+
+  for {set part 0} {$part < $chain_count} {incr part} {
+    set index [lindex $indices $part]
+    set first [expr {$part * $total / $chain_count}]
+    set last  [expr {($part + 1) * $total / $chain_count - 1}]
+    set chain [lrange $flops $first $last]
+
+    # Move a first synchronizer stage off the end of the chain
+    set end [expr {[llength $chain] - 1}]
+    if {[first_stage [lindex $chain $end] $flops]} {
+      for {set swap [expr {$end - 1}]} {$swap >= 0} {incr swap -1} {
+        if {![first_stage [lindex $chain $swap] $flops]} {
+          set moved [lindex $chain $swap]
+          set chain [lreplace $chain $swap $swap]
+          lappend chain $moved
+          break
+        }
+      }
+    }
+
+    # scan_in to the first flop
+    set scan_in [scan_port "scan_in\[$index\]"]
+    [[lindex $chain 0] findITerm SI] connect [$scan_in getNet]
+
+    # QN of each flop to SI of the next
+    for {set position 1} {$position < [llength $chain]} {incr position} {
+      set previous [lindex $chain [expr {$position - 1}]]
+      set output [$previous findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_${index}_$position"]
+        $output connect $net
+      }
+      [[lindex $chain $position] findITerm SI] connect $net
+    }
+
+    # Last QN through a buffer to scan_out. The RTL ties scan_out low, and
+    # the tie and its buffers go once nothing else reads them.
+    set scan_out [scan_port "scan_out\[$index\]"]
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      set driver NULL
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads > 0 || $driver eq "NULL"} {
+        break
+      }
+      set next NULL
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $next
+    }
+    set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $scan_out connect $out_net
+    set tail [lindex $chain end]
+    set tail_net [[$tail findITerm QN] getNet]
+    if {$tail_net eq "NULL"} {
+      set tail_net [odb::dbNet_create $block "scan_link_${index}_end"]
+      [$tail findITerm QN] connect $tail_net
+    }
+    set buffer [odb::dbInst_create $block $link_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $out_net
+    lassign [$tail getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # Every SDFH stores QN, so a chain of odd length inverts the shifted data
+    set length [llength $chain]
+    puts $chain_report [format "  %-6d %-9s %-13s %-14s %6d  %s" $index $clock_name \
+      "scan_in\[$index\]" "scan_out\[$index\]" $length [expr {$length % 2 ? "yes" : "no"}]]
+    foreach inst $chain {
+      puts $chain_report "    [$inst getName]"
+    }
+    lappend stitched {*}$chain
+  }
+}
+close $chain_report
+
+# Every scan flop must sit in exactly one chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {$scan_flops != [llength $stitched] || [llength [lsort -unique $stitched]] != $scan_flops} {
+  error "[llength $stitched] flops stitched of $scan_flops scan flops"
+}
+puts "scan stitch: $scan_flops flops in [llength [join [lmap domain $scan_chains {lindex $domain 1}]]] chains"
