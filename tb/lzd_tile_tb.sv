@@ -1,0 +1,1154 @@
+// ----------------------------------------------------------------------------
+// lzd_tile_tb.sv: self-checking top-level testbench of the tile
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module lzd_tile_tb;
+
+  import lzd_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  period_ns      = 1.0;
+  real  ring_period_ns = 5.0;
+  real  ring_phase_ns  = 0.0;
+
+  logic clk        = 1'b0;
+  logic ring_clk   = 1'b0;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ==========================================================================
+  // Tile ports
+  // ==========================================================================
+
+  logic [63:0]  in_tdata  [LANES];
+  logic [7:0]   in_tkeep  [LANES];
+  logic [1:0]   in_tuser  [LANES];
+  logic         in_tlast  [LANES];
+  logic         in_tvalid [LANES];
+  logic         in_tready [LANES];
+
+  logic [255:0] out_tdata;
+  logic [4:0]   out_tuser;
+  logic         out_tlast;
+  logic         out_tvalid;
+  logic         out_tready;
+
+  logic [45:0]  ring_in_data;
+  logic         ring_in_valid;
+  logic         ring_in_ready;
+  logic [45:0]  ring_out_data;
+  logic         ring_out_valid;
+  logic         ring_out_ready;
+
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  lzd_tile dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .in0_tdata      (in_tdata[0]),
+    .in0_tkeep      (in_tkeep[0]),
+    .in0_tuser      (in_tuser[0]),
+    .in0_tlast      (in_tlast[0]),
+    .in0_tvalid     (in_tvalid[0]),
+    .in0_tready     (in_tready[0]),
+    .in1_tdata      (in_tdata[1]),
+    .in1_tkeep      (in_tkeep[1]),
+    .in1_tuser      (in_tuser[1]),
+    .in1_tlast      (in_tlast[1]),
+    .in1_tvalid     (in_tvalid[1]),
+    .in1_tready     (in_tready[1]),
+    .in2_tdata      (in_tdata[2]),
+    .in2_tkeep      (in_tkeep[2]),
+    .in2_tuser      (in_tuser[2]),
+    .in2_tlast      (in_tlast[2]),
+    .in2_tvalid     (in_tvalid[2]),
+    .in2_tready     (in_tready[2]),
+    .in3_tdata      (in_tdata[3]),
+    .in3_tkeep      (in_tkeep[3]),
+    .in3_tuser      (in_tuser[3]),
+    .in3_tlast      (in_tlast[3]),
+    .in3_tvalid     (in_tvalid[3]),
+    .in3_tready     (in_tready[3]),
+    .out_tdata      (out_tdata),
+    .out_tuser      (out_tuser),
+    .out_tlast      (out_tlast),
+    .out_tvalid     (out_tvalid),
+    .out_tready     (out_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Lane sources
+  // ==========================================================================
+
+  logic   lane_running [LANES];
+  int     lane_limit   [LANES];
+  int     lane_gap     [LANES];
+  logic   lane_garble  [LANES];
+  longint lane_beats   [LANES];
+  longint lane_packets [LANES];
+  logic   lane_mid     [LANES];
+  longint lane_stalls  [LANES];
+  longint lane_longest [LANES];
+  longint lane_first   [LANES];
+  longint lane_ready   [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : lane
+    lzd_tb_source #(
+      .LANE (n)
+    ) source (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .tdata          (in_tdata[n]),
+      .tkeep          (in_tkeep[n]),
+      .tuser          (in_tuser[n]),
+      .tlast          (in_tlast[n]),
+      .tvalid         (in_tvalid[n]),
+      .tready         (in_tready[n]),
+      .running        (lane_running[n]),
+      .packet_limit   (lane_limit[n]),
+      .gap_percent    (lane_gap[n]),
+      .garble         (lane_garble[n]),
+      .beats_sent     (lane_beats[n]),
+      .packets_sent   (lane_packets[n]),
+      .mid_packet     (lane_mid[n]),
+      .stall_cycles   (lane_stalls[n]),
+      .longest_stall  (lane_longest[n]),
+      .first_transfer (lane_first[n]),
+      .first_ready    (lane_ready[n])
+    );
+  end
+
+  // ==========================================================================
+  // Output sink, ring master and reset watches
+  // ==========================================================================
+
+  lzd_tb_sink sink (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .tdata  (out_tdata),
+    .tuser  (out_tuser),
+    .tlast  (out_tlast),
+    .tvalid (out_tvalid),
+    .tready (out_tready)
+  );
+
+  lzd_tb_ring ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_data    (ring_in_data),
+    .in_valid   (ring_in_valid),
+    .in_ready   (ring_in_ready),
+    .out_data   (ring_out_data),
+    .out_valid  (ring_out_valid),
+    .out_ready  (ring_out_ready)
+  );
+
+  lzd_tb_reset_watch #(
+    .WIDTH  (5),
+    .DOMAIN ("core")
+  ) core_watch (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .quiet ({out_tvalid, in_tready[3], in_tready[2], in_tready[1], in_tready[0]})
+  );
+
+  lzd_tb_reset_watch #(
+    .WIDTH  (2),
+    .DOMAIN ("ring")
+  ) ring_watch (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .quiet ({ring_out_valid, ring_in_ready})
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string  test         = "";
+  string  case_root    = "tests/cases";
+  int     seed         = 1;
+  longint cycle        = 0;
+  longint progress     = 0;
+  longint idle_cycles  = 0;
+  longint cycle_limit  = 400_000;
+  bit     check_x      = 0;
+  int     lane_packet_count = 0;
+
+  localparam longint WATCHDOG_CYCLES = 40_000;
+
+  // Expected counters since the last core reset or clear
+  int     count_from_block = 0;
+  longint release_cycle    = 0;
+  realtime release_time    = 0.0;
+
+  logic [45:0] first_frame;
+  bit          first_frame_set = 0;
+
+  // ==========================================================================
+  // Clock generation
+  // ==========================================================================
+
+  bit clocks_ready = 0;
+
+  initial begin
+    wait (clocks_ready);
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(ring_period_ns / 2.0);
+      ring_clk = 1'b0;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Unknown control outputs and watchdog
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    longint now;
+
+    cycle++;
+
+    if (check_x) begin
+      for (int n = 0; n < LANES; n++) begin
+        if ($isunknown(in_tready[n])) begin
+          fail($sformatf("in%0d_tready is unknown", n));
+        end
+      end
+      if ($isunknown(out_tlast)) begin
+        fail("out_tlast is unknown");
+      end
+    end
+
+    now = sink.beats_seen + ring.frames_out;
+    for (int n = 0; n < LANES; n++) begin
+      now += lane_beats[n];
+    end
+    if (now != progress) begin
+      progress    = now;
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+
+    if (idle_cycles > WATCHDOG_CYCLES || cycle > cycle_limit) begin
+      $display("ERROR %0t ns: watchdog after %0d cycles, %0d without progress (%0d of %0d output beats)",
+               $realtime, cycle, idle_cycles, sink.pointer, sink.target);
+      report_lanes();
+      $display("BENCH FAIL");
+      finished = 1;
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Case loading and stream control
+  // ==========================================================================
+
+  task automatic load_case(input string name);
+    string      directory;
+    int         first_block;
+    logic [4:0] tuser;
+
+    directory   = {case_root, "/", name};
+    first_block = sink.blocks();
+    lane[0].source.load({directory, "/lane0.hex"});
+    lane[1].source.load({directory, "/lane1.hex"});
+    lane[2].source.load({directory, "/lane2.hex"});
+    lane[3].source.load({directory, "/lane3.hex"});
+    sink.load({directory, "/out.hex"});
+
+    lane_packet_count = lane[0].source.packets();
+    if (lane[1].source.packets() != lane_packet_count ||
+        lane[2].source.packets() != lane_packet_count ||
+        lane[3].source.packets() != lane_packet_count ||
+        sink.blocks() != LANES * lane_packet_count) begin
+      fail($sformatf("case %s: lanes hold %0d, %0d, %0d, %0d packets and out.hex %0d blocks",
+                     name, lane[0].source.packets(), lane[1].source.packets(),
+                     lane[2].source.packets(), lane[3].source.packets(), sink.blocks()));
+    end
+    for (int block = first_block; block < sink.blocks(); block++) begin
+      tuser = sink.block_tuser(block);
+      if (int'(tuser[4:3]) != block % LANES) begin
+        fail($sformatf("case %s: block %0d names source lane %0d", name, block, tuser[4:3]));
+      end
+    end
+    $display("NOTE  case %s: %0d blocks, %0d packets a lane in all", name, sink.blocks() - first_block,
+             lane_packet_count);
+  endtask
+
+  task automatic restart_lanes(input int packet);
+    lane[0].source.restart(packet);
+    lane[1].source.restart(packet);
+    lane[2].source.restart(packet);
+    lane[3].source.restart(packet);
+  endtask
+
+  task automatic start_lanes(input int limit, input int gap);
+    for (int n = 0; n < LANES; n++) begin
+      lane_limit[n]   = limit;
+      lane_gap[n]     = gap;
+      lane_running[n] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_output(input int beats);
+    sink.target = beats;
+    while (sink.pointer < beats) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic report_lanes();
+    for (int n = 0; n < LANES; n++) begin
+      $display("NOTE  lane %0d: %0d beats, %0d packets, %0d stall cycles, longest %0d",
+               n, lane_beats[n], lane_packets[n], lane_stalls[n], lane_longest[n]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Outputs are judged only once the reset has reached them, because a
+  // netlist may start from any state.
+  task automatic power_up(input int core_cycles, input int ring_cycles);
+    fork
+      begin
+        repeat (core_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n        = 1'b1;
+        sink.enabled = 1'b1;
+        repeat (RESET_EXIT_CYCLES + 1) @(negedge clk);
+        check_x         = 1;
+        sink.check_x    = 1;
+        sink.check_hold = 1;
+      end
+      begin
+        repeat (ring_cycles) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n   = 1'b1;
+        ring.enabled = 1'b1;
+        repeat (RESET_EXIT_CYCLES + 1) @(negedge ring_clk);
+        ring.check_x = 1;
+      end
+    join
+  endtask
+
+  // Resets are asserted at a falling edge of clk or ring_clk, which never
+  // meets an edge of the other clock. The streams restart at a packet
+  // boundary, and the output checker moves to the new blocks only after the
+  // last beats that may have left before the reset acted are past.
+  task automatic core_reset_hold(input int cycles, input int packet);
+    repeat (cycles) @(posedge clk);
+    @(negedge clk);
+    restart_lanes(packet);
+    rst_n         = 1'b1;
+    release_cycle = cycle;
+    release_time  = $realtime;
+    @(negedge clk);
+    sink.restart(packet * LANES * BLOCK_BEATS);
+    count_from_block = packet * LANES;
+  endtask
+
+  task automatic core_reset(input int cycles, input int packet);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_hold(cycles, packet);
+  endtask
+
+  // A frame set up in first_frame is queued during the reset, so that the
+  // ring master presents it in the first cycle after the reset ends.
+  task automatic ring_reset_hold(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring.flush();
+    if (first_frame_set) begin
+      ring.queue(first_frame);
+      first_frame_set = 0;
+    end
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_now(input int cycles);
+    ring_rst_n = 1'b0;
+    ring_reset_hold(cycles);
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(negedge ring_clk);
+    ring_reset_now(cycles);
+  endtask
+
+  task automatic set_first(input logic [1:0] kind, input logic [7:0] addr, input logic [31:0] data);
+    first_frame     = frame(kind, 4'd0, addr, data);
+    first_frame_set = 1;
+  endtask
+
+  task automatic first_access(input logic [1:0] kind, input logic [7:0] addr, input logic [31:0] data,
+                              output logic [31:0] value);
+    record_t entry;
+
+    ring.wait_taken();
+    ring.finish_access(kind, addr, data, value, entry);
+  endtask
+
+  // Both resets, each asserted a whole number of clk cycles after a
+  // falling edge of clk
+  task automatic both_resets(input int core_delay, input int ring_delay, input int packet);
+    @(negedge clk);
+    fork
+      begin
+        repeat (core_delay) @(negedge clk);
+        rst_n = 1'b0;
+        core_reset_hold(CORE_RESET_CYCLES, packet);
+      end
+      begin
+        repeat (ring_delay) @(negedge clk);
+        ring_rst_n = 1'b0;
+        ring_reset_hold(RING_RESET_CYCLES);
+      end
+    join
+  endtask
+
+  task automatic wait_mid_traffic(input int beats);
+    bit any_mid;
+    int waited;
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      any_mid = 0;
+      for (int n = 0; n < LANES; n++) begin
+        any_mid |= lane_mid[n];
+      end
+      waited++;
+    end while ((sink.pointer < beats || sink.pointer % BLOCK_BEATS == 0 || !any_mid) && waited < 100_000);
+    if (waited >= 100_000) begin
+      fail("traffic never reached the middle of an input and an output packet");
+    end
+  endtask
+
+  // ==========================================================================
+  // Counter checks
+  // ==========================================================================
+
+  task automatic expect_counters(input int from_block, input int to_block, input string what);
+    int         blocks [LANES];
+    int         errs   [LANES];
+    logic [4:0] tuser;
+
+    for (int n = 0; n < LANES; n++) begin
+      blocks[n] = 0;
+      errs[n]   = 0;
+    end
+    for (int block = from_block; block < to_block; block++) begin
+      blocks[block % LANES]++;
+      tuser = sink.block_tuser(block);
+      if (tuser[2]) begin
+        errs[block % LANES]++;
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      ring.expect_read(ADDR_BLOCKS + 8'(n), blocks[n], $sformatf("%s: BLOCKS_%0d", what, n));
+      ring.expect_read(ADDR_ERRORS + 8'(n), errs[n], $sformatf("%s: ERRORS_%0d", what, n));
+    end
+    ring.expect_read(ADDR_OUT_BLOCKS, to_block - from_block, $sformatf("%s: OUT_BLOCKS", what));
+  endtask
+
+  task automatic read_stalls(output logic [31:0] stalls [LANES]);
+    for (int n = 0; n < LANES; n++) begin
+      ring.read(ADDR_STALLS + 8'(n), stalls[n]);
+    end
+  endtask
+
+  task automatic report_stalls(input string what);
+    logic [31:0] stalls [LANES];
+
+    read_stalls(stalls);
+    $display("NOTE  %s: STALLS %0d %0d %0d %0d", what, stalls[0], stalls[1], stalls[2], stalls[3]);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_stream(input string name, input int gap, input int ready_mode, input int ready_percent);
+    load_case(name);
+    sink.ready_mode    = ready_mode;
+    sink.ready_percent = ready_percent;
+    power_up(16, 6);
+    start_lanes(lane_packet_count, gap);
+    wait_output(sink.count);
+    wait_cycles(200);
+    expect_counters(0, sink.blocks(), name);
+    report_stalls(name);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] stalls_start [LANES];
+    logic [31:0] stalls_mid   [LANES];
+    logic [31:0] stalls_end   [LANES];
+    int          part_packets;
+    int          part_beats;
+    real         sustained;
+    real         first_rate;
+    real         second_rate;
+
+    load_case("workload16");
+    part_packets = lane_packet_count;
+    part_beats   = sink.count;
+    load_case("workload32");
+
+    sink.ready_mode = 0;
+    sink.mark_beat  = part_beats - 1;
+    power_up(16, 6);
+    read_stalls(stalls_start);
+    start_lanes(lane_packet_count, 0);
+    sink.target = sink.count;
+
+    // Each lane's count is read once that lane has taken its last 16-bit
+    // beat, so the 32-bit part holds the stalls of the 16-bit tail that was
+    // still in the lane at that moment.
+    for (int n = 0; n < LANES; n++) begin
+      while (lane_packets[n] < longint'(part_packets)) begin
+        @(posedge clk);
+      end
+      ring.read(ADDR_STALLS + 8'(n), stalls_mid[n]);
+    end
+
+    wait_output(sink.count);
+    read_stalls(stalls_end);
+
+    sustained   = real'(sink.beats_seen * 32) / real'(sink.last_cycle - sink.first_cycle + 1);
+    first_rate  = real'(part_beats * 32) / real'(sink.mark_cycle - sink.first_cycle + 1);
+    second_rate = real'((sink.count - part_beats) * 32) / real'(sink.last_cycle - sink.mark_cycle);
+    $display("NOTE  output beats %0d, first at cycle %0d, last at cycle %0d",
+             sink.beats_seen, sink.first_cycle, sink.last_cycle);
+    $display("NOTE  16-bit part %0.2f bytes per cycle, 32-bit part %0.2f bytes per cycle", first_rate, second_rate);
+    for (int n = 0; n < LANES; n++) begin
+      $display("NOTE  lane %0d write stalls: 16-bit %0d, 32-bit %0d (STALLS %0d, %0d, %0d)",
+               n, stalls_mid[n] - stalls_start[n], stalls_end[n] - stalls_mid[n], stalls_start[n], stalls_mid[n], stalls_end[n]);
+    end
+    $display("FIGURE sustained_bytes_per_cycle %0.3f", sustained);
+
+    wait_cycles(100);
+    expect_counters(0, sink.blocks(), "workload");
+  endtask
+
+  task automatic test_backpressure();
+    load_case("workload16");
+    sink.ready_mode  = 2;
+    sink.low_min     = 100;
+    sink.low_max     = 3000;
+    sink.high_min    = 20;
+    sink.high_max    = 800;
+    sink.period_high = 1'b0;
+    sink.period_left = 6000;
+    power_up(16, 6);
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    report_lanes();
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_longest[n] < 1000) begin
+        fail($sformatf("lane %0d: longest input stall %0d cycles under a 6000-cycle output stall",
+                       n, lane_longest[n]));
+      end
+    end
+    $display("NOTE  out_tready was low for %0d cycles", sink.ready_low);
+    wait_cycles(100);
+    expect_counters(0, sink.blocks(), "backpressure");
+  endtask
+
+  task automatic test_order();
+    int later;
+
+    load_case("workload16");
+    sink.ready_mode = 0;
+    power_up(16, 6);
+    for (int n = 1; n < LANES; n++) begin
+      lane_limit[n]   = lane_packet_count;
+      lane_running[n] = 1'b1;
+    end
+    lane_limit[0] = lane_packet_count;
+    wait_cycles(8000);
+
+    if (sink.beats_seen != 0) begin
+      fail($sformatf("%0d output beats before lane 0 sent anything", sink.beats_seen));
+    end
+    for (int n = 1; n < LANES; n++) begin
+      if (lane_packets[n] > 2) begin
+        fail($sformatf("lane %0d took %0d packets with both of its slots waiting for output",
+                       n, lane_packets[n]));
+      end
+      if (lane_longest[n] < 2000) begin
+        fail($sformatf("lane %0d: input stalled only %0d cycles while its slots waited", n, lane_longest[n]));
+      end
+    end
+    lane_running[0] = 1'b1;
+
+    // Hold lane 2 partway through a packet, so lanes 3, 0 and 1 wait for it
+    later = 2 * LANES * BLOCK_BEATS;
+    while (sink.pointer < later) begin
+      @(posedge clk);
+    end
+    while (!lane_mid[2]) begin
+      @(posedge clk);
+    end
+    lane_running[2] = 1'b0;
+    wait_cycles(5000);
+    lane_running[2] = 1'b1;
+
+    wait_output(sink.count);
+    report_lanes();
+    wait_cycles(100);
+    expect_counters(0, sink.blocks(), "order");
+  endtask
+
+  task automatic test_sideband();
+    load_case("sizes");
+    load_case("random");
+    for (int n = 0; n < LANES; n++) begin
+      lane_garble[n] = 1'b1;
+    end
+    sink.ready_mode    = 1;
+    sink.ready_percent = 20;
+    power_up(16, 6);
+    start_lanes(lane_packet_count, 20);
+    wait_output(sink.count);
+    wait_cycles(200);
+    expect_counters(0, sink.blocks(), "sideband");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic check_restart(input string what);
+    longint start;
+    int     waited;
+
+    start  = release_cycle;
+    waited = 0;
+    while (waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      if (lane_first[0] >= 0 && lane_first[1] >= 0 && lane_first[2] >= 0 && lane_first[3] >= 0) begin
+        break;
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_first[n] < 0) begin
+        fail($sformatf("%s: lane %0d took no beat in 2000 cycles after the reset", what, n));
+      end else if (lane_first[n] != lane_ready[n]) begin
+        fail($sformatf("%s: in%0d_tready first rose %0d cycles after the release, but the beat waiting since the release was taken after %0d",
+                       what, n, lane_ready[n] - start, lane_first[n] - start));
+      end
+    end
+    $display("NOTE  %s: first beats taken %0d %0d %0d %0d cycles after the release", what,
+             lane_first[0] - start, lane_first[1] - start, lane_first[2] - start, lane_first[3] - start);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] value;
+    record_t     entry;
+    realtime     sent_time;
+    int          packet;
+
+    load_case("workload16");
+    load_case("workload32");
+    sink.ready_mode    = 1;
+    sink.ready_percent = 10;
+    power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    ring.write(ADDR_CONTROL, 32'h0);
+    ring.write(ADDR_SCRATCH, 32'hA5A5_0001);
+    start_lanes(lane_packet_count, 0);
+
+    // Long reset, to see the ring answer while the core is held
+    packet = 3;
+    wait_mid_traffic(2 * LANES * BLOCK_BEATS + 100);
+    fork
+      core_reset(1000, packet);
+      begin
+        wait_cycles(20);
+        ring.expect_read(ADDR_ID, ID_VALUE, "ID during core reset");
+        ring.expect_read(ADDR_SCRATCH, 32'hA5A5_0001, "SCRATCH during core reset");
+        ring.pass(frame(READ_REQUEST, 4'd3, ADDR_CONTROL, 32'h0));
+        ring.write(ADDR_SCRATCH, 32'h5A5A_0002);
+        ring.expect_read(ADDR_SCRATCH, 32'h5A5A_0002, "SCRATCH during core reset");
+        ring.send(frame(READ_REQUEST, 4'd0, ADDR_CONTROL, 32'h0));
+        sent_time = $realtime;
+        ring.finish_access(READ_REQUEST, ADDR_CONTROL, 32'h0, value, entry);
+      end
+    join
+    if (sent_time >= release_time) begin
+      fail("the CONTROL read was not accepted while the core was in reset");
+    end else if (entry.at < release_time) begin
+      fail("a core register answered while the core was in reset");
+    end
+    if (value !== CONTROL_RESET) begin
+      fail($sformatf("CONTROL read across a core reset gives 0x%08h, want 0x%08h", value, CONTROL_RESET));
+    end
+    check_restart("long core reset");
+    expect_counters(0, 0, "after core reset");
+
+    // Minimum-length resets in mid traffic
+    wait_mid_traffic((packet * LANES + 2) * BLOCK_BEATS + 77);
+    packet = 6;
+    core_reset(CORE_RESET_CYCLES, packet);
+    check_restart("core reset in mid traffic");
+
+    wait_mid_traffic((packet * LANES + 5) * BLOCK_BEATS + 200);
+    packet = 9;
+    core_reset(CORE_RESET_CYCLES, packet);
+    check_restart("second core reset in mid traffic");
+
+    wait_output(sink.count);
+    wait_cycles(100);
+    ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
+    ring.expect_read(ADDR_SCRATCH, 32'h5A5A_0002, "SCRATCH after core reset");
+    expect_counters(count_from_block, sink.blocks(), "reset_core");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset alone
+  // --------------------------------------------------------------------------
+
+  // One ring access cut by a ring reset that falls the given number of
+  // ring cycles after the request was taken, and a check access that is
+  // presented in the first ring cycle after the reset ends.
+  task automatic ring_reset_during(input logic [45:0] request, input int offset, input int check);
+    logic [31:0] value;
+
+    ring.send(request);
+    repeat (offset) @(negedge ring_clk);
+    case (check % 3)
+      0: begin
+        set_first(READ_REQUEST, ADDR_BLOCKS + 8'd1, 32'h0);
+        ring_reset_now(RING_RESET_CYCLES);
+        first_access(READ_REQUEST, ADDR_BLOCKS + 8'd1, 32'h0, value);
+        if (value !== 32'h0) begin
+          fail($sformatf("BLOCKS_1 after a ring reset reads 0x%08h with counting off", value));
+        end
+      end
+      1: begin
+        set_first(WRITE_REQUEST, ADDR_SCRATCH, 32'hC0DE_0000 + 32'(offset));
+        ring_reset_now(RING_RESET_CYCLES);
+        first_access(WRITE_REQUEST, ADDR_SCRATCH, 32'hC0DE_0000 + 32'(offset), value);
+        ring.expect_read(ADDR_SCRATCH, 32'hC0DE_0000 + 32'(offset), "SCRATCH written after a ring reset");
+      end
+      default: begin
+        set_first(READ_REQUEST, ADDR_ID, 32'h0);
+        ring_reset_now(RING_RESET_CYCLES);
+        first_access(READ_REQUEST, ADDR_ID, 32'h0, value);
+        if (value !== ID_VALUE) begin
+          fail($sformatf("ID after a ring reset reads 0x%08h", value));
+        end
+        ring.expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after a ring reset");
+      end
+    endcase
+    ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL after a ring reset");
+    repeat (20) @(negedge ring_clk);
+    if (!ring.quiet()) begin
+      fail($sformatf("stray frames on ring_out after a ring reset at offset %0d", offset));
+      ring.flush();
+    end
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] value;
+    int          core_latency;
+    int          ring_latency;
+
+    load_case("workload16");
+    sink.ready_mode    = 1;
+    sink.ready_percent = 15;
+    power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+
+    // Counting is off, so every core counter stays 0 and a stray response
+    // from before a reset shows as a wrong value, address or kind.
+    ring.write(ADDR_CONTROL, 32'h0);
+    start_lanes(lane_packet_count, 10);
+
+    ring.read(ADDR_BLOCKS, value);
+    core_latency = int'(ring.latency);
+    ring.read(ADDR_ID, value);
+    ring_latency = int'(ring.latency);
+    $display("NOTE  ring access latency: %0d ring cycles to a core register, %0d to ID", core_latency, ring_latency);
+
+    // Long reset with the ring idle
+    set_first(READ_REQUEST, ADDR_ID, 32'h0);
+    ring_reset(40);
+    first_access(READ_REQUEST, ADDR_ID, 32'h0, value);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("ID in the first cycle after a long ring reset reads 0x%08h", value));
+    end
+    ring.expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after a ring reset");
+
+    // Reset in each cycle of an access to core registers
+    for (int offset = 0; offset <= core_latency + 1; offset++) begin
+      ring_reset_during(frame(READ_REQUEST, 4'd0, ADDR_CONTROL, 32'h0), offset, offset);
+      ring_reset_during(frame(WRITE_REQUEST, 4'd0, ADDR_CONTROL, 32'h0), offset, offset + 1);
+      ring_reset_during(frame(READ_REQUEST, 4'd0, ADDR_STALLS + 8'd3, 32'h0), offset, offset + 2);
+    end
+
+    // Reset during ring-domain accesses and passed frames
+    for (int offset = 0; offset <= ring_latency + 1; offset++) begin
+      ring_reset_during(frame(WRITE_REQUEST, 4'd0, ADDR_SCRATCH, 32'hFFFF_FFFF), offset, offset);
+      ring_reset_during(frame(READ_REQUEST, 4'd2, ADDR_ID, 32'h0), offset, offset + 1);
+    end
+
+    // Reset while a response waits for ring_out_ready
+    ring.ready_low = 1'b1;
+    ring.send(frame(READ_REQUEST, 4'd0, ADDR_ID, 32'h0));
+    repeat (30) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1) begin
+      fail("no response waiting on ring_out while ring_out_ready is low");
+    end
+    ring_reset(RING_RESET_CYCLES);
+    ring.ready_low = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    if (!ring.quiet()) begin
+      fail("a response held through a ring reset still left");
+      ring.flush();
+    end
+    ring.expect_read(ADDR_ID, ID_VALUE, "ID after a ring reset");
+
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(0, 0, "counting off");
+    for (int n = 0; n < LANES; n++) begin
+      ring.expect_read(ADDR_STALLS + 8'(n), 32'h0, $sformatf("counting off: STALLS_%0d", n));
+    end
+    ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL after ring resets");
+    $display("NOTE  %0d ring resets", ring_watch.resets);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Both resets
+  // --------------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    logic [31:0] value;
+    int          packet;
+
+    load_case("workload16");
+    load_case("workload32");
+    sink.ready_mode    = 1;
+    sink.ready_percent = 10;
+    power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    ring.write(ADDR_SCRATCH, 32'h1234_5678);
+    start_lanes(lane_packet_count, 5);
+
+    // Together, with a core register read in flight
+    packet = 3;
+    wait_mid_traffic(2 * LANES * BLOCK_BEATS + 50);
+    ring.send(frame(READ_REQUEST, 4'd0, ADDR_OUT_BLOCKS, 32'h0));
+    set_first(READ_REQUEST, ADDR_SCRATCH, 32'h0);
+    both_resets(0, 0, packet);
+    first_access(READ_REQUEST, ADDR_SCRATCH, 32'h0, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("SCRATCH after both resets reads 0x%08h", value));
+    end
+    ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after both resets");
+    check_restart("both resets together");
+
+    // Core reset inside a ring reset
+    packet = 6;
+    wait_mid_traffic((3 * LANES + 1) * BLOCK_BEATS + 130);
+    ring.write(ADDR_SCRATCH, 32'h0F0F_0F0F);
+    set_first(READ_REQUEST, ADDR_BLOCKS, 32'h0);
+    both_resets(7, 0, packet);
+    first_access(READ_REQUEST, ADDR_BLOCKS, 32'h0, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("BLOCKS_0 after a core reset inside a ring reset reads 0x%08h", value));
+    end
+    ring.expect_read(ADDR_SCRATCH, 32'h0, "SCRATCH after a core reset inside a ring reset");
+    check_restart("core reset inside a ring reset");
+
+    // Ring reset starting late in a core reset
+    packet = 9;
+    wait_mid_traffic((6 * LANES + 3) * BLOCK_BEATS + 10);
+    ring.write(ADDR_SCRATCH, 32'hF0F0_F0F0);
+    ring.write(ADDR_CONTROL, 32'h0);
+    set_first(WRITE_REQUEST, ADDR_SCRATCH, 32'h0BAD_F00D);
+    both_resets(0, 6, packet);
+    first_access(WRITE_REQUEST, ADDR_SCRATCH, 32'h0BAD_F00D, value);
+    ring.expect_read(ADDR_SCRATCH, 32'h0BAD_F00D, "SCRATCH after overlapping resets");
+    ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after overlapping resets");
+    check_restart("ring reset late in a core reset");
+
+    wait_output(sink.count);
+    wait_cycles(100);
+    ring.expect_read(ADDR_ID, ID_VALUE, "ID at the end");
+    expect_counters(count_from_block, sink.blocks(), "reset_both");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register ring
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] register_value(input logic [7:0] addr, input logic [31:0] scratch,
+                                                 input logic [31:0] control);
+    if (addr == ADDR_ID) begin
+      return ID_VALUE;
+    end else if (addr == ADDR_SCRATCH) begin
+      return scratch;
+    end else if (addr == ADDR_CONTROL) begin
+      return control;
+    end
+    return 32'h0;
+  endfunction
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] stamp;
+    record_t     entry;
+    bit          ok;
+    logic [45:0] burst  [6];
+    logic [45:0] answer [6];
+    logic [31:0] patterns [6];
+    int          quarter;
+
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h8000_0001, 32'h0123_4567};
+
+    load_case("random");
+    sink.ready_mode    = 1;
+    sink.ready_percent = 10;
+    power_up(16, 6);
+
+    // Reset values of every address, then writes to every address
+    for (int addr = 0; addr < 256; addr++) begin
+      ring.expect_read(8'(addr), register_value(8'(addr), 32'h0, CONTROL_RESET), "reset value");
+    end
+    for (int addr = 0; addr < 256; addr++) begin
+      if (8'(addr) != ADDR_SCRATCH && 8'(addr) != ADDR_CONTROL) begin
+        ring.write(8'(addr), 32'hFFFF_FFFF);
+      end
+    end
+    for (int addr = 0; addr < 256; addr++) begin
+      ring.expect_read(8'(addr), register_value(8'(addr), 32'h0, CONTROL_RESET), "after writes elsewhere");
+    end
+
+    foreach (patterns[i]) begin
+      ring.write(ADDR_SCRATCH, patterns[i]);
+      ring.expect_read(ADDR_SCRATCH, patterns[i], "SCRATCH");
+    end
+    ring.write(ADDR_CONTROL, 32'h0);
+    ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL written 0");
+    ring.write(ADDR_CONTROL, 32'h3);
+    ring.expect_read(ADDR_CONTROL, 32'h1, "CONTROL written 3");
+    ring.write(ADDR_CONTROL, 32'h2);
+    ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL written 2");
+    ring.expect_read(ADDR_SCRATCH, patterns[5], "SCRATCH after CONTROL writes");
+
+    // Frames for other nodes, which must not touch this node's registers
+    for (int hops = 1; hops < 16; hops++) begin
+      ring.pass(frame(READ_REQUEST, 4'(hops), ADDR_ID, 32'(hops)));
+      ring.pass(frame(WRITE_REQUEST, 4'(hops), ADDR_SCRATCH, 32'hDEAD_0000 + 32'(hops)));
+      ring.pass(frame(WRITE_REQUEST, 4'(hops), ADDR_CONTROL, 32'h3));
+    end
+    for (int hops = 0; hops < 16; hops++) begin
+      ring.pass(frame(READ_RESPONSE, 4'(hops), 8'(hops * 17), 32'hBEEF_0000 + 32'(hops)));
+      ring.pass(frame(WRITE_RESPONSE, 4'(hops), ADDR_SCRATCH, 32'hFACE_0000 + 32'(hops)));
+    end
+    ring.expect_read(ADDR_SCRATCH, patterns[5], "SCRATCH after passed frames");
+    ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL after passed frames");
+
+    // Frames presented back to back, each taken only after the one before
+    // has left
+    burst[0] = frame(READ_REQUEST, 4'd0, ADDR_ID, 32'h0);
+    burst[1] = frame(READ_REQUEST, 4'd0, ADDR_SCRATCH, 32'h0);
+    burst[2] = frame(READ_REQUEST, 4'd5, ADDR_CONTROL, 32'h0);
+    burst[3] = frame(WRITE_REQUEST, 4'd0, ADDR_SCRATCH, 32'h7777_0001);
+    burst[4] = frame(READ_RESPONSE, 4'd3, 8'h44, 32'h1234_0000);
+    burst[5] = frame(READ_REQUEST, 4'd0, ADDR_CONTROL, 32'h0);
+    answer[0] = frame(READ_RESPONSE, 4'd0, ADDR_ID, ID_VALUE);
+    answer[1] = frame(READ_RESPONSE, 4'd0, ADDR_SCRATCH, patterns[5]);
+    answer[2] = frame(READ_REQUEST, 4'd4, ADDR_CONTROL, 32'h0);
+    answer[3] = frame(WRITE_RESPONSE, 4'd0, ADDR_SCRATCH, 32'h7777_0001);
+    answer[4] = burst[4];
+    answer[5] = frame(READ_RESPONSE, 4'd0, ADDR_CONTROL, 32'h0);
+    foreach (burst[i]) begin
+      ring.queue(burst[i]);
+    end
+    ring.wait_taken();
+    foreach (answer[i]) begin
+      ring.receive(entry, ok);
+      if (!ok) begin
+        fail($sformatf("back-to-back frame %0d got no answer", i));
+        break;
+      end else if (entry.value !== answer[i]) begin
+        fail($sformatf("back-to-back frame %0d: %s, want %s", i, frame_text(entry.value), frame_text(answer[i])));
+      end
+    end
+    repeat (20) @(negedge ring_clk);
+    if (!ring.quiet()) begin
+      fail("extra frames after the back-to-back frames");
+      ring.flush();
+    end
+
+    // A response held by ring_out_ready
+    ring.ready_low = 1'b1;
+    ring.send(frame(READ_REQUEST, 4'd0, ADDR_ID, 32'h0));
+    repeat (50) @(negedge ring_clk);
+    if (ring_out_valid !== 1'b1 || ring_in_ready !== 1'b0) begin
+      fail("a response waiting for ring_out_ready is not held");
+    end
+    ring.ready_low = 1'b0;
+    ring.finish_access(READ_REQUEST, ADDR_ID, 32'h0, value, entry);
+    if (value !== ID_VALUE) begin
+      fail($sformatf("held ID response reads 0x%08h", value));
+    end
+
+    // Counting off for the first quarter of the blocks
+    quarter = lane_packet_count / 4;
+    if (quarter < 1) begin
+      quarter = 1;
+    end
+    if (lane_packet_count < 3) begin
+      fail($sformatf("case random holds %0d packets a lane, too few for the counter checks", lane_packet_count));
+      return;
+    end
+    ring.ready_percent = 40;
+    start_lanes(quarter, 10);
+    wait_output(quarter * LANES * BLOCK_BEATS);
+    wait_cycles(100);
+    expect_counters(0, 0, "counting off");
+    for (int n = 0; n < LANES; n++) begin
+      ring.expect_read(ADDR_STALLS + 8'(n), 32'h0, $sformatf("counting off: STALLS_%0d", n));
+    end
+
+    // Counting on for the second quarter
+    ring.write(ADDR_CONTROL, 32'h1);
+    start_lanes(2 * quarter, 10);
+    wait_output(2 * quarter * LANES * BLOCK_BEATS);
+    wait_cycles(100);
+    expect_counters(quarter * LANES, 2 * quarter * LANES, "counting on");
+
+    // Clear, then the rest
+    ring.write(ADDR_CONTROL, 32'h3);
+    ring.expect_read(ADDR_CONTROL, 32'h1, "CONTROL after clear");
+    expect_counters(0, 0, "after clear");
+    for (int n = 0; n < LANES; n++) begin
+      ring.expect_read(ADDR_STALLS + 8'(n), 32'h0, $sformatf("after clear: STALLS_%0d", n));
+    end
+    start_lanes(lane_packet_count, 10);
+
+    // Accesses while blocks decode, with ring_out_ready low at random
+    while (sink.pointer < sink.count - 2 * BLOCK_BEATS) begin
+      ring.expect_read(ADDR_ID, ID_VALUE, "ID under traffic");
+      stamp = 32'(cycle);
+      ring.write(ADDR_SCRATCH, stamp);
+      ring.expect_read(ADDR_SCRATCH, stamp, "SCRATCH under traffic");
+      ring.read(ADDR_OUT_BLOCKS, value);
+      if (value > sink.blocks()) begin
+        fail($sformatf("OUT_BLOCKS reads %0d under traffic", value));
+      end
+    end
+    ring.ready_percent = 0;
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(2 * quarter * LANES, sink.blocks(), "after clear");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    $timeformat(-9, 3, "", 0);
+    for (int n = 0; n < LANES; n++) begin
+      lane_running[n] = 1'b0;
+      lane_limit[n]   = 0;
+      lane_gap[n]     = 0;
+      lane_garble[n]  = 1'b0;
+    end
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = test.len();
+      foreach (test[i]) begin
+        seed = (seed * 31 + int'(test[i])) % 1_000_003;
+      end
+    end
+    void'($urandom(seed));
+
+    // The ring clock starts at a phase that differs between runs. Its edges
+    // stay at least 50 ps from every clk edge, so no reset or frame is
+    // sampled in a race.
+    ring_phase_ns = 0.05 + 0.4 * real'((seed * 37) % 97) / 97.0 + 0.5 * real'(seed % 9);
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    $display("NOTE  test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns",
+             test, seed, period_ns, ring_period_ns, ring_phase_ns);
+    clocks_ready = 1;
+
+    case (test)
+      "workload":     test_workload();
+      "sizes":        run_stream("sizes", 30, 1, 10);
+      "malformed":    run_stream("malformed", 0, 1, 25);
+      "replicate":    run_stream("replicate", 40, 0, 0);
+      "random":       run_stream("random", 15, 1, 30);
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "ring":         test_ring();
+      "order":        test_order();
+      "sideband":     test_sideband();
+      default:        fail($sformatf("unknown test '%s'", test));
+    endcase
+
+    if (sink.pointer < sink.count) begin
+      fail($sformatf("only %0d of %0d output beats seen", sink.pointer, sink.count));
+    end
+    $display("NOTE  %0d cycles, %0d output beats, %0d ring frames, %0d errors",
+             cycle, sink.beats_seen, ring.frames_out, errors);
+    finished = 1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
