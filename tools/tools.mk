@@ -1,0 +1,52 @@
+# ----------------------------------------------------------------------------
+# tools.mk: tool commands of every flow step
+# ----------------------------------------------------------------------------
+
+# --- Commands for the flow scripts ------------------------------------------
+
+# Each takes a script or job file as its last word
+PNR    = laypnr -threads 4 -no_splash -exit
+VIEWER = openroad -no_splash -exit
+SIM    = poppy sim
+EQUIV  = eqcheck --config
+
+# --- Synthesis --------------------------------------------------------------
+
+SYNTH        = gatesyn
+SYNTH_DIR    = build/synth
+SYNTH_LEVELS = lzd_lane lzd_transposer lzd_tile
+
+# Sources of each level besides rtl/common; the tile reads the partitions'
+# sources only to declare them as black boxes
+SYNTH_SOURCES_lzd_lane       = rtl/lane
+SYNTH_SOURCES_lzd_transposer = rtl/transposer
+SYNTH_SOURCES_lzd_tile       = rtl/top rtl/lane rtl/transposer
+
+# Top parameters as NAME=VALUE, for example LANE_PARAMETERS=IN_DEPTH=12
+LANE_PARAMETERS ?=
+SYNTH_PARAMETERS_lzd_lane = $(LANE_PARAMETERS)
+
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) equiv-lzd_lane
+
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+
+define synth_level
+synth-$(1): $(SYNTH_DIR)/$(1)/$(1).v
+
+$(SYNTH_DIR)/$(1)/$(1).v: tools/synth.tcl constraints/$(1).func.sdc \
+    $(foreach dir,$(SYNTH_SOURCES_$(1)) rtl/common,$(wildcard $(dir)/*.sv))
+	rm -rf $(SYNTH_DIR)/$(1)
+	mkdir -p $(SYNTH_DIR)/$(1)
+	$(SYNTH) tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $(SYNTH_PARAMETERS_$(1)) \
+	  > $(SYNTH_DIR)/$(1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/$(1)/summary.txt
+endef
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# --- Equivalence ------------------------------------------------------------
+
+# The checker refuses paths through links, and build is one
+equiv-lzd_lane: $(SYNTH_DIR)/lzd_lane/lzd_lane.v
+	sed 's#$${FLOW_HOME}#$(FLOW_HOME)#g' tools/eqcheck_lane.yaml > $(SYNTH_DIR)/eqcheck_lane.yaml
+	cd "$$(realpath $(SYNTH_DIR))" && $(EQUIV) eqcheck_lane.yaml > lzd_lane/eqcheck.out 2>&1; \
+	  status=$$?; tail -1 lzd_lane/eqcheck.out; exit $$status
