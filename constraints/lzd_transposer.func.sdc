@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# lzd_transposer.func.sdc: transposer partition constraints, functional mode
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# --- Clock ------------------------------------------------------------------
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# --- Mode -------------------------------------------------------------------
+
+# Scan shift is off, so every register takes its functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# --- Derates ----------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# --- Drivers and loads ------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# --- Output stream ----------------------------------------------------------
+
+set core [at_mean_arrival clk]
+set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
+set_output_delay {*}$core -max 600 $stream_outputs
+set_output_delay {*}$core -min 0 $stream_outputs
+set_input_delay {*}$core -max 600 [get_ports out_tready]
+set_input_delay {*}$core -min 0 [get_ports out_tready]
+
+# --- Read port --------------------------------------------------------------
+
+set request_outputs [get_ports {rd_valid rd_half rd_row*}]
+set_output_delay {*}$core -max 200 $request_outputs
+set_output_delay {*}$core -min 0 $request_outputs
+
+set_input_delay {*}$core -max 250 [get_ports rd_data*]
+set_input_delay {*}$core -min 0 [get_ports rd_data*]
+
+set_input_delay {*}$core -max 400 [get_ports rd_phase*]
+set_input_delay {*}$core -min 0 [get_ports rd_phase*]
+
+# --- Block handshake and reset ----------------------------------------------
+
+set control_inputs [get_ports {blk_start blk_slot* blk_tuser* rst}]
+set_input_delay {*}$core -max 400 $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
+set_output_delay {*}$core -max 400 [get_ports blk_done]
+set_output_delay {*}$core -min 0 [get_ports blk_done]
+
+# --- Scan ports -------------------------------------------------------------
+
+set_input_delay {*}$core -max 700 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 700 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
