@@ -10,7 +10,7 @@
 set site_width         0.054
 set row_height         0.270
 set core_sites         2160
-set core_rows          254
+set core_rows          268
 set core_margin        1.08
 set utilization        54
 set utilization_range  3
@@ -33,6 +33,9 @@ set clock_layers   M4-M6
 set top_layer      M6
 set supply_layers  {M1 M2 M5 M6}
 set supply_pins    M6
+
+# Global-route capacity cuts by layer, none while routes close without them
+set layer_adjustments {}
 
 # ============================================================================
 # History macros
@@ -125,3 +128,17 @@ set scan_chains {
 }
 set scan_strip        5.4
 set scan_async_inputs {}
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+
+# Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
+# tree net that clocks its SRAM about macro_clock_lead ahead of the mean
+# register at SS, within macro_clock_reach um of the gate.
+set clock_slew         50
+set clock_skew         25
+set macro_clock_lead   50
+set macro_clock_reach  40
+set setup_margin       10
+set hold_margin        6
