@@ -1,0 +1,57 @@
+# ============================================================================
+# Makefile: build, check and hand-off of the Echinacea-LZD tile
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+LEVELS     := lzd_lane lzd_transposer lzd_tile
+PARTITIONS := lzd_lane lzd_transposer
+CI_OUT     := build/ci
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-model place
+
+all: place
+
+place: $(addprefix place-,$(LEVELS))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan
+
+ci-model:
+	python3 model/check_mapping.py
+	if python3 model/check_mapping.py --broken > /dev/null; then \
+	  echo "the mapping check passed a broken mapping"; exit 1; fi
+
+# Lock, design and testbench at each level; mutants once the bench passes
+ci-signoff:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench \
+	    --out $(CI_OUT)/signoff/$$level || exit 1; \
+	done
+
+# The lane through global placement, which fails on an unconstrained
+# endpoint, an unmatched constraint, an illegal macro or an open supply
+ci-flow: place-lzd_lane check-place-lzd_lane
+
+ci-equiv: equiv-place-lzd_lane
+
+# Constraints of every level in every mode, on the placed lane and on the
+# synthesized netlists of the other levels
+ci-early: place-lzd_lane synth-lzd_transposer synth-lzd_tile
+	signoff run signoff/lzd_lane.toml -j 4 --early build/pnr/lzd_lane/2_place.def \
+	  --out $(CI_OUT)/early/lzd_lane
+	signoff run signoff/lzd_transposer.toml -j 4 --early build/synth/lzd_transposer/lzd_transposer.v \
+	  --out $(CI_OUT)/early/lzd_transposer
+	signoff run signoff/lzd_tile.toml -j 4 --early build/synth/lzd_tile/lzd_tile.v \
+	  --out $(CI_OUT)/early/lzd_tile
+
+ci-floorplan: check-floorplan-lzd_lane

@@ -1,0 +1,52 @@
+# ============================================================================
+# lzd_tile.toml: sign-off configuration of the tile top level
+# ============================================================================
+
+include = "signoff/lzd_tile.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/lzd_tile/lzd_tile.v"
+def   = "build/pnr/lzd_tile/6_final.def"
+gds   = "build/pnr/lzd_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lzd_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lzd_tile.shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lzd_lane"
+lef  = "build/pnr/lzd_lane/lzd_lane.lef"
+gds  = "build/pnr/lzd_lane/6_final.gds"
+lib  = { slow = "build/pnr/lzd_lane/lzd_lane_SS.lib", typical = "build/pnr/lzd_lane/lzd_lane_TT.lib", fast = "build/pnr/lzd_lane/lzd_lane_FF.lib" }
+
+[[macro]]
+name = "lzd_transposer"
+lef  = "build/pnr/lzd_transposer/lzd_transposer.lef"
+gds  = "build/pnr/lzd_transposer/6_final.gds"
+lib  = { slow = "build/pnr/lzd_transposer/lzd_transposer_SS.lib", typical = "build/pnr/lzd_transposer/lzd_transposer_TT.lib", fast = "build/pnr/lzd_transposer/lzd_transposer_FF.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets at the tile ports, each synchronized by three flip-flops in its domain"
