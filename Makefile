@@ -13,6 +13,8 @@ CI_OUT     := build/ci
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-model place
 

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# checks.mk: flat timing, bank table, layout targets and drop
+# ----------------------------------------------------------------------------
+
+# CHECKS_STAGE picks the layouts: signoff (the final layouts with the
+# netlists and parasitics of each level's sign-off run), final (the flow's
+# own final netlist and parasitics) or place (placed databases, with wire
+# estimates from placement and ideal clocks). Any input can be replaced by
+# level, for example CHECKS_NETLIST_lzd_lane, CHECKS_SPEF_lzd_lane_SS,
+# CHECKS_DEF_lzd_tile or CHECKS_LEF_lzd_transposer.
+
+CHECKS_STAGE      ?= signoff
+CHECKS_DIR        ?= build/checks
+CHECKS_LAYOUTS    ?= $(or $(FLOW_ROOT),build/pnr)
+SIGNOFF_ROOT      ?= build/signoff
+LATENCY_TABLE     ?= build/tests/latency/banks.txt
+CHECKS_TOP        := lzd_tile
+CHECKS_PARTITIONS := lzd_lane lzd_transposer
+CHECKS_LEVELS     := $(CHECKS_TOP) $(CHECKS_PARTITIONS)
+CHECKS_CORNERS    := SS FF
+CHECKS_MODES      := func shift
+CHECKS_WORK       := $(CHECKS_DIR)/$(CHECKS_STAGE)
+
+# ============================================================================
+# Inputs of each stage
+# ============================================================================
+
+ifeq ($(CHECKS_STAGE),place)
+checks_netlist = $(CHECKS_LAYOUTS)/$(1)/2_place.v
+checks_spef    = $(CHECKS_WORK)/estimates/$(1).spef
+checks_def     = $(CHECKS_LAYOUTS)/$(1)/2_place.def
+checks_lef     = $(firstword $(wildcard $(CHECKS_LAYOUTS)/$(1)/$(1).place.lef) \
+                   $(CHECKS_LAYOUTS)/$(1)/$(1).lef)
+checks_clocks  = ideal
+checks_source  = placed databases, with wire estimates from placement and ideal clocks
+else ifeq ($(CHECKS_STAGE),final)
+checks_netlist = $(CHECKS_LAYOUTS)/$(1)/6_final.v
+checks_spef    = $(CHECKS_LAYOUTS)/$(1)/6_final.spef
+checks_def     = $(CHECKS_LAYOUTS)/$(1)/6_final.def
+checks_lef     = $(CHECKS_LAYOUTS)/$(1)/$(1).lef
+checks_clocks  = propagated
+checks_source  = final layouts, with the parasitics that the flow extracted
+else ifeq ($(CHECKS_STAGE),signoff)
+checks_netlist = $(SIGNOFF_ROOT)/$(1)/layout/final.v
+checks_spef    = $(SIGNOFF_ROOT)/$(1)/parasitics/$(2).spef
+checks_def     = $(CHECKS_LAYOUTS)/$(1)/6_final.def
+checks_lef     = $(CHECKS_LAYOUTS)/$(1)/$(1).lef
+checks_clocks  = propagated
+checks_source  = final layouts, with the netlists and parasitics of each level's sign-off run
+else
+$(error CHECKS_STAGE is $(CHECKS_STAGE), not signoff, final or place)
+endif
+
+checks_netlist_of = $(or $(CHECKS_NETLIST_$(1)),$(call checks_netlist,$(1)))
+checks_spef_of    = $(or $(CHECKS_SPEF_$(1)_$(2)),$(call checks_spef,$(1),$(2)))
+checks_def_of     = $(or $(CHECKS_DEF_$(1)),$(call checks_def,$(1)))
+checks_lef_of     = $(or $(CHECKS_LEF_$(1)),$(call checks_lef,$(1)))
+
+checks_netlists     = $(foreach level,$(CHECKS_LEVELS),$(level) $(call checks_netlist_of,$(level)))
+checks_spefs        = $(foreach level,$(CHECKS_LEVELS),$(foreach corner,$(CHECKS_CORNERS),$(level) $(corner) $(call checks_spef_of,$(level),$(corner))))
+checks_flat_reports = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),$(CHECKS_WORK)/flat_$(mode)_$(corner).txt))
+
+# Environment of one flat run, for a mode, a corner and a report that are
+# shell words
+define checks_flat_env
+FLOW_THREADS=4 FLOW_BLOCKS= \
+CHECKS_TOP=$(CHECKS_TOP) \
+CHECKS_MODE=$(1) \
+CHECKS_CORNER=$(2) \
+CHECKS_NETLISTS="$(checks_netlists)" \
+CHECKS_SPEFS="$(checks_spefs)" \
+CHECKS_SDC=constraints/$(CHECKS_TOP).$(1).sdc \
+CHECKS_CLOCKS=$(checks_clocks) \
+CHECKS_REPORT=$(3) \
+CHECKS_BANK_PATHS=$(CHECKS_WORK)/bank_paths_$(2).tsv
+endef
+
+.PHONY: flat-timing bank-table check-targets ir-sum checks-estimates
+
+# ============================================================================
+# Wire estimates of placed levels
+# ============================================================================
+
+# Each level's placed database gives its own SPEF, which every corner reads
+checks-estimates:
+	mkdir -p $(CHECKS_WORK)/estimates
+	for level in $(CHECKS_LEVELS); do \
+	  FLOW_THREADS=4 FLOW_BLOCKS= CHECKS_DATABASE=$(CHECKS_LAYOUTS)/$$level/2_place.odb \
+	  CHECKS_SPEF=$(CHECKS_WORK)/estimates/$$level.spef \
+	    $(PNR) scripts/estimate_spef.tcl > $(CHECKS_WORK)/estimates/$$level.log 2>&1 \
+	    || { tail -20 $(CHECKS_WORK)/estimates/$$level.log; exit 1; }; \
+	done
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Every mode and corner runs in a session of its own and writes its report,
+# and the target fails after all of them if any found a fault
+flat-timing: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
+	mkdir -p $(CHECKS_WORK)
+	status=0; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    run=$(CHECKS_WORK)/flat_$${mode}_$$corner; \
+	    rm -f $$run.txt; \
+	    $(call checks_flat_env,$${mode},$${corner},$$run.txt) $(PNR) scripts/flat_timing.tcl \
+	      > $$run.log 2>&1 || status=1; \
+	    test -s $$run.txt || { tail -20 $$run.log; status=1; }; \
+	  done; \
+	done; \
+	cat $(checks_flat_reports) > $(CHECKS_DIR)/flat_timing.txt 2>/dev/null; \
+	grep -h "^$(CHECKS_TOP) [a-z]* [A-Z]*: " $(CHECKS_DIR)/flat_timing.txt; \
+	exit $$status
+
+# ============================================================================
+# Bank table
+# ============================================================================
+
+# The table takes its slack from a functional flat run of its own, whose
+# verdict is the business of flat-timing
+bank-table: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
+	mkdir -p $(CHECKS_WORK)
+	for corner in $(CHECKS_CORNERS); do \
+	  rm -f $(CHECKS_WORK)/bank_paths_$$corner.tsv; \
+	  $(call checks_flat_env,func,$${corner},$(CHECKS_WORK)/bank_flat_$$corner.txt) \
+	    $(PNR) scripts/flat_timing.tcl > $(CHECKS_WORK)/bank_flat_$$corner.log 2>&1 || true; \
+	done
+	python3 scripts/bank_table.py --def $(call checks_def_of,$(CHECKS_TOP)) \
+	  $(foreach level,$(CHECKS_PARTITIONS),--lef $(call checks_lef_of,$(level))) \
+	  $(foreach corner,$(CHECKS_CORNERS),--slack $(CHECKS_WORK)/bank_paths_$(corner).tsv) \
+	  --latency $(LATENCY_TABLE) \
+	  --source "$(checks_source)" \
+	  --csv $(CHECKS_DIR)/bank_table.csv --rst doc/bank_table.rst
+
+# ============================================================================
+# Layout targets and summed drop
+# ============================================================================
+
+check-targets:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_targets.py \
+	  $(foreach level,$(CHECKS_LEVELS),--def $(level)=$(call checks_def_of,$(level))) \
+	  $(foreach level,$(CHECKS_PARTITIONS),--settings $(level)=flow/$(level).tcl \
+	    --lef $(call checks_lef_of,$(level))) \
+	  --tile-settings flow/$(CHECKS_TOP).tcl | tee $(CHECKS_DIR)/check_targets.txt
+
+ir-sum:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/ir_sum.py \
+	  $(foreach level,$(CHECKS_LEVELS),--report $(level)=$(SIGNOFF_ROOT)/$(level)/report.json) \
+	  | tee $(CHECKS_DIR)/ir_sum.txt
