@@ -50,3 +50,22 @@ equiv-lzd_lane: $(SYNTH_DIR)/lzd_lane/lzd_lane.v
 	sed 's#$${FLOW_HOME}#$(FLOW_HOME)#g' tools/eqcheck_lane.yaml > $(SYNTH_DIR)/eqcheck_lane.yaml
 	cd "$$(realpath $(SYNTH_DIR))" && $(EQUIV) eqcheck_lane.yaml > lzd_lane/eqcheck.out 2>&1; \
 	  status=$$?; tail -1 lzd_lane/eqcheck.out; exit $$status
+
+# The placed lane, with its scan chains, against the synthesized netlist,
+# register by register; with equiv-lzd_lane (synthesized netlist against
+# the RTL) this proves the placed netlist equal to the RTL. Both copies
+# leave out scan_out, and the placed one drops its tap cells.
+EQUIV_DIR = build/equiv
+
+.PHONY: equiv-place-lzd_lane
+
+equiv-place-lzd_lane: equiv-lzd_lane build/pnr/lzd_lane/2_place.v
+	rm -rf $(EQUIV_DIR)/lzd_lane
+	mkdir -p $(EQUIV_DIR)/lzd_lane
+	python3 scripts/strip_netlist.py $(SYNTH_DIR)/lzd_lane/lzd_lane.v $(EQUIV_DIR)/lzd_lane/synth.v \
+	  --remove-port scan_out
+	python3 scripts/strip_netlist.py build/pnr/lzd_lane/2_place.v $(EQUIV_DIR)/lzd_lane/place.v \
+	  --remove-port scan_out --drop-cells TAPCELL
+	sed 's#$${FLOW_HOME}#$(FLOW_HOME)#g' tools/eqcheck_lane_place.yaml > $(EQUIV_DIR)/eqcheck_lane_place.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) eqcheck_lane_place.yaml > lzd_lane/eqcheck.out 2>&1; \
+	  status=$$?; tail -1 lzd_lane/eqcheck.out; exit $$status
