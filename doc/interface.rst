@@ -132,7 +132,7 @@ bitshuffle library's transform for one block.
 4.1 Flow control
 ~~~~~~~~~~~~~~~~
 
-Each lane buffers ``IN_DEPTH`` = 24 beats. ``inN_tready`` is registered. A
+Each lane buffers ``IN_DEPTH`` = 16 beats. ``inN_tready`` is registered. A
 lane decodes one block at a time and writes it into one of its two slots of
 the block buffer, slots 2N and 2N+1, alternating from slot 2N after reset.
 A lane waits for a slot to be read out before it fills it again, so input

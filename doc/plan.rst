@@ -560,7 +560,7 @@ The cell estimates are given in the following table.
 ==============  ===========  ==========================================
 Level           Cells        Remark
 ==============  ===========  ==========================================
-lane            18,000       each of four, input buffer of 24 beats
+lane            18,000       each of four, input buffer of 16 beats
 transposer      20,000
 top             16,000       own cells, hold buffers included
 tile            108,000      with 64 macros

@@ -10,7 +10,7 @@
 set site_width         0.054
 set row_height         0.270
 set core_sites         2160
-set core_rows          268
+set core_rows          254
 set core_margin        1.08
 set utilization        54
 set utilization_range  3
@@ -67,6 +67,9 @@ for {set index 0} {$index < 8} {incr index} {
   }
 }
 set macro_groups [list fakeregfile_128x64 {$1} $macro_places]
+
+# Share of each pin channel that logic may fill, in percent
+set channel_density 35
 
 # ============================================================================
 # Pins

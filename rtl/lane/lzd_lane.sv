@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module lzd_lane #(
-  parameter int IN_DEPTH = 24,
+  parameter int IN_DEPTH = 16,
   parameter int WQ_DEPTH = 8
 ) (
   input  logic        clk,
