@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lzd_tile.func.sdc",
-      "constraints/lzd_tile.shift.sdc"
+      "constraints/lzd_tile.func.sdc"
     ]
   },
   "goal": {

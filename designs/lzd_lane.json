@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lzd_lane.func.sdc",
-      "constraints/lzd_lane.shift.sdc"
+      "constraints/lzd_lane.func.sdc"
     ]
   },
   "goal": {

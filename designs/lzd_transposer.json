@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lzd_transposer.func.sdc",
-      "constraints/lzd_transposer.shift.sdc"
+      "constraints/lzd_transposer.func.sdc"
     ]
   },
   "goal": {

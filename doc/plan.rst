@@ -356,6 +356,31 @@ The source is chosen by the match distance, and the distances at which each
 source is used follow from the depths of the lane's history write and read
 pipelines.
 
+The copy unit issues a history read with its address registered, the macro
+reads at the edge that ends the next cycle, and the word select and rotate
+are registered after it, one cycle ahead of the output stage. A completed
+output word is registered and written at the following edge, so it can be
+read from the edge after that. A read may therefore use only words that
+were complete 4 cycles before the output cycle. At most 24 bytes are output
+in the 3 cycles between, and up to 7 bytes may already stand in the current
+word, so the history is safe for a distance d of 39 bytes or more
+(d > 31 + 7). The window register holds the last 40 output bytes, and the
+sources are split as the following table shows.
+
+==================  ======================  ====================================
+Distance d          Source                  Byte i of a beat
+==================  ======================  ====================================
+1 to 7              window, replication     window[40 - d + (i mod d)]
+8 to 40             window                  window[40 - d + i]
+41 to 8191          history macros          two adjacent words, rotated
+==================  ======================  ====================================
+
+The per-byte window indices are computed when the match is issued, so the
+loop from one beat to the next is one 40:1 byte select followed by the
+shift of the window by the beat's byte count. During design, a lane-level
+simulation that is not kept in the repository failed with the history
+threshold moved below 39 and passed at 39 and above.
+
 4.2 Malformed blocks
 ~~~~~~~~~~~~~~~~~~~~
 
