@@ -42,6 +42,10 @@ package lzd_tb_pkg;
   localparam int BLOCK_BEATS         = 256;
   localparam int LANES               = 4;
 
+  // Write-window stalls per block that the bank schedule may cost a lane
+  // writing into a free slot
+  localparam int BANK_STALLS         = 1;
+
   // ==========================================================================
   // Error count
   // ==========================================================================

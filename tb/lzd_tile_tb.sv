@@ -508,8 +508,12 @@ module lzd_tile_tb;
   // Runs
   // ==========================================================================
 
-  task automatic run_stream(input string name, input int gap, input int ready_mode, input int ready_percent);
+  task automatic run_stream(input string name, input int gap, input int ready_mode, input int ready_percent,
+                            input string more = "");
     load_case(name);
+    if (more != "") begin
+      load_case(more);
+    end
     sink.ready_mode    = ready_mode;
     sink.ready_percent = ready_percent;
     power_up(16, 6);
@@ -571,7 +575,63 @@ module lzd_tile_tb;
     expect_counters(0, sink.blocks(), "workload");
   endtask
 
+  // Polls BLOCKS_N until every lane has finished the given number of blocks
+  task automatic wait_lane_blocks(input int count);
+    logic [31:0] value;
+    int          reads;
+
+    for (int n = 0; n < LANES; n++) begin
+      reads = 0;
+      do begin
+        ring.read(ADDR_BLOCKS + 8'(n), value);
+        reads++;
+      end while (value < count && reads < 200);
+      if (value < count) begin
+        fail($sformatf("lane %0d finished %0d blocks, want %0d", n, value, count));
+      end
+    end
+  endtask
+
+  task automatic wait_inputs_held(input int cycles);
+    int  held [LANES];
+    int  waited;
+    bit  all_held;
+
+    for (int n = 0; n < LANES; n++) begin
+      held[n] = 0;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      all_held = 1;
+      for (int n = 0; n < LANES; n++) begin
+        if (in_tvalid[n] === 1'b1 && in_tready[n] === 1'b0) begin
+          held[n]++;
+        end else begin
+          held[n] = 0;
+        end
+        if (held[n] < cycles) begin
+          all_held = 0;
+        end
+      end
+    end while (!all_held && waited < 5000);
+    if (!all_held) begin
+      fail($sformatf("the lane inputs were not all held for %0d cycles", cycles));
+    end
+  endtask
+
   task automatic test_backpressure();
+    logic [31:0] stalls_free  [LANES];
+    logic [31:0] stalls_first [LANES];
+    logic [31:0] stalls_last  [LANES];
+    longint      first_start;
+    longint      first_end;
+    longint      last_start;
+    longint      last_end;
+    longint      held;
+
+    load_case("held");
     load_case("workload16");
     sink.ready_mode  = 2;
     sink.low_min     = 100;
@@ -581,7 +641,48 @@ module lzd_tile_tb;
     sink.period_high = 1'b0;
     sink.period_left = 6000;
     power_up(16, 6);
+
+    // Two blocks a lane go into free slots, so their write-window stalls
+    // come from the bank schedule alone
+    start_lanes(2, 0);
+    wait_lane_blocks(2);
+    read_stalls(stalls_free);
+    for (int n = 0; n < LANES; n++) begin
+      if (stalls_free[n] > 2 * BANK_STALLS) begin
+        fail($sformatf("STALLS_%0d reads %0d after two blocks into free slots, want at most %0d",
+                       n, stalls_free[n], 2 * BANK_STALLS));
+      end
+    end
+    $display("NOTE  two blocks into free slots: STALLS %0d %0d %0d %0d",
+             stalls_free[0], stalls_free[1], stalls_free[2], stalls_free[3]);
+
+    // The third blocks wait for busy slots, so every lane holds a word in
+    // every cycle until the output moves. Their short chunks leave the copy
+    // unit without a word in the cycle the window fills.
     start_lanes(lane_packet_count, 0);
+    wait_inputs_held(100);
+    first_start = cycle;
+    read_stalls(stalls_first);
+    first_end = cycle;
+    wait_cycles(1000);
+    last_start = cycle;
+    read_stalls(stalls_last);
+    last_end = cycle;
+    if (sink.beats_seen != 0) begin
+      fail("the output moved before the held-word count was read");
+    end
+    for (int n = 0; n < LANES; n++) begin
+      held = longint'(stalls_last[n] - stalls_first[n]);
+      if (held < last_start - first_end || held > last_end - first_start) begin
+        fail($sformatf("STALLS_%0d rose by %0d while the lane was held for %0d to %0d cycles",
+                       n, held, last_start - first_end, last_end - first_start));
+      end
+    end
+    $display("NOTE  held lanes: STALLS rose by %0d %0d %0d %0d in %0d to %0d cycles, by cycle %0d",
+             stalls_last[0] - stalls_first[0], stalls_last[1] - stalls_first[1],
+             stalls_last[2] - stalls_first[2], stalls_last[3] - stalls_first[3],
+             last_start - first_end, last_end - first_start, last_end);
+
     wait_output(sink.count);
     report_lanes();
     for (int n = 0; n < LANES; n++) begin
@@ -1124,7 +1225,7 @@ module lzd_tile_tb;
     case (test)
       "workload":     test_workload();
       "sizes":        run_stream("sizes", 30, 1, 10);
-      "malformed":    run_stream("malformed", 0, 1, 25);
+      "malformed":    run_stream("malformed", 0, 1, 25, "ends");
       "replicate":    run_stream("replicate", 40, 0, 0);
       "random":       run_stream("random", 15, 1, 30);
       "backpressure": test_backpressure();
