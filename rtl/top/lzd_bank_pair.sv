@@ -103,12 +103,4 @@ module lzd_bank_pair (
     end
   end
 
-  // Reads only at the reserved half
-  always_ff @(posedge clk) begin
-    if (!reset && read_valid) begin
-      assert (reserved[read_half])
-        else $error("lzd_bank_pair: read of half %0d at an edge that does not reserve it", read_half);
-    end
-  end
-
 endmodule

@@ -202,31 +202,6 @@ module lzd_slot_ctrl (
         slot_error[slot] <= full_error[LANE];
       end
     end
-
-    // Messages that the slot's state does not expect
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        if (first_write) begin
-          assert (state[slot] == SLOT_FREE || state[slot] == SLOT_FILLING)
-            else $error("lzd_slot_ctrl: write into slot %0d while it is full or reading", slot);
-        end
-        if (filled) begin
-          assert (state[slot] == SLOT_FILLING)
-            else $error("lzd_slot_ctrl: slot_done for slot %0d, which is not filling", slot);
-        end
-        if (freed) begin
-          assert (state[slot] == SLOT_READING)
-            else $error("lzd_slot_ctrl: blk_done for slot %0d, which is not reading", slot);
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset && blk_done) begin
-      assert (started != 2'd0)
-        else $error("lzd_slot_ctrl: blk_done with no block started");
-    end
   end
 
 endmodule

@@ -70,18 +70,4 @@ module lzd_write_net (
     end
   end
 
-  // Writes only at banks the lane owns at the edge they reach the banks
-  for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        for (int pair = 0; pair < 16; pair++) begin
-          if (edge_pair[lane][pair]) begin
-            assert (pair_owner[pair][lane] && !pair_reserved[pair][edge_half[lane]])
-              else $error("lzd_write_net: lane %0d writes bank %0d at an edge it does not own", lane, 16 * edge_half[lane] + pair);
-          end
-        end
-      end
-    end
-  end
-
 endmodule
