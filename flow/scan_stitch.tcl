@@ -8,6 +8,8 @@ set dbu         [$block getDefUnits]
 set core        [$block getCoreArea]
 set strip       [expr {round($scan_strip * $dbu)}]
 set link_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
 
 proc scan_flops_of {clock_name} {
   set flops {}
@@ -172,8 +174,11 @@ foreach domain $scan_chains {
       set tail_net [odb::dbNet_create $block "scan_link_${index}_end"]
       [$tail findITerm QN] connect $tail_net
     }
-    set buffer [odb::dbInst_create $block $link_master "scan_out_buffer_$index"]
+    # The last flop of a chain holds data with no reset, so scan_out is
+    # gated by scan_en and stays 0, never unknown, in functional mode
+    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm B] connect $scan_enable
     [$buffer findITerm Y] connect $out_net
     lassign [$tail getLocation] x y
     $buffer setLocation $x $y

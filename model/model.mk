@@ -51,3 +51,4 @@ model-check: $(MODEL_VENV)/installed
 # compressed packets depend on it.
 cases: $(MODEL_VENV)/installed
 	$(MODEL_PYTHON) tests/cases/generate.py
+	$(MODEL_PYTHON) tests/cases/generate_bench.py

@@ -22,6 +22,11 @@ sdc  = ["constraints/lzd_lane.shift.sdc"]
 name  = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
 
+# The bench runs the whole tile, whose banks need their model too
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
