@@ -33,10 +33,10 @@ ci-model:
 	if python3 model/check_mapping.py --broken > /dev/null; then \
 	  echo "the mapping check passed a broken mapping"; exit 1; fi
 
-# Lock, design and testbench at each level; mutants once the bench passes
+# Lock, design, testbench, coverage and mutants at each level
 ci-signoff:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench \
+	  signoff run signoff/$$level.toml -j 8 --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/signoff/$$level || exit 1; \
 	done
 

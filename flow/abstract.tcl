@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl: LEF abstract and timing view of a placed partition
+# abstract.tcl: early LEF abstract and timing view of a placed partition
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -19,5 +19,5 @@ estimate_parasitics -placement
 set_drive 0 [all_inputs]
 
 # Every layer that the partition uses is closed to the top, except at pins
-write_abstract_lef -bloat_occupied_layers $results/$level.lef
-write_timing_model -library_name $level -cell_name $level $results/$level.lib
+write_abstract_lef -bloat_occupied_layers $results/$level.place.lef
+write_timing_model -library_name $level -cell_name $level $results/$level.place.lib

@@ -60,8 +60,7 @@ estimate_parasitics -placement
 # Macro clocks on the register tree
 # ============================================================================
 
-# Tree nets that no clock gate has passed, by their driving pin. The tree
-# builder names its cells clkbuf and clkinv.
+# Tree nets that no clock gate has passed, by their driving pin
 proc ungated_tree_pins {root_net} {
   set found {}
   set nets [list $root_net]

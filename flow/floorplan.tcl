@@ -57,11 +57,26 @@ proc tracks_of {layer_name axis} {
 }
 
 # A macro moves by under half a pitch so that its signal pins on M4 and M5
-# lie on the tracks, as a mirrored one would not by itself
+# lie on the tracks, as a mirrored one would not by itself. The outer edge
+# of a pin on M4 also lies on an M5 track: a track through the pin, or one
+# just inside it, lets the router drop a via whose M4 enclosure reaches the
+# macro's own supply shapes 48 nm inside its edge.
+set pin_alignments {
+  {M4 y M4 centre}
+  {M5 x M5 centre}
+  {M4 x M5 edge}
+}
+
 proc align_to_tracks {inst} {
   lassign [$inst getLocation] x y
-  foreach {layer_name axis} {M4 y M5 x} {
-    lassign [tracks_of $layer_name $axis] origin step
+  set box [$inst getBBox]
+  set aligned {}
+  foreach rule $::pin_alignments {
+    lassign $rule layer_name axis track_layer anchor
+    if {$axis in $aligned} {
+      continue
+    }
+    lassign [tracks_of $track_layer $axis] origin step
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ne "SIGNAL"} {
@@ -69,8 +84,8 @@ proc align_to_tracks {inst} {
       }
       set layers {}
       foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend layers [[$box getTechLayer] getName]
+        foreach shape [$mpin getGeometry] {
+          lappend layers [[$shape getTechLayer] getName]
         }
       }
       if {$layer_name ni $layers} {
@@ -78,17 +93,22 @@ proc align_to_tracks {inst} {
       }
       set bbox [$iterm getBBox]
       if {$axis eq "y"} {
-        set centre [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        set point [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      } elseif {$anchor eq "centre"} {
+        set point [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      } elseif {[$bbox xMin] == [$box xMin]} {
+        set point [$bbox xMin]
       } else {
-        set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+        set point [$bbox xMax]
       }
-      set miss  [expr {($centre - $origin) % $step}]
+      set miss  [expr {($point - $origin) % $step}]
       set shift [expr {$miss > $step / 2 ? $step - $miss : -$miss}]
       if {$axis eq "y"} {
         incr y $shift
       } else {
         incr x $shift
       }
+      lappend aligned $axis
       break
     }
   }
@@ -154,8 +174,16 @@ proc expand_ports {patterns} {
   return $names
 }
 
-# Pins are spread evenly over the span, each on a track of its layer
+# Pins are spread evenly over the span, each on a track of its layer. A pin
+# on an inner edge of a polygon die (the notch) would touch the router's
+# blockage of the outside and break its end-of-line spacing, so it stands
+# one M5 pitch inside the edge.
 proc place_pin_group {edge layer_name position from to patterns} {
+  set die [$::block getDieArea]
+  set outer [dict get [list west [$die xMin] east [$die xMax] south [$die yMin] north [$die yMax]] $edge]
+  if {round($position * $::dbu) != $outer} {
+    set position [expr {$position + ($edge in {west south} ? 0.048 : -0.048)}]
+  }
   set axis   [expr {$edge in {west east} ? "y" : "x"}]
   lassign [tracks_of $layer_name $axis] origin pitch
   set origin [expr {$origin / double($::dbu)}]

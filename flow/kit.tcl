@@ -12,30 +12,83 @@ if {[info exists ::env(FLOW_BLOCKS)]} {
   set blocks [string trim $::env(FLOW_BLOCKS)]
 }
 
+# The history macro is read from a copy whose M4 obstruction also covers
+# the strip between its pins and its own supply shapes, as that of the bank
+# macro does. In the kit's view the strip is open, and the router ran wires
+# and vias into it that break the end-of-line rules against those shapes.
 proc kit_read_lefs {} {
   read_lef $::lef_dir/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $::lef_dir/fakeregfile_128x64.lef
+  read_lef $::env(FLOW_RESULTS)/../macros/fakeregfile_128x64.lef
   read_lef $::lef_dir/fakeram_256x64.lef
   foreach block $::blocks {
-    read_lef $::env(FLOW_RESULTS)/../$block/$block.lef
+    read_lef [kit_block_view $block lef]
   }
 }
 
-proc kit_read_libs {} {
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $::lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $::lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $::lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $::lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Partition views: the routed ones once every corner's timing view is
+# written, else those of placement, which have one corner only
+set block_views ""
+if {[info exists ::env(FLOW_BLOCK_VIEWS)]} {
+  set block_views [string trim $::env(FLOW_BLOCK_VIEWS)]
+}
+
+proc kit_routed_views {block} {
+  set folder $::env(FLOW_RESULTS)/../$block
+  foreach view [list $block.lef ${block}_SS.lib ${block}_TT.lib ${block}_FF.lib] {
+    if {![file exists $folder/$view]} {
+      return 0
+    }
   }
-  read_liberty $::lib_dir/fakeregfile_128x64.lib
-  read_liberty $::lib_dir/fakeram_256x64.lib
+  return 1
+}
+
+proc kit_block_view {block kind {corner SS}} {
+  set folder $::env(FLOW_RESULTS)/../$block
+  set routed [expr {$::block_views eq "routed" ||
+                    ($::block_views eq "" && [kit_routed_views $block])}]
+  if {!$routed} {
+    return $folder/$block.place.$kind
+  }
+  if {$kind eq "lef"} {
+    return $folder/$block.lef
+  }
+  return $folder/${block}_$corner.lib
+}
+
+# Liberty of one corner (SS, TT or FF); the macros have a typical view only
+proc kit_libs_of {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend files $::lib_dir/fakeregfile_128x64.lib $::lib_dir/fakeram_256x64.lib
   foreach block $::blocks {
-    read_liberty $::env(FLOW_RESULTS)/../$block/$block.lib
+    lappend files [kit_block_view $block lib $corner]
+  }
+  return $files
+}
+
+# One corner is read plainly, several each under its own name
+proc kit_read_libs {{corners SS}} {
+  if {[llength $corners] == 1} {
+    foreach file [kit_libs_of $corners] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_libs_of $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -46,6 +99,10 @@ proc kit_wire_values {} {
   # analysis, so the extraction rules' values are set here.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Clock trees are routed on M4 to M6, far below the platform's 51 ohm/um
+  # for clock wires, so the tree and its repairs are priced as M5.
+  set_wire_rc -clock -layer M5
 }
 
 # Repairs add no thin cells, no DFFHQx4, which has no scan twin, and no scan

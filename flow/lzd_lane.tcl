@@ -104,11 +104,13 @@ set pin_groups [list \
 
 # Rails on M1 and M2, M5 straps across the macros' M4 supply pins, and M6
 # straps that are the partition's supply pins. Each strap is a layer, width,
-# pitch of a VDD and VSS pair and offset of the first, in um.
+# pitch of a VDD and VSS pair and offset of the first, in um. A pitch of
+# 10.8 um left 0.93% of static drop on VSS at the lane's west edge, over
+# the 0.75% share, since the rails ran up to 6.8 um to a strap.
 set grid_rails    {M1 M2}
 set grid_straps   {
-  {M5 0.216 10.8 2.70}
-  {M6 0.576 10.8 2.70}
+  {M5 0.216 5.4 1.35}
+  {M6 0.288 5.4 1.35}
 }
 set grid_connects {
   {M1 M2}

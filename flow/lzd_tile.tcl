@@ -82,6 +82,13 @@ set top_layer      M7
 set supply_layers  {M1 M2 M5 M6 M7 M8 M9}
 set supply_pins    M9
 
+# Global-route capacity cuts by layer, none while routes close without them
+set layer_adjustments {}
+
+# A strip under this width between a partition and the die edge carries
+# only the partition's own pins across it, in um
+set edge_strip 3.0
+
 # ============================================================================
 # Partitions and banks
 # ============================================================================
@@ -229,6 +236,10 @@ set macro_grids {
 
 set place_density 0.55
 
+# Longest net from a partition output to a port, in um, that stays without
+# repair buffers
+set direct_reach 20.0
+
 # Clock, then the scan_in and scan_out indices of its chains; the
 # partitions' chains 0 to 11 are stitched inside them
 set scan_chains {
@@ -237,3 +248,17 @@ set scan_chains {
 }
 set scan_strip        5.4
 set scan_async_inputs {rst_n ring_rst_n}
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+
+# Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
+# tree net that clocks its SRAM about macro_clock_lead ahead of the mean
+# register at SS, within macro_clock_reach um of the gate.
+set clock_slew         50
+set clock_skew         25
+set macro_clock_lead   50
+set macro_clock_reach  100
+set setup_margin       10
+set hold_margin        6

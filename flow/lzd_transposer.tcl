@@ -34,6 +34,9 @@ set top_layer      M6
 set supply_layers  {M1 M2 M5 M6}
 set supply_pins    M6
 
+# Global-route capacity cuts by layer, none while routes close without them
+set layer_adjustments {}
+
 # ============================================================================
 # Macros
 # ============================================================================
@@ -86,8 +89,8 @@ set pin_groups [list \
 # The same rails and straps as the lane, with the M6 straps as supply pins
 set grid_rails    {M1 M2}
 set grid_straps   {
-  {M5 0.216 10.8 2.70}
-  {M6 0.576 10.8 2.70}
+  {M5 0.216 5.4 1.35}
+  {M6 0.288 5.4 1.35}
 }
 set grid_connects {
   {M1 M2}
@@ -108,3 +111,17 @@ set scan_chains {
 }
 set scan_strip        5.4
 set scan_async_inputs {}
+
+# ============================================================================
+# Clock tree and timing repair
+# ============================================================================
+
+# Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
+# tree net that clocks its SRAM about macro_clock_lead ahead of the mean
+# register at SS, within macro_clock_reach um of the gate.
+set clock_slew         50
+set clock_skew         25
+set macro_clock_lead   50
+set macro_clock_reach  40
+set setup_margin       10
+set hold_margin        6

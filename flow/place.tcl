@@ -14,6 +14,69 @@ read_db $results/1_floorplan.odb
 read_sdc $::env(FLOW_SDC)
 kit_timing_setup
 
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ============================================================================
+# Partition pins at the ports
+# ============================================================================
+
+# A net that drives a port from a partition output within direct_reach um
+# stays a plain wire. The partition buffers its own outputs, and a repair
+# buffer could stand only beside the partition and drag the wire along the
+# die edge. Nets into partition inputs stay open to hold repair.
+set direct_nets 0
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  set iterms [$net getITerms]
+  if {[llength $bterms] != 1 || [llength $iterms] != 1 ||
+      [[[[lindex $iterms 0] getInst] getMaster] getName] ni $blocks ||
+      [[lindex $iterms 0] getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set port_box [[lindex $bterms 0] getBBox]
+  set pin_box  [[lindex $iterms 0] getBBox]
+  set reach [expr {(abs([$port_box xMin] - [$pin_box xMin]) +
+                    abs([$port_box yMin] - [$pin_box yMin])) / double($dbu)}]
+  if {$reach <= $direct_reach} {
+    $net setDoNotTouch 1
+    incr direct_nets
+  }
+}
+puts "place: $direct_nets nets join ports straight to partition pins"
+
+# ============================================================================
+# Pin channels
+# ============================================================================
+
+# The placer packs the channel between two facing macros with the logic that
+# reads them, and the router then has too few tracks left at the pins. A
+# partial blockage holds each channel to channel_density percent while the
+# cells are spread, and is taken away before they are legalized.
+set channels {}
+if {[info exists channel_density]} {
+  set facing {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $pin_facing} {
+      lappend facing [$inst getBBox]
+    }
+  }
+  set widest    [expr {round(($pin_clearance + 2 * $macro_halo + $site_width) * $dbu)}]
+  set narrowest [expr {round((2 * $macro_halo + $site_width) * $dbu)}]
+  foreach west $facing {
+    foreach east $facing {
+      set gap  [expr {[$east xMin] - [$west xMax]}]
+      set low  [expr {max([$west yMin], [$east yMin])}]
+      set high [expr {min([$west yMax], [$east yMax])}]
+      if {$gap > $narrowest && $gap <= $widest && $high > $low} {
+        set channel [odb::dbBlockage_create $block [$west xMax] $low [$east xMin] $high]
+        $channel setMaxDensity $channel_density
+        lappend channels $channel
+      }
+    }
+  }
+}
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -28,6 +91,9 @@ source $flow_dir/scan_stitch.tcl
 # ============================================================================
 
 global_placement -timing_driven -density $place_density
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, and still needs its tree

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# eco.tcl: timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level    $::env(FLOW_LEVEL)
+set results  $::env(FLOW_RESULTS)
+source $flow_dir/kit.tcl
+source $flow_dir/$level.tcl
+source $flow_dir/report.tcl
+source $flow_dir/routing.tcl
+
+set corners {SS FF}
+kit_read_lefs
+kit_read_libs $corners
+read_db $results/4_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+kit_timing_setup
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+set reports $results/5_eco
+set block   [ord::get_db_block]
+
+# ============================================================================
+# Repairs
+# ============================================================================
+
+set misses 0
+foreach corner $corners {
+  foreach side {max min} {
+    if {[lindex [corner_slacks $corner $side] 0] < 0} {
+      incr misses
+    }
+  }
+}
+
+# Cells as routed, to find those that the repair adds, resizes or moves
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+if {$misses} {
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Only new and resized cells move while the repair is legalized
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Every net on a new, resized or moved cell is routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [dict size $touched] nets routed again"
+  lassign [route_clean $reports.drc.rpt [lindex [split $signal_layers -] 0] $top_layer 2 3] \
+    violations edge_markers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  puts "eco: setup and hold are met at every corner, nothing to repair"
+  lassign [route_markers $results/4_route.drc.rpt] violations nets edge_markers
+}
+
+write_db $results/5_eco.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports.timing.rpt
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports.hold.rpt
+stage_summary $reports.summary.txt eco $corners
+set summary [open $reports.summary.txt a]
+puts $summary [format "%-24s %d" router_violations $violations]
+puts $summary [format "%-24s %d" inner_edge_markers $edge_markers]
+close $summary
