@@ -50,3 +50,31 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous resets at the tile ports, each synchronized by three flip-flops in its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "four-phase request and acknowledge between ring_clk and clk, three flip-flops each way"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset_sync.reset"]
+reason = "the ring reset clears the core half of the ring handshake through three flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.read_hold"]
+to     = ["u_ring_node.frame"]
+reason = "read data held in the core domain from the acknowledge until the request falls, taken once the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.frame"]
+to     = ["u_ring_node.count_enable", "u_ring_node.g_counter[*].clear", "u_ring_node.read_hold"]
+reason = "address, kind and write data held in the ring domain while the request is up, used once the synchronized request is seen"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.scan_out", "u_transposer.scan_out"]
+to     = ["scan_out"]
+reason = "each partition gates its scan outputs with scan_en, so they hold 0 in functional mode"

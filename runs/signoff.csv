@@ -1,0 +1,27 @@
+name,figure,value
+lzd_lane,bench_sustained_bytes_per_cycle,31.148
+lzd_lane,cell_area_um2,2836.83
+lzd_lane,core_area_um2,7999.17
+lzd_lane,die_area_um2,8403.91
+lzd_lane,excepted_endpoints,0
+lzd_lane,exceptions,2
+lzd_lane,hold_slack_ns,0.009759
+lzd_lane,period_ns,1
+lzd_lane,power_mw,16.2289
+lzd_lane,setup_slack_ns,0.033229
+lzd_lane,synth_cells,14946
+lzd_lane,timed_endpoints,17098
+lzd_lane,wire_length_um,136602
+lzd_transposer,bench_sustained_bytes_per_cycle,31.148
+lzd_transposer,cell_area_um2,4990.09
+lzd_transposer,core_area_um2,9095.12
+lzd_transposer,die_area_um2,9520.16
+lzd_transposer,excepted_endpoints,0
+lzd_transposer,exceptions,2
+lzd_transposer,hold_slack_ns,0.004076
+lzd_transposer,period_ns,1
+lzd_transposer,power_mw,4.48897
+lzd_transposer,setup_slack_ns,0.051016
+lzd_transposer,synth_cells,19397
+lzd_transposer,timed_endpoints,33122
+lzd_transposer,wire_length_um,285940
