@@ -6,6 +6,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# The kit's platform files, where the machine does not set them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 LEVELS     := lzd_lane lzd_transposer lzd_tile
 PARTITIONS := lzd_lane lzd_transposer
 CI_OUT     := build/ci
