@@ -398,7 +398,9 @@ class Netlist:
                         found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif self.layout["components"][inst]["master"].startswith(("BUF", "INV", "HB")):
+                elif (self.layout["components"][inst]["master"].startswith(("BUF", "INV", "HB"))
+                      or (inst.startswith("scan_out_gate_") and pin == "A")):
+                    # A chain ends on its AND gate with scan_en before scan_out
                     outputs = [p for p, d in self.master(inst)["pins"].items()
                                if d["direction"] == "OUTPUT"]
                     if outputs and (inst, outputs[0]) in self.pin_net:
