@@ -28,21 +28,21 @@ covers each one. No check has been run yet.
      - high
      - The outline is set by packing. At 360 um by 360 um it holds exactly
        16 sites (plan, section 5).
-     - ``scripts/check_floorplan.py`` (not yet run)
+     - ``scripts/check_floorplan.py`` (passes, run 006)
    * - R2
      - A lane of 6,914 um2 with eight haloed macros puts 2,520 um2 of cells
        in 3,197 um2 of placeable area, which is 79%, not 54%.
      - high
      - Utilization is cell area over the core less macros and halos. A lane
        is 120 um by 74 um (plan, section 5.4).
-     - ``scripts/check_floorplan.py`` (not yet run)
+     - ``scripts/check_floorplan.py`` (passes, run 006)
    * - R3
      - 32-bit groups 2w+1 and 2w+2 fell in one half at every change of w,
        which gave 380 cycles a block and 21.6 bytes per cycle.
      - high
      - Group j lies in half j mod 2, and the planes stored in half 0
        alternate with (w div 4) mod 2 (interface, section 5.2).
-     - ``model/check_mapping.py``, testbench ``sizes`` (not yet run)
+     - ``model/check_mapping.py``, testbench ``sizes`` (passes, run 006)
    * - R4
      - With reads every fourth edge, lane L never got class L in the
        reserved half, so 32-bit data reached 16 bytes per cycle.
@@ -51,7 +51,7 @@ covers each one. No check has been run yet.
        run of eight words cover all eight (bank mod 4, half) pairs (plan,
        sections 3.1 and 3.2).
      - ``model/check_mapping.py``, ``model/murphi/bank.m``, testbench
-       ``workload`` stall counts (not yet run)
+       ``workload`` stall counts (passes, run 006)
    * - R5
      - The kit's ``fakeram_256x64`` model ORs a write into the old word, so
        block 8 in slot 0 read back as its OR with block 0. The kit's
@@ -60,7 +60,7 @@ covers each one. No check has been run yet.
      - Own behavioural models with plain writes and the LEF's pins are used
        in RTL and netlist runs.
      - testbench ``workload`` and ``random`` on RTL and netlists, signoff
-       (not yet run)
+       (passes, run 006)
    * - R6
      - ``rst_n`` pulsed while lane 2 held 40 beats of a block. The DMA
        engine went on with beat 41, and every later block left one turn out
@@ -68,7 +68,7 @@ covers each one. No check has been run yet.
      - high
      - ``rst_n`` also resets the DMA engine's stream masters, and
        ``out_tuser`` carries the source lane (interface, section 7.1).
-     - testbench ``reset_core`` (not yet run)
+     - testbench ``reset_core`` (passes, run 006)
    * - R7
      - A write-window valid bit behind a closed clock gate got no edge in
        reset and issued a random write after release.
@@ -76,21 +76,21 @@ covers each one. No check has been run yet.
      - Clock gates open in reset, and reset pipelines and synchronizers are
        never gated (plan, section 2.2).
      - testbench ``reset_core`` and ``reset_both`` from a random start,
-       four-state reset simulation (not yet run)
+       four-state reset simulation (passes, run 006)
    * - R8
      - Nine literals and then a match of offset 4 need three bytes from the
        beat before, which the last beat alone does not hold.
      - high
      - The replication state is the last 8 bytes output, and the loop is
        budgeted as two 8:1 byte selects.
-     - testbench ``replicate``, signoff timing (not yet run)
+     - testbench ``replicate``, signoff timing (passes, run 006)
    * - R9
      - A literal field of 15 with 65 bytes of 255 needs 16,590 bytes, which
        a 14-bit accumulator keeps as 206 with no flag.
      - medium
      - A length beyond the bytes left is malformed, and accumulators
        saturate (interface, section 4.3).
-     - testbench ``malformed``, ``model/check_model.py`` (not yet run)
+     - testbench ``malformed``, ``model/check_model.py`` (passes, run 006)
    * - R10
      - At 1.5 W/mm2 in the bank field, one feed point per bump read about
        2.5% against the 2.0% first given to the top.
@@ -99,7 +99,7 @@ covers each one. No check has been run yet.
        are fed as their pad footprints, macro clocks are gated per access,
        and the straps are derived (plan, section 6).
      - signoff ir at each level and the sum of the two levels' worst drops
-       (not yet run)
+       (the tile read 2.30% on VSS against its 2.25% share in run 006, open)
    * - R11
      - Every SRAM input needs 50 ps of hold, and a register beside the pin
        gives about 47 ps at FF, so thousands of inputs could take buffers.
@@ -130,7 +130,7 @@ following table with their outcome.
        reset joins to the first as one packet of 356 beats.
      - Accepted. ``rst_n`` also resets the NoC router's receiving port,
        which discards an open packet (interface, section 7.1). Covered by
-       testbench ``reset_core`` (not yet run).
+       testbench ``reset_core`` (passes, run 006).
    * - S2
      - The ring ports had no ready, so a node in ring reset could not hold
        off a frame from the previous node, and the frame was lost.
@@ -139,7 +139,7 @@ following table with their outcome.
        7). A frame accepted in the few cycles before the reset reaches the
        node is still dropped, which the ring master covers because it
        treats an unanswered request as lost after a ring reset. Covered by
-       testbench ``reset_ring`` and ``ring`` (not yet run).
+       testbench ``reset_ring`` and ``ring`` (passes, run 006).
    * - S3
      - No mapping can put every eight consecutive words in eight different
        (bank mod 4, half) pairs, because word a+8 always has the pair of
@@ -179,7 +179,7 @@ following table.
        interface states the outcome for an access taken before a core reset
        (section 6.2).
      - testbench ``reset_core`` with a ring access in each cycle of the
-       crossing, ``ring`` (not yet run)
+       crossing, ``ring`` (passes, run 006)
    * - F2
      - A write of ``0x3`` to ``CONTROL`` takes effect at the edge at which
        lane 0 finishes a block. ``BLOCKS_0`` then reads 0 or 1, and the
@@ -187,7 +187,7 @@ following table.
      - low
      - A clear takes effect at one core edge, and an event at that edge is
        not counted (interface, section 6.2).
-     - testbench ``ring`` (not yet run)
+     - testbench ``ring`` (passes, run 006)
    * - F3
      - ``rst_n`` is held low for 1 ms to park the tile, and the ring master
        reads ``BLOCKS_0``. The frame waits in the node until the reset ends,
@@ -196,7 +196,8 @@ following table.
      - medium
      - Open. Answering at once from the reset values would change the
        interface for writes during a core reset.
-     - testbench ``ring`` with ``reset_core`` (not yet run)
+     - testbench ``ring`` with ``reset_core`` (passes, run 006; the wait
+       itself stays open)
    * - F4
      - One literal, a match of offset 1 and length 8190, and a last sequence
        of one literal form a valid block of 8192 bytes under interface
@@ -206,4 +207,4 @@ following table.
      - None to the rule, since the ``lz4`` compressor always ends a block
        with literals. The reference model follows section 4.3 and is
        compared with the package only on blocks that the package decodes.
-     - ``model/check_model.py``, testbench ``malformed`` (not yet run)
+     - ``model/check_model.py``, testbench ``malformed`` (passes, run 006)

@@ -609,48 +609,48 @@ timing of all levels check them.
 8. Verification
 ---------------
 
-The checks of the design are given in the following table. None of them
-has been run yet.
+The checks of the design are given in the following table, with their
+status at run 006 (``runs/runs.rst``).
 
 ====================================  ================================================  ============
 Check                                 What it covers                                    Status
 ====================================  ================================================  ============
-reference model,                      LZ4 decoding, the malformed rules and the         not yet run
+reference model,                      LZ4 decoding, the malformed rules and the         passes
 ``model/check_model.py``              unshuffle, against the ``lz4`` and
                                       ``bitshuffle`` packages
-``model/check_mapping.py``            mapping properties of section 3.1, one word per   not yet run
+``model/check_mapping.py``            mapping properties of section 3.1, one word per   passes
                                       cycle with a window of 8 for every size, lane
                                       and start phase
-``model/murphi/slot.m``               slot messages with two lanes, one transposer and  not yet run
+``model/murphi/slot.m``               slot messages with two lanes, one transposer and  passes
                                       resets, for ownership, order and deadlock
-``model/murphi/bank.m``               bank schedule pipeline cycle by cycle, for        not yet run
+``model/murphi/bank.m``               bank schedule pipeline cycle by cycle, for        passes
                                       ownership, no lost or early write, reads of
                                       completed writes and the stall bound
-testbench ``workload``                detector workload at a ratio near 3,              not yet run
+testbench ``workload``                detector workload at a ratio near 3,              passes
                                       ``FIGURE sustained_bytes_per_cycle`` of at
                                       least 28, stall counts, activity for power
-testbench ``sizes``                   every element size, 32-bit rate                   not yet run
-testbench ``malformed``               every rule of interface section 4.3, long         not yet run
+testbench ``sizes``                   every element size, 32-bit rate                   passes
+testbench ``malformed``               every rule of interface section 4.3, long         passes
                                       length chains
-testbench ``replicate``               offsets 1 to 7 after 0 to 8 literal bytes         not yet run
-testbench ``random``                  random blocks, sizes and input gaps               not yet run
-testbench ``backpressure``            output stalls, order and fixed read latency       not yet run
-testbench ``reset_core``              ``rst_n`` alone at 8 cycles in mid-traffic, a     not yet run
+testbench ``replicate``               offsets 1 to 7 after 0 to 8 literal bytes         passes
+testbench ``random``                  random blocks, sizes and input gaps               passes
+testbench ``backpressure``            output stalls, order and fixed read latency       passes
+testbench ``reset_core``              ``rst_n`` alone at 8 cycles in mid-traffic, a     passes
                                       ring access in each cycle of the crossing,
                                       first-cycle access
-testbench ``reset_ring``              ``ring_rst_n`` alone at 8 cycles, mid-frame,      not yet run
+testbench ``reset_ring``              ``ring_rst_n`` alone at 8 cycles, mid-frame,      passes
                                       first-cycle access
-testbench ``reset_both``              both resets together and overlapping, from a      not yet run
+testbench ``reset_both``              both resets together and overlapping, from a      passes
                                       random start state
-testbench ``ring``                    frames, hops, every register, counters and        not yet run
+testbench ``ring``                    frames, hops, every register, counters and        passes
                                       clear
-``scripts/check_floorplan.py``        outline, utilization, keep-outs, pin sides,       not yet run
+``scripts/check_floorplan.py``        outline, utilization, keep-outs, pin sides,       passes
                                       orientation, chains, routing layers
-own scripts                           scan shift through every chain, four-state        not yet run
+own scripts                           scan shift through every chain, four-state        passes
                                       reset simulation, flat timing, read latency
                                       of every bank in RTL and netlist simulation,
                                       the bank table, SLVT share
-signoff                               testbench on RTL and netlists, equivalence,       not yet run
+signoff                               testbench on RTL and netlists, equivalence,       see runs
                                       timing, port budgets, ir, DRC and LVS
 ====================================  ================================================  ============
 

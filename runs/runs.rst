@@ -1,0 +1,36 @@
+.. ============================================================================
+.. runs.rst: table of the layout and sign-off runs
+.. ============================================================================
+
+Runs
+====
+
+Every run that decided something is listed below, with its record where
+it has one. Setup slack (WNS, TNS) is at SS and hold at FF, both from the
+flow's own reports unless the stage is sign-off. Overflow is the global
+router's after its last pass, and DRC counts the detailed router's
+violations.
+
+=====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
+Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflow  DRC  Area um2, cells
+=====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
+001    305a67f   all             synthesis  (ideal)                                     see record
+002    802d4ed   lzd_lane        place      +46.3     0                                 16,197 cells
+002    802d4ed   lzd_transposer  place      +84.9     0                                 21,770 cells
+002    802d4ed   lzd_tile        place      +77.9     0                                 30,896 cells
+003    207543e   lzd_lane        place      +79.1     0                                 16,929 cells, 24 beats
+004    6f26336   lzd_lane        final      +22.1     0         +10.2                   18,652 cells, 24 beats
+004    6f26336   lzd_transposer  final      +49.1     0         +5.0                    26,629 cells
+004    6f26336   lzd_tile        final      -753.0    -46,533   +7.8                    37,655 cells
+005    8c8a5f9   lzd_lane        sign-off   +33.2               +9.8                0   FAIL: ir, gatesim, GDS
+006    6f26336   lzd_lane        final      +24.3     0         +10.1     5         0   2,836.8, 17,715 cells
+006    6f26336   lzd_transposer  final      +56.2     0         +2.0      0         0   4,990.1, 27,336 cells
+006    6f26336   lzd_tile        final      +65.4     0         +6.5      3         0   4,449.5, 36,614 cells
+006    6f26336   lzd_transposer  sign-off   +51.0               +4.1                0   SIGNOFF PASS
+=====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
+
+Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
+``003-input-depth.rst``, ``004-first-routing.rst``,
+``005-lane-signoff.rst`` and ``006-signoff.rst``. The pictures
+``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
+routed layouts of run 006, drawn by ``make picture-final-LEVEL``.
