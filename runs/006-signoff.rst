@@ -26,7 +26,8 @@ Level           Verdict       Setup ns  Hold ns  IR drop   Open or failed
 ==============  ============  ========  =======  ========  ============================
 lzd_lane        OPEN          +0.033    +0.010   0.29%     mutants (25 of 30, bar 26)
 lzd_transposer  PASS          +0.051    +0.004   0.25%     none
-lzd_tile        FAIL          see below
+lzd_tile        FAIL          +0.049    +0.011   2.01%     drc, electrical,
+                                                           constrained, levels
 ==============  ============  ========  =======  ========  ============================
 
 The strap change took the lane's drop from 0.93% to 0.29%, and the GDS of
@@ -37,20 +38,30 @@ buffer between), constrained (the twelve ``scan_out`` ports of the
 partitions' chains are unconstrained, since the partitions' timing views
 carry no arc to a gated scan output), drc and lvs (a GDS streamed before
 the last database), and levels (the partitions' runs had judged an earlier
-stream of the same layouts). The own checks on these layouts are listed
+stream of the same layouts).
+
+The tile was then streamed again and rebuilt in order by make, and a second
+whole run passed ir (2.01% against 2.25%), lvs, gatesim, mutants, slack,
+clocks and 19 other checks. It failed drc on two M4 rules that stock blocks
+do not break (``rule/M4.S.2``, 8 markers, and ``rule/M4.W.3``, 680), the
+port buffers and a slew of 0.332 ns against 0.32 on 39 scan-enable pins,
+the unconstrained scan outputs, and levels, since make had streamed the
+partitions' GDS again after their own runs. The sum of the worst drops of
+the lane and the tile is 2.30% against 3% (``make ir-sum``). Each miss
+stands in ``signoff/pending``. The own checks on these layouts are listed
 below.
 
-================================  ============================================
-Check                             Result
-================================  ============================================
-flat timing, SS and FF, func      setup +24.3 ps, hold +6.8 ps, pass
-and shift
-bank table                        32 banks, read-path setup slack 162 ps or
-                                  more, pass (``doc/bank_table.rst``)
-read latency, RTL and netlist     6 cycles for all 32 banks, pass
-four-state reset, RTL and netlist control outputs known from the first edge
-                                  after each reset, pass
-scan shift, every level           2, 4 and 16 chains shift, pass
-targets                           one channel of 71.6 um between lane 1 and
-                                  the transposer, over 12 um, fail
-================================  ============================================
+==================================  ============================================
+Check                               Result
+==================================  ============================================
+flat timing, SS and FF, func and    setup +24.3 ps, hold +6.8 ps, pass
+shift
+bank table                          32 banks, read-path setup slack 162 ps or
+                                    more, pass (``doc/bank_table.rst``)
+read latency, RTL and netlist       6 cycles for all 32 banks, pass
+four-state reset, RTL and netlist   control outputs known from the first edge
+                                    after each reset, pass
+scan shift, every level             2, 4 and 16 chains shift, pass
+targets                             one channel of 71.6 um between lane 1 and
+                                    the transposer, over 12 um, fail
+==================================  ============================================

@@ -23,10 +23,13 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 004    6f26336   lzd_transposer  final      +49.1     0         +5.0                    26,629 cells
 004    6f26336   lzd_tile        final      -753.0    -46,533   +7.8                    37,655 cells
 005    8c8a5f9   lzd_lane        sign-off   +33.2               +9.8                0   FAIL: ir, gatesim, GDS
-006    6f26336   lzd_lane        final      +24.3     0         +10.1     5         0   2,836.8, 17,715 cells
-006    6f26336   lzd_transposer  final      +56.2     0         +2.0      0         0   4,990.1, 27,336 cells
-006    6f26336   lzd_tile        final      +65.4     0         +6.5      3         0   4,449.5, 36,614 cells
-006    6f26336   lzd_transposer  sign-off   +51.0               +4.1                0   SIGNOFF PASS
+006    7004a2b   lzd_lane        final      +24.3     0         +10.1     5         0   2,836.8, 17,715 cells
+006    7004a2b   lzd_transposer  final      +56.2     0         +2.0      0         0   4,990.1, 27,336 cells
+006    7004a2b   lzd_tile        final      +46.0     0         +10.0     3         0   4,435.2, 34,679 cells
+006    7004a2b   lzd_transposer  sign-off   +51.0               +4.1                0   SIGNOFF PASS
+006    7004a2b   lzd_lane        sign-off   +33.2               +9.8                0   SIGNOFF OPEN: mutants
+006    7004a2b   lzd_tile        sign-off   +48.5               +10.9               0   FAIL: drc, electrical,
+                                                                                        constrained, levels
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,

@@ -13,19 +13,19 @@ lzd_lane,synth_cells,14946
 lzd_lane,timed_endpoints,17098
 lzd_lane,wire_length_um,136602
 lzd_tile,bench_sustained_bytes_per_cycle,31.148
-lzd_tile,cell_area_um2,4440.5
+lzd_tile,cell_area_um2,4435.16
 lzd_tile,core_area_um2,140026
 lzd_tile,die_area_um2,141648
 lzd_tile,excepted_endpoints,332
 lzd_tile,exceptions,14
-lzd_tile,hold_slack_ns,0.008634
+lzd_tile,hold_slack_ns,0.010876
 lzd_tile,max_delays_ns,1
 lzd_tile,period_ns,1
-lzd_tile,power_mw,145.213
-lzd_tile,setup_slack_ns,0.049467
+lzd_tile,power_mw,80.3366
+lzd_tile,setup_slack_ns,0.048533
 lzd_tile,synth_cells,15914
 lzd_tile,timed_endpoints,27906
-lzd_tile,wire_length_um,520952
+lzd_tile,wire_length_um,521590
 lzd_transposer,bench_sustained_bytes_per_cycle,31.148
 lzd_transposer,cell_area_um2,4990.09
 lzd_transposer,core_area_um2,9095.12
