@@ -317,20 +317,24 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_design
+# scan_en is held by case analysis, and its tree still needs repair
+repair_design -case_ports
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # ============================================================================
 # Port buffers
 # ============================================================================
 
-# Sign-off wants a buffer between every switching port and the logic. Hold
-# repair has put one on most inputs, a partition's port has its own inside,
+# Sign-off wants a buffer between every switching port and the logic, and
+# counts a partition's pin as logic. Hold repair has put one on most inputs,
 # and each other port gets one by its pin. Buffer and port net are kept from
 # later setup repair, which takes out buffers and hangs loads on the port.
+# A port driven straight by a partition output (a net kept whole since
+# placement) is left as it is: the rows beside the partition's pins lie in
+# its halo, so a buffer would land far away and drag the wire along the die
+# edge.
 proc is_buffer {pin} {
-  set cell_name [get_property [get_cells -of_objects $pin] ref_name]
-  return [expr {[regexp {^(BUF|HB)} $cell_name] || ![string match *_ASAP7_75t_* $cell_name]}]
+  return [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
@@ -338,7 +342,7 @@ set port_buffers 0
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set net [get_nets -quiet -of_objects $port]
-  if {$name in $clock_ports || ![llength $net]} {
+  if {$name in $clock_ports || ![llength $net] || [[[$block findBTerm $name] getNet] isDoNotTouch]} {
     continue
   }
   if {[get_property $port direction] eq "input"} {
@@ -355,11 +359,13 @@ foreach port [get_ports *] {
   if {!$unbuffered} {
     continue
   }
-  set pin_box [[$block findBTerm $name] getBBox]
+  set bterm   [$block findBTerm $name]
+  set pin_box [$bterm getBBox]
   set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits]}] \
                      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]]
-  set_dont_touch [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+  set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -location $location \
     -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
   set_dont_touch [get_nets -of_objects $port]
   incr port_buffers
 }

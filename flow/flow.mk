@@ -138,14 +138,11 @@ $(call flow_results,$(1))/5_eco.odb: flow/eco.tcl flow/routing.tcl $(call STAGE_
 	  || (tail -40 $$(@D)/5_eco.log; exit 1)
 	cat $$(@D)/5_eco.summary.txt
 
-$(call flow_results,$(1))/6_final.odb: flow/finish.tcl $(call STAGE_SCRIPTS,$(1)) \
-    $(call flow_routed,$(1))
+$(foreach file,odb def v spef,$(call flow_results,$(1))/6_final.$(file)) &: \
+    flow/finish.tcl $(call STAGE_SCRIPTS,$(1)) $(call flow_routed,$(1))
 	$(call flow_env,$(1)) $(PNR) flow/finish.tcl >$$(@D)/6_final.log 2>&1 \
 	  || (tail -40 $$(@D)/6_final.log; exit 1)
 	cat $$(@D)/6_final.summary.txt
-
-$(call flow_results,$(1))/6_final.def $(call flow_results,$(1))/6_final.v \
-$(call flow_results,$(1))/6_final.spef: $(call flow_results,$(1))/6_final.odb
 
 # Standard cells take their layouts from the kit, partitions from their own
 # final GDS, and the SRAMs, which the kit ships without layout, stay black

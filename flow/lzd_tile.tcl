@@ -85,10 +85,6 @@ set supply_pins    M9
 # Global-route capacity cuts by layer, none while routes close without them
 set layer_adjustments {}
 
-# A strip under this width between a partition and the die edge carries
-# only the partition's own pins across it, in um
-set edge_strip 3.0
-
 # ============================================================================
 # Partitions and banks
 # ============================================================================
@@ -237,8 +233,8 @@ set macro_grids {
 set place_density 0.55
 
 # Longest net from a partition output to a port, in um, that stays without
-# repair buffers
-set direct_reach 20.0
+# repair buffers: under 3 um no row lies outside the partition's 2 um halo
+set direct_reach 3.0
 
 # Clock, then the scan_in and scan_out indices of its chains; the
 # partitions' chains 0 to 11 are stitched inside them

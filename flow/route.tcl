@@ -30,33 +30,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A partition that stands a step from the die edge leaves a strip that its
-# own pins must cross straight to the edge ports. The global router would
-# pack detours round the partition into it, so the layers that run along
-# the strip get no capacity there.
-set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
-set die   [$block getDieArea]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $blocks} {
-    continue
-  }
-  set box [$inst getBBox]
-  set sides [list \
-    south [expr {[$box yMin] - [$die yMin]}] [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] {M2 M4 M6} \
-    north [expr {[$die yMax] - [$box yMax]}] [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]] {M2 M4 M6} \
-    west  [expr {[$box xMin] - [$die xMin]}] [list [$die xMin] [$box yMin] [$box xMin] [$box yMax]] {M3 M5 M7} \
-    east  [expr {[$die xMax] - [$box xMax]}] [list [$box xMax] [$box yMin] [$die xMax] [$box yMax]] {M3 M5 M7}]
-  foreach {side gap region layers} $sides {
-    if {$gap > 0 && $gap < round($edge_strip * $dbu)} {
-      set microns [lmap value $region {expr {$value / double($dbu)}}]
-      foreach layer $layers {
-        set_global_routing_region_adjustment $microns -layer $layer -adjustment 1.0
-      }
-    }
-  }
-}
-
 # Overflow stops the run here, before repairs build on a route that the
 # detailed router cannot finish.
 global_route -congestion_report_file $reports.congestion.rpt -verbose
@@ -70,7 +43,9 @@ report_worst_slack -min -digits 1
 # Repair on global routes
 # ============================================================================
 
-repair_design
+# Extracted wires gave the scan_en tree 4% more slew than global routes
+# did, so a tenth of each slew limit is kept in hand
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
