@@ -36,4 +36,8 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``003-input-depth.rst``, ``004-first-routing.rst``,
 ``005-lane-signoff.rst`` and ``006-signoff.rst``. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed layouts of run 006, drawn by ``make picture-final-LEVEL``.
+routed layouts, drawn by ``make picture-final-LEVEL``. The partitions'
+are those of run 006. The tile's was drawn from its rebuild after the
+scan-enable repair of the commit that follows run 006, which reached
++59.2 ps at SS and +9.8 ps of hold at FF in the flow's report and has had
+no whole sign-off run.
