@@ -22,9 +22,31 @@ include scripts/checks.mk
 
 .PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-model place
 
-all: place
+# Hand-off: every level's GDS, the partitions' LEF, Liberty, netlist and
+# SPEF, and the tile's netlist and SPEF; the SDCs are in constraints/
+all: final-lzd_tile views-lzd_lane views-lzd_transposer
 
 place: $(addprefix place-,$(LEVELS))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level to GDS, the whole sign-off of each in order, then the own
+# checks on the signed layouts; every step runs, and any failure fails
+SIGNOFF_CHECKS := flat-timing bank-table check-targets ir-sum check-latency-rtl \
+                  check-latency-netlist check-reset-x $(addprefix check-scan-,$(LEVELS))
+
+.PHONY: signoff
+signoff: all
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check TEST_STAGE=6_final CHECKS_STAGE=signoff || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
