@@ -84,3 +84,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_bytes_per_cycle"
 min = 28.0
+
+# Outline frozen with the RTL: an L in a 380.16 um by 372.60 um box
+[[goal]]
+figure = "die_area_um2"
+max = 141648.0
