@@ -35,6 +35,9 @@ set column_gap      5.0
 set input_strip     9.5
 set lane_channel    8.0
 set notch_gap       6.0
+set arm_rise        2.0
+set south_rows      6
+set north_pair_rows 2
 set edge_gap        2.0
 
 set transposer_x  [expr {$pair_margin + 2 * $pair_width + $return_channel}]
@@ -93,7 +96,7 @@ set layer_adjustments {}
 # logic halves and write pins face the tile's middle. Lanes 2 and 3 fill the
 # east arm unmirrored, with their input pins at the north end by the notch.
 set lane_x_north [expr {$half_width - $notch_gap - $lane_width}]
-set lane1_y      [expr {$half_height + $notch_gap}]
+set lane1_y      [expr {$half_height + $arm_rise}]
 set lane0_y      [expr {$lane1_y + $lane_height + $lane_channel}]
 set lane2_y      [expr {$half_height - $notch_gap - $lane_height}]
 set lane3_y      [expr {$lane2_y - $lane_channel - $lane_height}]
@@ -103,21 +106,39 @@ set lane_places [list \
   [list 2 $east_lane_x  $lane2_y R0] \
   [list 3 $east_lane_x  $lane3_y R0] \
 ]
-set transposer_places [list [list 0 $transposer_x $edge_gap R0]]
+
+# The transposer stands on the strip of rows that holds the output port
+# buffers, clear of its own halo
+set halo_rows         [expr {int(ceil($macro_halo / $row_height))}]
+set transposer_y      [expr {$core_margin + ($south_rows + $halo_rows) * $row_height}]
+set transposer_top    [expr {$transposer_y + $transposer_height}]
+set transposer_places [list [list 0 $transposer_x $transposer_y R0]]
 
 # Pair k holds bank k (west, mirrored, pins east) and bank 16+k (east, pins
-# west). Pairs 0 to 5 lie west of the transposer, 6 to 11 north of it in
-# the southwest quarter and the north arm, and 12 to 15 east of it.
+# west). The transposer reads pairs 0 to 5 on its west edge, 6 to 11 on its
+# north edge and 12 to 15 on its east edge, so pairs 0 to 5 fill the lower
+# three rows of the southwest quarter, and 12 to 15 the column east of the
+# transposer. Of the northern six, two stand in the north arm beside lanes
+# 0 and 1, two on the top row of the southwest quarter, and two between
+# the transposer and lane 1, which closes the channel that the top's logic
+# once filled there. They run west to east in the order of the north
+# edge's pins.
 set north_column_x [expr {$lane_x_north - $return_channel - $pair_width}]
+set west_columns_end [expr {$pair_margin + 2 * $pair_width}]
+set middle_pairs_x [expr {$west_columns_end + ($east_column_x - $west_columns_end - 2 * $pair_width) / 2}]
+set middle_pairs_y [expr {$transposer_top + ($lane1_y - $transposer_top - $pair_height) / 2}]
 set pair_sites {}
 foreach {column row} {1 2  0 2  1 1  0 1  1 0  0 0} {
   lappend pair_sites [list [expr {$pair_margin + $column * $pair_width}] [expr {$row * $pair_height}]]
 }
-foreach {column row} {1 3  0 3} {
-  lappend pair_sites [list [expr {$pair_margin + $column * $pair_width}] [expr {$row * $pair_height}]]
-}
-for {set row 0} {$row < $pair_rows} {incr row} {
+for {set row [expr {$north_pair_rows - 1}]} {$row >= 0} {incr row -1} {
   lappend pair_sites [list $north_column_x [expr {$half_height + $row * $pair_height}]]
+}
+foreach column {0 1} {
+  lappend pair_sites [list [expr {$pair_margin + $column * $pair_width}] [expr {3 * $pair_height}]]
+}
+foreach column {0 1} {
+  lappend pair_sites [list [expr {$middle_pairs_x + $column * $pair_width}] $middle_pairs_y]
 }
 for {set row [expr {$pair_rows - 1}]} {$row >= 0} {incr row -1} {
   lappend pair_sites [list $east_column_x [expr {$row * $pair_height}]]
@@ -160,41 +181,44 @@ set channel_pairs {
 set lane_in_top $lzd_lane::east_top
 set lane_in_low $lzd_lane::east_low
 
-proc stream {lane} {
-  return [list in${lane}_tvalid in${lane}_tready in${lane}_tlast in${lane}_tuser\[1:0\] \
-    in${lane}_tkeep\[7:0\] in${lane}_tdata\[63:0\]]
-}
-
-# Lanes 0 and 1 take their streams straight across the 6 um gap to the
-# notch's west edge. Lanes 2 and 3 take theirs from the notch's south edge
-# down the strip along the east die edge.
+# Lanes 0 and 1 take their streams straight across the gap to the notch's
+# west edge. Lanes 2 and 3 take theirs from the notch's south edge down the
+# strip along the east die edge. Each span gives the edge's position, then
+# the ends along it, first end first.
 set in0_low  [expr {$lane0_y + $lane_height - $lane_in_top}]
 set in0_high [expr {$lane0_y + $lane_height - $lane_in_low}]
 set in1_low  [expr {$lane1_y + $lane_height - $lane_in_top}]
 set in1_high [expr {$lane1_y + $lane_height - $lane_in_low}]
 set strip_x  [expr {$east_lane_x + $lane_width}]
 
-set ring_ports {
-  ring_in_valid ring_in_ready ring_in_data[45:0]
-  ring_out_valid ring_out_ready ring_out_data[45:0]
-}
-set entry_ports {
-  ring_clk ring_rst_n clk rst_n scan_en scan_in[15:0] scan_out[15:0]
-}
-set out_ports {
-  out_tvalid out_tready out_tlast out_tuser[4:0] out_tdata[0:255]
-}
-
-set pin_groups [list \
-  [list west  M4 0.0 [expr {$tile_height - 4.0}] [expr {$half_height + 60.0}] $ring_ports] \
-  [list west  M4 0.0 [expr {$half_height + 40.0}] [expr {$half_height + 4.0}] $entry_ports] \
-  [list east  M4 $half_width $in0_low $in0_high [stream 0]] \
-  [list east  M4 $half_width $in1_low $in1_high [stream 1]] \
-  [list north M5 $half_height [expr {$strip_x - 1.0}] [expr {$strip_x - 16.0}] [stream 2]] \
-  [list north M5 $half_height [expr {$strip_x + 0.5}] [expr {$tile_width - 0.5}] [stream 3]] \
-  [list south M5 0.0 [expr {$transposer_x + 2.0}] \
-    [expr {$transposer_x + $transposer_width - 2.0}] $out_ports] \
+set pin_spans [dict create \
+  ring  [list 0.0 [expr {$tile_height - 4.0}] [expr {$half_height + 60.0}]] \
+  entry [list 0.0 [expr {$half_height + 40.0}] [expr {$half_height + 4.0}]] \
+  in0   [list $half_width $in0_low $in0_high] \
+  in1   [list $half_width $in1_low $in1_high] \
+  in2   [list $half_height [expr {$strip_x - 1.0}] [expr {$strip_x - 16.0}]] \
+  in3   [list $half_height [expr {$strip_x + 0.5}] [expr {$tile_width - 0.5}]] \
+  out   [list 0.0 [expr {$transposer_x + 2.0}] [expr {$transposer_x + $transposer_width - 2.0}]] \
 ]
+
+# The order of the pins is the team's own file, kept beside these settings
+set pin_groups {}
+set pin_file [open [file join [file dirname [info script]] lzd_tile.pins]]
+foreach line [split [read $pin_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set ports [lassign $line group edge layer]
+  if {![dict exists $pin_spans $group]} {
+    error "pin group $group has no span"
+  }
+  lappend pin_groups [list $edge $layer {*}[dict get $pin_spans $group] $ports]
+  dict unset pin_spans $group
+}
+close $pin_file
+if {[dict size $pin_spans]} {
+  error "pin spans [dict keys $pin_spans] have no group in the pin order"
+}
 
 # ============================================================================
 # Power grid
@@ -231,10 +255,6 @@ set macro_grids {
 # ============================================================================
 
 set place_density 0.55
-
-# Longest net from a partition output to a port, in um, that stays without
-# repair buffers: under 3 um no row lies outside the partition's 2 um halo
-set direct_reach 3.0
 
 # Clock, then the scan_in and scan_out indices of its chains; the
 # partitions' chains 0 to 11 are stitched inside them
