@@ -321,55 +321,6 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
-# ============================================================================
-# Port buffers
-# ============================================================================
-
-# Sign-off wants a buffer between every switching port and the logic, and
-# counts a partition's pin as logic. Hold repair has put one on most inputs,
-# and each other port gets one by its pin. Buffer and port net are kept from
-# later setup repair, which takes out buffers and hangs loads on the port.
-# A port driven straight by a partition output (a net kept whole since
-# placement) is left as it is: the rows beside the partition's pins lie in
-# its halo, so a buffer would land far away and drag the wire along the die
-# edge.
-proc is_buffer {pin} {
-  return [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]
-}
-
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set port_buffers 0
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set net [get_nets -quiet -of_objects $port]
-  if {$name in $clock_ports || ![llength $net] || [[[$block findBTerm $name] getNet] isDoNotTouch]} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_pins -quiet -of_objects $net -filter "direction == input"]
-  } else {
-    set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
-  }
-  set unbuffered 0
-  foreach pin $pins {
-    if {![is_buffer $pin]} {
-      set unbuffered 1
-    }
-  }
-  if {!$unbuffered} {
-    continue
-  }
-  set bterm   [$block findBTerm $name]
-  set pin_box [$bterm getBBox]
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDefUnits]}] \
-                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / [$block getDefUnits]}]]
-  set buffer [insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -location $location \
-    -buffer_name port_buffer -net_name port_net]
-  set_dont_touch $buffer
-  set_dont_touch [get_nets -of_objects $port]
-  incr port_buffers
-}
-puts "cts: $port_buffers port buffers added"
 global_connect
 
 detailed_placement

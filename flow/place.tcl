@@ -18,34 +18,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ============================================================================
-# Partition pins at the ports
-# ============================================================================
-
-# A net that drives a port from a partition output within direct_reach um
-# stays a plain wire. The partition buffers its own outputs, and a repair
-# buffer could stand only beside the partition and drag the wire along the
-# die edge. Nets into partition inputs stay open to hold repair.
-set direct_nets 0
-foreach net [$block getNets] {
-  set bterms [$net getBTerms]
-  set iterms [$net getITerms]
-  if {[llength $bterms] != 1 || [llength $iterms] != 1 ||
-      [[[[lindex $iterms 0] getInst] getMaster] getName] ni $blocks ||
-      [[lindex $iterms 0] getIoType] ne "OUTPUT"} {
-    continue
-  }
-  set port_box [[lindex $bterms 0] getBBox]
-  set pin_box  [[lindex $iterms 0] getBBox]
-  set reach [expr {(abs([$port_box xMin] - [$pin_box xMin]) +
-                    abs([$port_box yMin] - [$pin_box yMin])) / double($dbu)}]
-  if {$reach <= $direct_reach} {
-    $net setDoNotTouch 1
-    incr direct_nets
-  }
-}
-puts "place: $direct_nets nets join ports straight to partition pins"
-
-# ============================================================================
 # Pin channels
 # ============================================================================
 
@@ -85,6 +57,40 @@ if {[info exists channel_density]} {
 # chain order, and is then replaced by the timing-driven one.
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port but the clocks gets one buffer beside its pin, fixed there
+# before the timing-driven placement. Buffer and port net are kept from
+# repair, which would take the buffer out and hang loads on the port.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers {}
+set port_names   {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net  [$bterm getNet]
+  if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND} ||
+      [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+    -location $location -buffer_name port_buffer -net_name port_net]
+  lappend port_names $name
+}
+global_connect
+detailed_placement
+foreach buffer $port_buffers name $port_names {
+  [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+  set_dont_touch $buffer
+  set_dont_touch [get_nets -of_objects [get_ports $name]]
+}
+puts "place: [llength $port_buffers] port buffers"
 
 # ============================================================================
 # Placement
