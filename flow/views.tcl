@@ -16,11 +16,13 @@ read_db $results/6_final.odb
 
 # The top drives the ports itself, and the timing model would count the
 # driving cell of the partition's constraints into every arc, so its lines
-# are left out of the constraints that the view is written from.
+# are left out of the constraints that the view is written from. So is the
+# mode's case analysis: with scan_en held at 0 the gated scan outputs are
+# constant and the view would give them no arc, while the top times them.
 set source [open $::env(FLOW_SDC)]
 set constraints [open $results/views_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_case_analysis)\M} $line]} {
     puts $constraints $line
   }
 }
