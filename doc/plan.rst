@@ -280,8 +280,8 @@ fixed read latency of every bank. The SRAM read and the half select
 share one cycle beside the bank, so a bank's distance from the transposer
 only lengthens the register-to-register wires from the distribution register
 to the cluster register and from the pair register to the return register.
-The farthest pair in the floorplan of section 5 is about 370 um from the
-transposer, so each of these wires must cross about 370 um in one cycle.
+The farthest pair in the floorplan of section 5 is about 210 um from the
+transposer, so each of these wires must cross about 210 um in one cycle.
 The SRAM access time comes from a typical-only model, so the read path
 timing is an estimate until signoff measures it with the 10% derate.
 
@@ -398,58 +398,72 @@ and its turn in the output order.
 The outline is an L, a bounding box of W by H with its northeast quarter
 (W/2 by H/2) removed for the DMA engine. The outline is set by packing.
 A bank pair tile holds two 16.72 um by 42 um banks, mirrored so that their
-M4 pins face a logic column between them, with halos of at least 2 um. Its
-size is about 46 um by 46 um. The partition outlines are given in the
-following table.
+M4 pins face a logic column of 10.8 um between them, with halos of 2 um.
+The block outlines are given in the following table.
 
-=================  ==============  ==========  =================================
-Block              Outline (um)    Area (um2)  Basis
-=================  ==============  ==========  =================================
-lane               120 x 74        8,880       18,000 cells, 8 haloed macros
-transposer         122 x 46        5,612       20,000 cells at 50%
-bank pair tile     46 x 46         2,116       2 banks, logic column, halos
-=================  ==============  ==========  =================================
+=================  ================  ==========  ===============================
+Block              Outline (um)      Area (um2)  Basis
+=================  ================  ==========  ===============================
+lane               118.80 x 70.74    8,404       54% with 8 haloed macros
+transposer         80.14 x 118.80    9,520       50%
+bank pair tile     48.24 x 46.00     2,219       2 banks, logic column, halos
+=================  ================  ==========  ===============================
 
-Two sums fix the outline. The north arm must hold a pair tile, a channel of
-8 um, a lane and the 6 um between a lane and the notch, which is
-46 + 8 + 120 + 6 = 180 um, so W = 360 um. The west column must hold seven
-pair tiles at a pitch of 52 um, which is 7 x 46 + 6 x 6 = 358 um, so
-H = 360 um. The east arm holds a pair tile, a channel of 6 um, a lane and
-the 8 um input strip along the east die edge, which is again 180 um. The
-outline is therefore 360 um by 360 um with a 180 um by 180 um notch, and it
-has no spare site. It is fixed from the first synthesis.
+Two sums fix the outline. The south row holds, from west to east, a 2 um
+margin, two columns of pair tiles (96.48 um), a return channel of 10 um,
+the transposer (80.14 um), a second return channel of 10 um, a column of
+pair tiles (48.24 um), a channel of 5 um, lanes 2 and 3 (118.8 um) and the
+9.5 um input strip along the east die edge, which is 380.16 um after
+rounding to whole sites. The southwest quarter is four pair tiles high,
+which with a 2 um margin is 186 um, so H/2 = 186.30 um after rounding to
+whole rows. The outline is therefore 380.16 um by 372.60 um with a
+190.08 um by 186.30 um notch (141,648 um2 in the bounding box, 106,236 um2
+in the L), frozen with the RTL.
 
 5.2 Placement
 ~~~~~~~~~~~~~
 
 All partitions are placed R0 or MX, since ASAP7 rows cannot turn. The
 placement follows the data flow, and the lower left corners are given in the
-following table (origin at the southwest corner of the die).
+following table (origin at the southwest corner of the die, as placed by
+``flow/lzd_tile.tcl``).
 
-=================  ==========================  ================================
-Block              Lower left corner (um)      Remark
-=================  ==========================  ================================
-``u_lane0``        (54, 286)                   north arm, east edge 6 um from
-                                               the notch
-``u_lane1``        (54, 208)                   below lane 0, channel 4 um
-``u_lane2``        (232, 100)                  east arm, north edge 6 um below
-                                               the notch
-``u_lane3``        (232, 22)                   below lane 2, channel 4 um
-``u_transposer``   (104, 0)                    south edge, under the inner
-                                               corner
-pair tiles         x = 0, 52, 104, 180         columns, see section 5.3
-                   y = 0, 52, ... 312          rows at a pitch of 52 um
-=================  ==========================  ================================
+=================  ======================  =====  ==============================
+Block              Lower left corner (um)  Place  Remark
+=================  ======================  =====  ==============================
+``u_lane0``        (65.29, 267.01)         MX     north arm, east edge 6 um from
+                                                  the notch
+``u_lane1``        (65.29, 188.20)         MX     below lane 0, channel 8 um
+``u_lane2``        (251.87, 109.63)        R0     east arm, north edge 6 um
+                                                  below the notch
+``u_lane3``        (251.87, 30.77)         R0     below lane 2, channel 8 um
+``u_transposer``   (108.48, 4.85)          R0     south edge, on the output
+                                                  port-buffer strip
+=================  ======================  =====  ==============================
 
-Lanes 0 and 1 take their inputs on their east edges near the north end,
-facing the notch's west edge. Lanes 2 and 3 take theirs through the 8 um top
+Lanes 0 and 1 take their inputs on their east edges, facing the notch's
+west edge across 6 um. Lanes 2 and 3 take theirs through the 9.5 um top
 strip along the east die edge from the notch's south edge, and the longest
-route is lane 3's, about 90 um. The write and slot pins of every lane are on
-its west edge. The transposer has its output pins on its south edge and its
-read-data pins on its north and west edges, which face the pairs. Its east
-edge faces lane 3 across a 6 um channel. The ring node, the clock and reset
-entry and the scan ports are on the west edge. Channels between partitions
-are 4 um or 6 um, within the limit of 12 um.
+route is lane 3's, about 90 um. The write and slot pins of every lane are
+on its west edge. The transposer has its output pins on its south edge and
+its read-data pins on its west, north and east edges, which face the pairs
+that it reads there. The ring node, the clock and reset entry and the scan
+ports are on the west edge of the north arm. The pin order of every edge
+is kept in ``flow/lzd_tile.pins``.
+
+Every switching port has one buffer beside its pin, placed and fixed before
+the timing-driven placement, so each pinned edge has a strip of rows
+outside every halo. The transposer stands six rows (1.62 um) above its own
+halo for the 263 output buffers. The other edges already have such a strip
+(3 um or more between the halos and the die edge).
+
+No two blocks that face each other are more than 12 um apart. Channels
+between a partition and a pair tile are 10 um at the return channels and
+the north column, 9.2 um to 9.3 um around the two pairs above the
+transposer, 5 um between lanes 2 and 3 and their column, and 4.1 um between
+lane 1 and the pair below its west end. The lanes of each arm are 8.1 um
+apart. ``scripts/check_targets.py`` measures every facing gap on the
+placed and routed tile.
 
 The top routes M1 to M7 and the partitions M1 to M6. M7 is vertical, so the
 top crosses a partition only north to south, and every east to west top bus
@@ -464,24 +478,32 @@ buffers count in the top's cell budget.
 5.3 Pair sites
 ~~~~~~~~~~~~~~
 
-The 16 pair sites are counted per region in the following table. Columns
-0 to 3 start at x = 0, 52, 104 and 180 um, and rows 0 to 6 at y = 0, 52,
-104, 156, 208, 260 and 312 um.
+The transposer reads pairs 0 to 5 on its west edge, 6 to 11 on its north
+edge and 12 to 15 on its east edge, so the pairs stand on the side of the
+transposer whose pins they drive. The sites are given in the following
+table.
 
-===================  ===============================================  =====
-Region               Sites                                            Count
-===================  ===============================================  =====
-north arm            column 0, rows 4 to 6, west of lanes 0 and 1     3
-southwest quarter    column 0, rows 0 to 3                            4
-southwest quarter    column 1, rows 0 to 3                            4
-southwest quarter    column 2, rows 1 to 3, above the transposer      3
-east arm             column 3, rows 1 and 2, west of lanes 2 and 3    2
-total                                                                 16
-===================  ===============================================  =====
+=========  ===============================================  ===================
+Pairs      Site                                             Lower left (um)
+=========  ===============================================  ===================
+0 to 5     southwest quarter, two columns, rows 0 to 2      x = 2.0, 50.24;
+                                                            y = 0, 46, 92
+6, 7       north arm, column west of lanes 0 and 1          x = 7.04;
+                                                            y = 232.3, 186.3
+8, 9       southwest quarter, row 3                         x = 2.0, 50.24;
+                                                            y = 138
+10, 11     between the transposer and lane 1                x = 100.31, 148.55;
+                                                            y = 132.98
+12 to 15   column east of the transposer, rows 3 to 0       x = 198.62;
+                                                            y = 138 to 0
+=========  ===============================================  ===================
 
-The 30 um between columns 2 and 3 and the top area at the inner corner
-hold the write network's root and the slot controller. The farthest pair is
-the top site of column 0, about 370 um from the transposer.
+Pairs 10 and 11 fill the gap of about 65 um between the transposer's north
+edge and lane 1, which the top's central logic filled at 8% before. They
+face the transposer and lane 1 across 9.3 um each and the columns beside
+them across 1.8 um. The north edge's read pins run west to east in the
+order 6 to 11, which is the order of the sites. The farthest pair is pair
+6 in the north arm, about 210 um from the transposer's read pins.
 ``scripts/check_floorplan.py`` checks the placed design against this
 floorplan.
 
