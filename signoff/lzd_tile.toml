@@ -78,3 +78,11 @@ scheme = "static"
 from   = ["u_lane*.scan_out", "u_transposer.scan_out"]
 to     = ["scan_out"]
 reason = "each partition gates its scan outputs with scan_en, so they hold 0 in functional mode"
+
+[[rebuilt]]
+committed = "views/lzd_tile.lef"
+built     = "build/handoff/lzd_tile.lef"
+
+[[rebuilt]]
+committed = "views/lzd_tile_*.lib"
+built     = "build/handoff/lzd_tile_*.lib"
