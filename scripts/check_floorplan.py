@@ -162,7 +162,8 @@ def def_statements(path):
                         yield None, statement
                         if statement[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS",
                                             "BLOCKAGES", "SCANCHAINS", "GROUPS", "VIAS",
-                                            "REGIONS", "FILLS"):
+                                            "REGIONS", "FILLS", "NONDEFAULTRULES",
+                                            "PROPERTYDEFINITIONS"):
                             section = statement[0]
                         statement = []
                     continue
@@ -429,6 +430,94 @@ class Netlist:
 
 
 # ============================================================================
+# Pin order
+# ============================================================================
+
+EDGES = ("west", "east", "south", "north")
+PROBE = 0.5
+
+
+def expand_ports(patterns):
+    names = []
+    for pattern in patterns:
+        bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", pattern)
+        if bus:
+            first, last = int(bus.group(2)), int(bus.group(3))
+            step = -1 if first > last else 1
+            names += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+        else:
+            names.append(pattern)
+    return names
+
+
+# One group a line, 'group edge layer ports', read here on its own rather
+# than through the settings that placed the pins
+def read_pin_order(path, failures):
+    groups = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if not failures.check(len(words) >= 4 and words[1] in EDGES, "pin order",
+                                  f"{path} line {number} is no 'group edge layer ports' line"):
+                continue
+            groups.append((words[0], words[1], words[2], expand_ports(words[3:])))
+    failures.check(groups, "pin order", f"{path} holds no pin group")
+    return groups
+
+
+# Each group of the file takes the span of the settings' group with the
+# same ports
+def order_groups(file_groups, settings_groups, failures):
+    groups = []
+    for name, edge, layer, ports in file_groups:
+        spans = [(start, end) for _, _, _, start, end, names in settings_groups
+                 if set(names) == set(ports)]
+        if failures.check(len(spans) == 1, "pin order",
+                          f"group {name} has no span of its own in the settings"):
+            groups.append((name, edge, layer, spans[0][0], spans[0][1], ports))
+    return groups
+
+
+# Every pin of a group lies on its layer, on an edge that faces the group's
+# way, and further from the span's first end than the pin before it
+def check_pin_order(groups, layout, die, failures):
+    dbu = layout["dbu"]
+    seen = set()
+    for name, edge, layer, start, end, ports in groups:
+        last = None
+        for port in ports:
+            failures.check(port not in seen, "pin order", f"{port} is in two groups")
+            seen.add(port)
+            pin = layout["pins"].get(port)
+            if not failures.check(pin is not None and pin["place"] is not None, "pin order",
+                                  f"{port} of group {name} is not placed"):
+                continue
+            x, y = pin["place"][0] / dbu, pin["place"][1] / dbu
+            x1, y1, x2, y2 = (x + pin["rect"][0] / dbu, y + pin["rect"][1] / dbu,
+                              x + pin["rect"][2] / dbu, y + pin["rect"][3] / dbu)
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            outward = {"west": (x1 - PROBE, middle_y), "east": (x2 + PROBE, middle_y),
+                       "south": (middle_x, y1 - PROBE), "north": (middle_x, y2 + PROBE)}[edge]
+            failures.check(inside_polygon(middle_x, middle_y, die)
+                           and not inside_polygon(*outward, die), "pin order",
+                           f"{port} does not lie on an edge that faces {edge}")
+            failures.check(pin["layer"] == layer, "pin order",
+                           f"{port} is on {pin['layer']}, group {name} on {layer}")
+            along = middle_y if edge in ("west", "east") else middle_x
+            if last is not None:
+                failures.check((along - last[1]) * (end - start) > 0, "pin order",
+                               f"{port} at {along:.3f} lies before {last[0]} at {last[1]:.3f}, "
+                               f"against the order of group {name}")
+            last = (port, along)
+    for port, pin in layout["pins"].items():
+        if port in ("VDD", "VSS") or pin["net"] in ("VDD", "VSS"):
+            continue
+        failures.check(port in seen, "pin order", f"{port} is in no group of the pin order")
+
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -439,7 +528,12 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[],
                         help="further LEF files, such as partition abstracts")
+    parser.add_argument("--pins", help="pin order file; default the settings' file with "
+                        "the suffix .pins, where it exists")
     args = parser.parse_args()
+    if args.pins is None:
+        beside = os.path.splitext(args.settings)[0] + ".pins"
+        args.pins = beside if os.path.isfile(beside) else None
 
     settings = read_settings(args.settings)
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
@@ -592,7 +686,6 @@ def main():
     # Pins
     grouped = {}
     for edge, layer, position, start, end, names in settings["pins"]:
-        last_along = None
         for name in names:
             failures.check(name not in grouped, "pins", f"{name} is in two pin groups")
             grouped[name] = edge
@@ -615,14 +708,18 @@ def main():
                            "pin sides", f"{name} at {along:.3f} is outside {start} to {end}")
             failures.check(pin["layer"] == layer, "pin layers",
                            f"{name} is on {pin['layer']}, not {layer}")
-            if last_along is not None:
-                failures.check((along - last_along) * (end - start) > 0, "pin order",
-                               f"{name} breaks the order of its group")
-            last_along = along
     for name in layout["pins"]:
         if name in ("VDD", "VSS") or layout["pins"][name]["net"] in ("VDD", "VSS"):
             continue
         failures.check(name in grouped, "pins", f"{name} is in no pin group")
+
+    # Pin order, from the level's order file where it has one
+    if args.pins:
+        groups = order_groups(read_pin_order(args.pins, failures), settings["pins"], failures)
+    else:
+        groups = [(f"{edge} {at}", edge, layer, start, end, names)
+                  for at, (edge, layer, position, start, end, names) in enumerate(settings["pins"])]
+    check_pin_order(groups, layout, die, failures)
 
     # Routing layers, against the specification's limits where they exist
     layer_number = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 99
