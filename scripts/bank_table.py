@@ -20,6 +20,8 @@ BANK_MASTER = "fakeram_256x64"
 TRANSPOSER = "lzd_transposer"
 ROOT_CELLS = re.compile(r"^u_write_net\.edge_")
 STAGES = ("distribution", "cluster", "bank", "pair")
+CORNERS = ("SS", "FF")
+SIDES = ("setup", "hold")
 
 
 class Faults(list):
@@ -119,24 +121,26 @@ def read_slack(paths, faults):
         with open(path) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
                 try:
-                    bank = int(row["bank"])
+                    key = (int(row["bank"]), row["corner"], row["side"], row["stage"])
                     slack = float(row["slack_ps"])
-                except (KeyError, ValueError):
+                except (KeyError, TypeError, ValueError):
                     faults.check(False, f"{path}: unreadable row {row}")
                     continue
-                key = (bank, row["side"], row["stage"])
-                if key not in rows or slack < rows[key][0]:
-                    rows[key] = (slack, row["corner"])
+                if key not in rows or slack < rows[key]:
+                    rows[key] = slack
     for bank in range(BANKS):
-        for side in ("setup", "hold"):
-            missing = [s for s in STAGES if (bank, side, s) not in rows]
-            faults.check(not missing, f"bank {bank} has no {side} slack for {', '.join(missing)}")
+        for corner in CORNERS:
+            for side in SIDES:
+                missing = [s for s in STAGES if (bank, corner, side, s) not in rows]
+                faults.check(not missing, f"bank {bank} has no {side} slack at {corner} for "
+                             f"{', '.join(missing)}")
     return rows
 
 
-def worst(rows, bank, side):
-    found = [(value[0], stage, value[1]) for (b, s, stage), value in rows.items()
-             if b == bank and s == side]
+# Worst slack of a bank at one corner and side, and the stage that gives it
+def worst(rows, bank, corner, side):
+    found = [(slack, stage) for (b, c, s, stage), slack in rows.items()
+             if b == bank and c == corner and s == side]
     return min(found) if found else None
 
 
@@ -144,10 +148,11 @@ def worst(rows, bank, side):
 # which may be a comment, and has a row of cycle counts for each bank. Every
 # count of every bank must be equal.
 def read_latency(path, faults):
-    if not os.path.isfile(path):
-        return [], {}
+    if not faults.check(os.path.isfile(path), f"latency table {path} does not exist"):
+        return [], {}, ""
     header = None
     rows = []
+    netlists = ""
     with open(path) as handle:
         for line in handle:
             words = line.lstrip("#").split()
@@ -155,10 +160,12 @@ def read_latency(path, faults):
                 continue
             if header is None and words[0] == "bank":
                 header = words
+            elif line.startswith("#") and words[0] == "netlists:":
+                netlists = " ".join(words[1:])
             elif not line.startswith("#"):
                 rows.append(words)
     if not faults.check(header, f"{path} has no header line that starts with bank"):
-        return [], {}
+        return [], {}, netlists
     columns = header[1:]
     values = {}
     for words in rows:
@@ -173,7 +180,7 @@ def read_latency(path, faults):
     faults.check(not missing, f"{path} lacks banks {missing[:4]}")
     seen = {count for counts in values.values() for count in counts}
     faults.check(len(seen) <= 1, f"{path} shows read latencies {sorted(seen)}, not one for every bank")
-    return columns, values
+    return columns, values, netlists
 
 
 # ============================================================================
@@ -190,40 +197,62 @@ def rst_table(header, rows):
     return lines
 
 
-def write_rst(path, rows, latency_columns, root, source):
-    header = ["Bank", "Pair", "Half", "To root (um)", "To rd_data (um)",
-              "Setup (ps)", "Setup stage", "Hold (ps)", "Hold stage"]
-    header += [f"Latency {name.replace('_cycles', '')} (cycles)" for name in latency_columns]
+def write_rst(path, rows, latency_columns, netlists, root, source):
+    header = ["Bank", "Pair", "Half", "Crossbar (um)", "Read pins (um)"]
+    header += [f"{side.capitalize()} {corner} (ps)" for corner in CORNERS for side in SIDES]
+    header += ["SS setup stage"]
+    header += [f"Latency {name.replace('_cycles', '').replace('rtl', 'RTL')} (cycles)"
+               for name in latency_columns]
     table = []
     for row in rows:
         cells = [row["bank"], row["pair"], row["half"], f"{row['root_um']:.1f}",
-                 f"{row['rd_data_um']:.1f}", f"{row['setup_ps']:.1f}", row["setup_stage"],
-                 f"{row['hold_ps']:.1f}", row["hold_stage"]]
+                 f"{row['rd_data_um']:.1f}"]
+        cells += [f"{row[f'{side}_{corner}_ps']:.1f}" for corner in CORNERS for side in SIDES]
+        cells.append(row["setup_SS_stage"])
         cells += [row[name] for name in latency_columns]
         table.append(cells)
-    farthest = max(rows, key=lambda row: row["rd_data_um"])
-    tightest = min(rows, key=lambda row: row["setup_ps"])
+    farthest_root = max(rows, key=lambda row: row["root_um"])
+    farthest_pins = max(rows, key=lambda row: row["rd_data_um"])
+    setup = min(rows, key=lambda row: row["setup_SS_ps"])
+    hold = min(rows, key=lambda row: row["hold_FF_ps"])
+    latencies = sorted({row[name] for row in rows for name in latency_columns})
 
     paragraphs = [
         f"The figures were taken from the {source}. Distances are Manhattan distances "
-        "from the centroid of a bank's signal pins. The crossbar root is the centroid of "
-        "the write network's edge registers (``u_write_net.edge_*``), which drive the "
-        f"write crossbar towards every pair, and lies at ({root[0]:.1f}, {root[1]:.1f}) um. "
-        "The second distance is to the centroid of the transposer's ``rd_data`` pins of "
-        "the bank's pair.",
+        "from the centroid of a bank's signal pins. The crossbar is taken at the centroid "
+        "of the write network's edge registers (``u_write_net.edge_*``), which drive the "
+        f"write crossbar towards every pair, at ({root[0]:.1f}, {root[1]:.1f}) um. The read "
+        "pins are the transposer's ``rd_data`` pins of the bank's pair, taken at their "
+        "centroid.",
         "The slack of a bank is the worst over the four register stages of its read path "
-        "in the flat timing of the tile and its partitions, at SS and FF in the functional "
-        "mode: distribution register to the bank's cluster registers, cluster registers "
-        "to the bank and its clock gate, bank to the pair register, and pair register to "
-        "the return register. The bank model is typical only, so every slack is an "
-        "estimate.",
-        "The latency columns give the read latency in cycles from the bank latency test, "
-        "one column for each simulation." if latency_columns else
+        "in the flat timing of the tile and its partitions, in the functional mode at SS "
+        "and at FF. The stages are the distribution register to the bank's cluster "
+        "registers, the cluster registers to the bank and its clock gate, the bank to the "
+        "pair register, and the pair register to the return register. The last column "
+        "before the latencies names the stage that limits setup at SS. The bank model is "
+        "typical only, so every slack is an estimate.",
+        ("The latency columns give the read latency in cycles from request register to "
+         "data register, from the bank latency test on the RTL and on the netlists "
+         f"{', '.join(f'``{name}``' for name in netlists.split())}. Every bank shows "
+         f"{', '.join(map(str, latencies))} cycles in both."
+         if netlists else
+         "The latency columns give the read latency in cycles from request register to "
+         "data register, from the bank latency test on the RTL and on the netlists. "
+         f"Every bank shows {', '.join(map(str, latencies))} cycles in both.")
+        if latency_columns else
         "No bank latency measurement was present when the table was written.",
-        f"Bank {farthest['bank']} is the farthest from its ``rd_data`` pins, at "
-        f"{farthest['rd_data_um']:.1f} um, and bank {tightest['bank']} has the least setup "
-        f"slack, {tightest['setup_ps']:.1f} ps in its {tightest['setup_stage']} stage. The "
-        "figures of every bank are given in the following table.",
+        (f"Bank {farthest_root['bank']} lies farthest from both, at "
+         f"{farthest_root['root_um']:.1f} um from the crossbar and "
+         f"{farthest_pins['rd_data_um']:.1f} um from its read pins. "
+         if farthest_root is farthest_pins else
+         f"Bank {farthest_root['bank']} lies farthest from the crossbar, at "
+         f"{farthest_root['root_um']:.1f} um, and bank {farthest_pins['bank']} farthest from "
+         f"its read pins, at {farthest_pins['rd_data_um']:.1f} um. ") +
+        "The least setup slack is "
+        f"{setup['setup_SS_ps']:.1f} ps at SS, in the {setup['setup_SS_stage']} stage of "
+        f"bank {setup['bank']}, and the least hold slack {hold['hold_FF_ps']:.1f} ps at FF, "
+        f"in the {hold['hold_FF_stage']} stage of bank {hold['bank']}. The figures of every "
+        "bank are given in the following table.",
     ]
     text = [
         ".. " + "=" * 76,
@@ -235,8 +264,8 @@ def write_rst(path, rows, latency_columns, root, source):
         "Echinacea-LZD bank table",
         "========================",
         "",
-        "1. Distances and read-path slack",
-        "--------------------------------",
+        "1. Distances, read-path slack and latency",
+        "-----------------------------------------",
         "",
     ]
     for paragraph in paragraphs:
@@ -252,7 +281,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="partition abstracts")
     parser.add_argument("--slack", action="append", required=True,
                         help="read-path slack of one corner from the flat timing")
-    parser.add_argument("--latency", default="", help="per-bank read latency, where measured")
+    parser.add_argument("--latency", required=True, help="per-bank read latency of both simulations")
     parser.add_argument("--source", required=True, help="what the figures were taken from")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
@@ -265,20 +294,21 @@ def main():
     else:
         banks, root, read_pins = read_geometry(args.def_path, args.lef, faults)
     slack = read_slack(args.slack, faults)
-    latency_columns, latency = read_latency(args.latency, faults) if args.latency else ([], {})
+    latency_columns, latency, netlists = read_latency(args.latency, faults)
 
     rows = []
     for bank in sorted(banks):
         pair, half = bank % PAIRS, bank // PAIRS
-        setup = worst(slack, bank, "setup")
-        hold = worst(slack, bank, "hold")
-        if root is None or pair not in read_pins or setup is None or hold is None:
+        worsts = {(corner, side): worst(slack, bank, corner, side)
+                  for corner in CORNERS for side in SIDES}
+        if root is None or pair not in read_pins or None in worsts.values():
             continue
         row = {"bank": bank, "pair": pair, "half": half,
                "root_um": manhattan(banks[bank][1], root),
-               "rd_data_um": manhattan(banks[bank][1], read_pins[pair]),
-               "setup_ps": setup[0], "setup_stage": setup[1], "setup_corner": setup[2],
-               "hold_ps": hold[0], "hold_stage": hold[1], "hold_corner": hold[2]}
+               "rd_data_um": manhattan(banks[bank][1], read_pins[pair])}
+        for (corner, side), (value, stage) in worsts.items():
+            row[f"{side}_{corner}_ps"] = value
+            row[f"{side}_{corner}_stage"] = stage
         for at, name in enumerate(latency_columns):
             row[name] = latency[bank][at] if bank in latency else "-"
         rows.append(row)
@@ -296,11 +326,12 @@ def main():
         for row in rows:
             writer.writerow({key: f"{value:.1f}" if isinstance(value, float) else value
                              for key, value in row.items()})
-    write_rst(args.rst, rows, latency_columns, root, args.source)
+    write_rst(args.rst, rows, latency_columns, netlists, root, args.source)
     for row in rows:
-        print(f"bank {row['bank']:2d}: root {row['root_um']:6.1f} um, rd_data "
-              f"{row['rd_data_um']:6.1f} um, setup {row['setup_ps']:7.1f} ps "
-              f"({row['setup_stage']}), hold {row['hold_ps']:6.1f} ps ({row['hold_stage']})")
+        print(f"bank {row['bank']:2d}: crossbar {row['root_um']:6.1f} um, read pins "
+              f"{row['rd_data_um']:6.1f} um, setup SS {row['setup_SS_ps']:6.1f} ps "
+              f"({row['setup_SS_stage']}), hold FF {row['hold_FF_ps']:5.1f} ps "
+              f"({row['hold_FF_stage']})")
     print(f"bank table: PASS ({len(rows)} banks)")
 
 
