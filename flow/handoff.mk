@@ -100,3 +100,19 @@ $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+# ============================================================================
+# Pin tables
+# ============================================================================
+
+# The pin tables of the integration notes, in the section that holds them,
+# from the routed tile. PIN_SOURCE names the run that routed it.
+PIN_SOURCE  ?= the routed tile in $(call handoff_results)/6_final.def
+PIN_SECTION ?= 3
+
+.PHONY: pin-table
+
+pin-table: scripts/pin_table.py flow/$(HANDOFF_LEVEL).pins $(call handoff_results)/6_final.def
+	python3 scripts/pin_table.py --def $(call handoff_results)/6_final.def \
+	  --settings flow/$(HANDOFF_LEVEL).tcl --pins flow/$(HANDOFF_LEVEL).pins \
+	  --source "$(PIN_SOURCE)" --section $(PIN_SECTION) --rst doc/integration.rst
