@@ -106,27 +106,22 @@ close $ports
 # Timing model
 # ============================================================================
 
-# The tool's own first line names it, so the file starts with ours
-proc write_with_banner {raw path banner} {
-  set in [open $raw]
-  set text [read $in]
-  close $in
-  set lines [split $text "\n"]
-  if {[regexp {generated-by} [lindex $lines 0]]} {
-    set lines [lrange $lines 1 end]
-  }
-  set out [open $path w]
-  puts $out $banner
-  puts -nonewline $out [join $lines "\n"]
-  close $out
-}
-
 set model ${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $handoff/work/$model
-write_with_banner $handoff/work/$model $handoff/$model [join [list \
-  "/* [string repeat - 74]" \
-  " * $model: $corner timing model of the tile, from make handoff-views" \
-  " * [string repeat - 73] */"] "\n"]
+
+# The tool's own first line names it, so the file starts with a banner
+set raw [open $handoff/work/$model]
+set lines [split [read $raw] "\n"]
+close $raw
+if {[regexp {generated-by} [lindex $lines 0]]} {
+  set lines [lrange $lines 1 end]
+}
+set out [open $handoff/$model w]
+puts $out "/* [string repeat - 74]"
+puts $out " * $model: $corner timing model of the tile, from make handoff-views"
+puts $out " * [string repeat - 73] */"
+puts -nonewline $out [join $lines "\n"]
+close $out
 
 # ============================================================================
 # Abstract
