@@ -44,9 +44,11 @@ set write_outputs [get_ports {wr_valid wr_bank* wr_slot wr_row* wr_data*}]
 set_output_delay {*}$core -max 200 $write_outputs
 set_output_delay {*}$core -min 0 $write_outputs
 
+# Registers of the top launch these and the control inputs below, and their
+# clock to output at FF outlasts the clock offset between the levels by 15 ps
 set write_inputs [get_ports {wr_class* wr_resv wr_resv_half}]
 set_input_delay {*}$core -max 400 $write_inputs
-set_input_delay {*}$core -min 0 $write_inputs
+set_input_delay {*}$core -min 15 $write_inputs
 
 # --- Slot handshake, events and reset ---------------------------------------
 
@@ -56,7 +58,7 @@ set_output_delay {*}$core -min 0 $control_outputs
 
 set control_inputs [get_ports {slot_release slot_release_sel rst}]
 set_input_delay {*}$core -max 400 $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
+set_input_delay {*}$core -min 15 $control_inputs
 
 # --- Scan ports -------------------------------------------------------------
 

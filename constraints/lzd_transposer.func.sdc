@@ -40,17 +40,19 @@ set request_outputs [get_ports {rd_valid rd_half rd_row*}]
 set_output_delay {*}$core -max 200 $request_outputs
 set_output_delay {*}$core -min 0 $request_outputs
 
+# Registers of the top launch the read data and every input below, and their
+# clock to output at FF outlasts the clock offset between the levels by 15 ps
 set_input_delay {*}$core -max 250 [get_ports rd_data*]
-set_input_delay {*}$core -min 0 [get_ports rd_data*]
+set_input_delay {*}$core -min 15 [get_ports rd_data*]
 
 set_input_delay {*}$core -max 400 [get_ports rd_phase*]
-set_input_delay {*}$core -min 0 [get_ports rd_phase*]
+set_input_delay {*}$core -min 15 [get_ports rd_phase*]
 
 # --- Block handshake and reset ----------------------------------------------
 
 set control_inputs [get_ports {blk_start blk_slot* blk_tuser* rst}]
 set_input_delay {*}$core -max 400 $control_inputs
-set_input_delay {*}$core -min 0 $control_inputs
+set_input_delay {*}$core -min 15 $control_inputs
 set_output_delay {*}$core -max 400 [get_ports blk_done]
 set_output_delay {*}$core -min 0 [get_ports blk_done]
 

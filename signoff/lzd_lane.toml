@@ -48,7 +48,7 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["wr_class", "wr_resv", "wr_resv_half", "slot_*", "ev_stall", "rst"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.015, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
@@ -56,6 +56,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["wr_class", "wr_resv", "wr_resv_half", "slot_release", "slot_release_sel", "rst"]
+modes = ["shift"]
+input_ns = [0.015, 3.0]
 
 [[timing.port]]
 name = ["*"]

@@ -47,12 +47,12 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["rd_data"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.015, 0.25]
 
 [[timing.port]]
 name = ["rd_phase", "blk_*", "rst"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.015, 0.4]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
@@ -60,6 +60,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["rd_data", "rd_phase", "blk_start", "blk_slot", "blk_tuser", "rst"]
+modes = ["shift"]
+input_ns = [0.015, 3.0]
 
 [[timing.port]]
 name = ["*"]
