@@ -628,6 +628,44 @@ input route of about 90 um for the inputs and the route to the farthest bank
 cluster for the write outputs. Signoff's port budget check and the flat
 timing of all levels check them.
 
+A minimum input delay is the earliest change of a partition input after the
+partition's mean clock arrival at FF. Registers of the top launch every
+partition input except the lanes' streams and the scan and ``out_tready``
+inputs, which come straight from tile ports through a port buffer beside
+each tile pin. The route and the clock offset are bounds of the floorplan
+and the clock plan, so that the budgets hold when the floorplan changes.
+The elements are given in the following table, at FF with the 5% early
+derate, as measured on the routed tile (run 009).
+
+=====================================  ======  ====================================
+Element                                ps      Basis
+=====================================  ======  ====================================
+clock to QN of a top register          32.6    least of the 1,065 register-driven
+(``SDFHx1``)                                   partition inputs
+inverter on QN                         6.9     least of those measured
+route from a top cell to a pin         0.1     2 um, the partition halo
+port buffer (``BUFx2``) at a tile pin  12.3    least of those measured
+stream route from the port buffer      0.2     6 um, the gap between lane and
+                                               notch
+clock offset between the levels        -20     top registers spread over 22 ps
+                                               with the partition means inside,
+                                               worst launch measured 14.4 ps
+                                               ahead (``rd_data``)
+=====================================  ======  ====================================
+
+A register-driven input thus gets 32.6 + 6.9 + 0.1 - 20 = 19.6 ps, taken as
+15 ps, and an input from a tile port 12.3 + 0.2 - 20, below 0, taken as 0.
+The 8 ps hold uncertainty stays in the partitions' constraints. The minimum
+output delays stay 0, since every partition output is registered and none
+binds hold.
+
+The clock offset is a requirement on the top's clock tree. No top register
+that drives a partition input may be clocked more than 20 ps ahead of that
+partition's mean arrival at FF. The tree balances each partition by the
+insertion delay of its timing view, so a partition rebuilt with another
+insertion delay needs the top's tree built again. The flat timing checks the
+requirement as hold slack at the partition inputs.
+
 8. Verification
 ---------------
 
