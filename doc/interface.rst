@@ -257,18 +257,20 @@ Bits       Field       Function
 =========  ==========  ==================================================
 31:0       data        write data, or read data in a response
 39:32      addr        register address
-43:40      hops        nodes to pass before the target
+43:40      hops        nodes to pass before the target (request), or
+                       status (response)
 45:44      kind        0 read request, 1 write request, 2 read response,
                        3 write response
 =========  ==========  ==================================================
 
 A request with ``hops`` = 0 is for this node. The node answers it with a
 response frame of the same address, carrying the register's value (read) or
-the written data (write), and ``hops`` = 0. A request with ``hops`` above 0
-is passed on with ``hops`` less one. Responses are passed on unchanged. The
-node holds one frame at a time, so ``ring_in_ready`` is low from the cycle
-after a frame is accepted until the frame or its response has left on
-``ring_out_*``.
+the written data (write), and a status of 0 when the access was made or 1
+when it was refused during a core reset (section 6.3). A request with
+``hops`` above 0 is passed on with ``hops`` less one. Responses are passed
+on unchanged, whatever their status. The node holds one frame at a time,
+so ``ring_in_ready`` is low from the cycle after a frame is accepted until
+the frame or its response has left on ``ring_out_*``.
 
 6.2 Registers
 ~~~~~~~~~~~~~
@@ -296,14 +298,46 @@ the counters and keeps counting, and 0x2 clears them and stops counting.
 Addresses that are not listed are answered in the ring domain at once.
 
 ``ID`` and ``SCRATCH`` are in the ring domain and answer during a core
-reset. The other registers are in the core domain. An access to one of them
-waits for the core domain, and during a core reset it waits until the reset
-has ended, then completes against the reset values. An access that the core
-domain took before the core reset reached it completes with the value it
-read, and a write that it made is then cleared by the reset. A core reset
-is counted here as it acts on the logic, which lags ``rst_n`` by the
-synchronizer and reset pipeline of section 7. ``CONTROL`` is reset by
-the core reset, ``SCRATCH`` by the ring reset.
+reset. The other registers are in the core domain, which the node reaches
+through a handshake between the two clocks. ``CONTROL`` is reset by the
+core reset, ``SCRATCH`` by the ring reset.
+
+6.3 Core registers during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset never holds the ring. An access to a core register that meets
+a core reset is refused without waiting for the reset to end. A refused
+read returns data 0, and a refused write is not made, while its response
+still carries the written data. Both responses have status 1, and the frame
+behind them passes as it would without the reset.
+
+The node refuses an access in one of two places. A request accepted while
+the node's own view of the core reset is asserted is answered at once, in
+the cycles that an ``ID`` read takes. This view is the core reset as the
+core half of the node applies it, synchronized into ``ring_clk`` by three
+flip-flops. A request that has already gone to the core domain is refused
+there if the core logic is in reset at the edge that serves it, and is
+answered in the cycles of a served access. A handshake between the clocks
+is therefore never cut by the core reset. An access that is served before
+the reset reaches the logic completes with the value it read, and a write
+that it made is then cleared by the reset.
+
+The outcome at the ports depends on when the node accepts the request, as
+the following table gives. Times are counted in ``ring_clk`` cycles from
+the edge of ``rst_n``, with both clocks at their function periods, and hold
+for any phase between the clocks.
+
+===================================================  ==================
+Request accepted                                     Outcome
+===================================================  ==================
+2 cycles or more before ``rst_n`` falls              served
+from 2 cycles before the fall to 7 cycles after it   served or refused
+from 7 cycles after the fall until the rise          refused
+from the rise to 7 cycles after it                   served or refused
+7 cycles or more after the rise                      served
+===================================================  ==================
+
+Every access gets exactly one response in each case.
 
 7. Resets
 ---------
@@ -319,7 +353,8 @@ Reset           Effect
                 ``CONTROL`` return to their reset state. Slots become free,
                 the output order restarts at lane 0, an output packet in
                 progress is abandoned, ``inN_tready`` and ``out_tvalid``
-                are low. Ring frames keep passing.
+                are low. Ring frames keep passing, and accesses to core
+                registers are refused (section 6.3).
 ``ring_rst_n``  the ring node drops the frame it holds, ``SCRATCH`` returns
                 to 0, and ``ring_in_ready`` and ``ring_out_valid`` are low.
                 Decoding goes on.
@@ -341,7 +376,8 @@ figures are derived in doc/plan.rst, section 2.4.
 on lane 0 at a packet boundary, and the NoC router's receiving port, which
 discards an open packet. The ring master must not send a frame to the tile
 during ``ring_rst_n``, and it treats a request whose response does not
-return as lost only after a ring reset.
+return as lost only after a ring reset. It repeats a refused access after
+the core reset if it still needs it.
 
 8. Partition ports
 ------------------
