@@ -30,6 +30,8 @@ module lzd_ring_node (
   localparam logic [7:0]  ADDR_BLOCKS      = 8'h10;
   localparam logic [7:0]  ADDR_OUT_BLOCKS  = 8'h1C;
 
+  localparam logic [3:0]  STATUS_REFUSED   = 4'd1;
+
   localparam logic [31:0] ID_VALUE         = 32'h4C5A_4431;
   localparam int          COUNTERS         = 13;
 
@@ -44,6 +46,7 @@ module lzd_ring_node (
   logic        in_request;
   logic        in_local;
   logic        in_core;
+  logic        in_refused;
   logic        accept;
   logic [31:0] local_read;
   logic [45:0] next_frame;
@@ -60,7 +63,10 @@ module lzd_ring_node (
   logic        request_seen;
   logic        acknowledge;
   logic [31:0] read_hold;
+  logic        refused_hold;
   logic        crossing_reset;
+  logic        core_reset;
+  logic        core_reset_seen;
 
   assign in_kind    = ring_in_data[45:44];
   assign in_hops    = ring_in_data[43:40];
@@ -69,9 +75,11 @@ module lzd_ring_node (
   assign in_request = ~in_kind[1];
   assign in_local   = in_request & (in_hops == 4'd0);
   assign in_core    = in_local & ((in_addr == ADDR_CONTROL) | ((in_addr >= ADDR_BLOCKS) & (in_addr <= ADDR_OUT_BLOCKS)));
+  assign in_refused = in_core & core_reset_seen;
   assign accept     = ring_in_ready & ring_in_valid;
 
-  // Ring-domain registers and unlisted addresses answer at once
+  // Ring-domain registers and unlisted addresses answer at once, and so do
+  // core registers while the core domain is seen in reset
   always_comb begin
     local_read = 32'd0;
     if (in_addr == ADDR_ID) begin
@@ -86,8 +94,11 @@ module lzd_ring_node (
     next_frame = ring_in_data;
     if (in_local) begin
       next_frame[45:44] = (in_kind == KIND_READ) ? KIND_READ_REPLY : KIND_WRITE_REPLY;
-      if (in_kind == KIND_READ && !in_core) begin
+      if (in_kind == KIND_READ && (!in_core || in_refused)) begin
         next_frame[31:0] = local_read;
+      end
+      if (in_refused) begin
+        next_frame[43:40] = STATUS_REFUSED;
       end
     end else if (in_request) begin
       next_frame[43:40] = in_hops - 4'd1;
@@ -95,8 +106,8 @@ module lzd_ring_node (
   end
 
   assign core_done    = waiting & request & acknowledge_seen;
-  assign next_sending = (accept & ~in_core) | core_done | (sending & ~ring_out_ready);
-  assign next_waiting = (accept & in_core) | (waiting & ~core_done);
+  assign next_sending = (accept & (~in_core | in_refused)) | core_done | (sending & ~ring_out_ready);
+  assign next_waiting = (accept & in_core & ~in_refused) | (waiting & ~core_done);
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -114,12 +125,16 @@ module lzd_ring_node (
   assign ring_out_data  = frame;
 
   // The core reads address, kind and write data from this register while
-  // the request is up, and only the data field changes at the reply
+  // the request is up, and only the status and data fields change at the
+  // reply
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       frame <= next_frame;
-    end else if (core_done && !frame[44]) begin
-      frame[31:0] <= read_hold;
+    end else if (core_done) begin
+      frame[43:40] <= refused_hold ? STATUS_REFUSED : 4'd0;
+      if (!frame[44]) begin
+        frame[31:0] <= read_hold;
+      end
     end
   end
 
@@ -172,11 +187,19 @@ module lzd_ring_node (
     .q   (acknowledge_seen)
   );
 
+  // The ring side refuses new core accesses while the core reset holds
+  lzd_sync #(
+    .STAGES (3)
+  ) u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (core_reset),
+    .q   (core_reset_seen)
+  );
+
   // --------------------------------------------------------------------------
   // Core side
   // --------------------------------------------------------------------------
 
-  logic                    core_reset;
   logic                    access;
   logic [7:0]              core_addr;
   logic                    core_write;
@@ -195,9 +218,10 @@ module lzd_ring_node (
   assign core_write   = frame[44];
   assign core_control = frame[1:0];
 
-  // A core reset leaves the handshake alone, so one in flight ends cleanly
-  // and a request that arrives during the reset is served after it
-  assign access = request_seen & ~acknowledge & ~core_reset & ~crossing_reset;
+  // A core reset leaves the handshake alone, so one in flight ends cleanly.
+  // A request served during the reset is refused: a read returns 0, and a
+  // write is lost because the reset takes precedence in every register.
+  assign access = request_seen & ~acknowledge & ~crossing_reset;
 
   always_ff @(posedge clk) begin
     if (crossing_reset) begin
@@ -208,8 +232,14 @@ module lzd_ring_node (
   end
 
   always_ff @(posedge clk) begin
+    if (access) begin
+      refused_hold <= core_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (access && !core_write) begin
-      read_hold <= core_read;
+      read_hold <= core_reset ? 32'd0 : core_read;
     end
   end
 
