@@ -26,6 +26,20 @@ package lzd_tb_pkg;
   localparam logic [1:0]  READ_RESPONSE   = 2'd2;
   localparam logic [1:0]  WRITE_RESPONSE  = 2'd3;
 
+  localparam logic [3:0]  STATUS_DONE     = 4'd0;
+  localparam logic [3:0]  STATUS_REFUSED  = 4'd1;
+
+  // Outcomes that a register access may have
+  typedef enum int {
+    MUST_SERVE,
+    MAY_REFUSE,
+    MUST_REFUSE
+  } refusal_t;
+
+  function automatic bit core_register(input logic [7:0] addr);
+    return addr == ADDR_CONTROL || (addr >= ADDR_BLOCKS && addr <= ADDR_OUT_BLOCKS);
+  endfunction
+
   // ==========================================================================
   // Reset figures
   // ==========================================================================
@@ -34,6 +48,10 @@ package lzd_tb_pkg;
   localparam int RING_RESET_CYCLES   = 8;
   localparam int RESET_ENTRY_CYCLES  = 8;
   localparam int RESET_EXIT_CYCLES   = 4;
+
+  // ring_clk cycles after rst_n falls or rises from which the node's view
+  // of the core reset is settled
+  localparam int CORE_VIEW_CYCLES    = 7;
 
   // ==========================================================================
   // Sizes

@@ -36,9 +36,11 @@ module lzd_tb_ring (
   int      outstanding   = 0;
   longint  cycle         = 0;
   longint  accept_cycle  = 0;
+  realtime accept_time   = 0.0;
   longint  latency       = 0;
   longint  frames_in     = 0;
   longint  frames_out    = 0;
+  bit      refused       = 0;
 
   logic        held_valid = 1'b0;
   logic [45:0] held_frame;
@@ -97,6 +99,7 @@ module lzd_tb_ring (
         outstanding++;
         frames_in++;
         accept_cycle = cycle;
+        accept_time  = $realtime;
         void'(pending.pop_front());
       end
 
@@ -197,48 +200,66 @@ module lzd_tb_ring (
   // Register accesses
   // ==========================================================================
 
+  // The status field of a response tells a served access from one that
+  // was refused during a core reset, which only core registers may be
   task automatic finish_access(input logic [1:0] kind, input logic [7:0] addr,
                                input logic [31:0] data, output logic [31:0] result,
-                               output record_t entry);
+                               output record_t entry, input refusal_t refusal = MUST_SERVE);
     bit          ok;
     logic [45:0] value;
+    logic [45:0] request;
 
     receive(entry, ok);
-    value  = entry.value;
-    result = value[31:0];
+    value   = entry.value;
+    result  = value[31:0];
+    request = frame(kind, 0, addr, data);
+    refused = ok && value[43:40] === STATUS_REFUSED;
     if (!ok) begin
-      fail($sformatf("no response to %s", frame_text(frame(kind, 0, addr, data))));
+      fail($sformatf("no response to %s", frame_text(request)));
       result = 'x;
-    end else if (value[45:44] !== {1'b1, kind[0]} || value[43:40] !== 4'd0 || value[39:32] !== addr) begin
-      fail($sformatf("response %s to %s", frame_text(value), frame_text(frame(kind, 0, addr, data))));
+    end else if (value[45:44] !== {1'b1, kind[0]} || value[39:32] !== addr) begin
+      fail($sformatf("response %s to %s", frame_text(value), frame_text(request)));
+    end else if (value[43:40] !== STATUS_DONE && value[43:40] !== STATUS_REFUSED) begin
+      fail($sformatf("response %s to %s has an undefined status", frame_text(value), frame_text(request)));
+    end else if (refused && (refusal == MUST_SERVE || !core_register(addr))) begin
+      fail($sformatf("response %s refuses %s", frame_text(value), frame_text(request)));
+    end else if (!refused && refusal == MUST_REFUSE) begin
+      fail($sformatf("response %s serves %s during a core reset", frame_text(value), frame_text(request)));
     end else if (kind == WRITE_REQUEST && value[31:0] !== data) begin
       fail($sformatf("write response %s does not carry the written data", frame_text(value)));
+    end else if (kind == READ_REQUEST && refused && value[31:0] !== 32'd0) begin
+      fail($sformatf("refused read response %s carries data", frame_text(value)));
     end
   endtask
 
   task automatic access(input logic [1:0] kind, input logic [7:0] addr,
-                        input logic [31:0] data, output logic [31:0] result);
+                        input logic [31:0] data, output logic [31:0] result,
+                        input refusal_t refusal = MUST_SERVE);
     record_t entry;
 
     send(frame(kind, 4'd0, addr, data));
-    finish_access(kind, addr, data, result, entry);
+    finish_access(kind, addr, data, result, entry, refusal);
   endtask
 
-  task automatic read(input logic [7:0] addr, output logic [31:0] result);
-    access(READ_REQUEST, addr, 32'd0, result);
+  task automatic read(input logic [7:0] addr, output logic [31:0] result,
+                      input refusal_t refusal = MUST_SERVE);
+    access(READ_REQUEST, addr, 32'd0, result, refusal);
   endtask
 
-  task automatic write(input logic [7:0] addr, input logic [31:0] data);
+  task automatic write(input logic [7:0] addr, input logic [31:0] data,
+                       input refusal_t refusal = MUST_SERVE);
     logic [31:0] result;
 
-    access(WRITE_REQUEST, addr, data, result);
+    access(WRITE_REQUEST, addr, data, result, refusal);
   endtask
 
-  task automatic expect_read(input logic [7:0] addr, input logic [31:0] value, input string what);
+  // A refused read is judged by finish_access alone
+  task automatic expect_read(input logic [7:0] addr, input logic [31:0] value, input string what,
+                             input refusal_t refusal = MUST_SERVE);
     logic [31:0] result;
 
-    read(addr, result);
-    if (result !== value) begin
+    read(addr, result, refusal);
+    if (!refused && result !== value) begin
       fail($sformatf("%s (0x%02h) reads 0x%08h, want 0x%08h", what, addr, result, value));
     end
   endtask

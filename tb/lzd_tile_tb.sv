@@ -785,11 +785,68 @@ module lzd_tile_tb;
              lane_first[0] - start, lane_first[1] - start, lane_first[2] - start, lane_first[3] - start);
   endtask
 
+  // A core-register access and a frame for another node presented back to
+  // back. Gives the cycles from presenting the pair to the passed frame
+  // leaving, and the passed frame's own latency.
+  realtime access_time = 0.0;
+  realtime pulse_time  = 0.0;
+
+  task automatic access_then_pass(input logic [1:0] kind, input logic [7:0] addr, input logic [31:0] data,
+                                  input refusal_t refusal, output logic [31:0] value,
+                                  output longint pair_cycles, output longint pass_cycles);
+    record_t     entry;
+    bit          ok;
+    longint      start;
+    longint      taken;
+    logic [45:0] other;
+
+    other = frame(READ_REQUEST, 4'd2, ADDR_CONTROL, 32'h0);
+    start = ring.cycle;
+    taken = ring.frames_in;
+    ring.queue(frame(kind, 4'd0, addr, data));
+    ring.wait_taken();
+    if (ring.frames_in != taken + 1) begin
+      fail("the core-register access was not taken");
+    end
+    access_time = ring.accept_time;
+    ring.queue(other);
+    ring.wait_taken();
+    ring.finish_access(kind, addr, data, value, entry, refusal);
+    ring.receive(entry, ok);
+    pair_cycles = entry.cycle - start;
+    pass_cycles = ring.latency;
+    other[43:40] = 4'd1;
+    if (!ok) begin
+      fail("the frame queued behind a core-register access was not passed on");
+    end else if (entry.value !== other) begin
+      fail($sformatf("passed frame %s, want %s", frame_text(entry.value), frame_text(other)));
+    end
+  endtask
+
+  // rst_n low for the minimum length with the streams finished
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n      = 1'b0;
+    pulse_time = $realtime;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
   task automatic test_reset_core();
+    localparam int LONG_RESET_CYCLES = 20_000;
+
     logic [31:0] value;
     record_t     entry;
-    realtime     sent_time;
+    longint      normal_pair;
+    longint      normal_pass;
+    longint      pair;
+    longint      pass;
+    longint      core_latency;
+    longint      answered;
     int          packet;
+    int          served;
+    int          refused;
 
     load_case("workload16");
     load_case("workload32");
@@ -798,33 +855,55 @@ module lzd_tile_tb;
     power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
     ring.write(ADDR_CONTROL, 32'h0);
     ring.write(ADDR_SCRATCH, 32'hA5A5_0001);
+    access_then_pass(READ_REQUEST, ADDR_BLOCKS + 8'd2, 32'h0, MUST_SERVE, value, normal_pair, normal_pass);
+    $display("NOTE  core read then a passed frame: %0d ring cycles, %0d for the passed frame",
+             normal_pair, normal_pass);
     start_lanes(lane_packet_count, 0);
 
-    // Long reset, to see the ring answer while the core is held
-    packet = 3;
+    // Long reset. The ring domain answers, core registers are refused at
+    // once, and a frame behind a refused access passes without delay.
+    packet   = 3;
+    answered = 0;
     wait_mid_traffic(2 * LANES * BLOCK_BEATS + 100);
     fork
-      core_reset(1000, packet);
+      core_reset(LONG_RESET_CYCLES, packet);
       begin
-        wait_cycles(20);
+        repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
         ring.expect_read(ADDR_ID, ID_VALUE, "ID during core reset");
         ring.expect_read(ADDR_SCRATCH, 32'hA5A5_0001, "SCRATCH during core reset");
         ring.pass(frame(READ_REQUEST, 4'd3, ADDR_CONTROL, 32'h0));
         ring.write(ADDR_SCRATCH, 32'h5A5A_0002);
         ring.expect_read(ADDR_SCRATCH, 32'h5A5A_0002, "SCRATCH during core reset");
-        ring.send(frame(READ_REQUEST, 4'd0, ADDR_CONTROL, 32'h0));
-        sent_time = $realtime;
-        ring.finish_access(READ_REQUEST, ADDR_CONTROL, 32'h0, value, entry);
+        ring.write(ADDR_CONTROL, 32'h0000_0002, MUST_REFUSE);
+        access_then_pass(READ_REQUEST, ADDR_CONTROL, 32'h0, MUST_REFUSE, value, pair, pass);
+        if (pair > normal_pair || pass > normal_pass) begin
+          fail($sformatf("during a core reset a refused read and a passed frame took %0d ring cycles (%0d passing), want at most %0d (%0d)",
+                         pair, pass, normal_pair, normal_pass));
+        end
+        $display("NOTE  during the core reset: %0d ring cycles, %0d for the passed frame", pair, pass);
+        access_then_pass(WRITE_REQUEST, ADDR_CONTROL, 32'h0000_0003, MUST_REFUSE, value, pair, pass);
+        access_then_pass(READ_REQUEST, ADDR_OUT_BLOCKS, 32'h0, MUST_REFUSE, value, pair, pass);
+        ring.expect_read(ADDR_BLOCKS + 8'd1, 32'h0, "BLOCKS_1 during core reset", MUST_REFUSE);
+        answered = ring.cycle;
+      end
+      begin
+        // A read presented in the first ring cycle after the release
+        @(posedge rst_n);
+        ring.queue(frame(READ_REQUEST, 4'd0, ADDR_CONTROL, 32'h0));
+        ring.wait_taken();
+        ring.finish_access(READ_REQUEST, ADDR_CONTROL, 32'h0, value, entry, MAY_REFUSE);
+        if (!ring.refused && value !== CONTROL_RESET) begin
+          fail($sformatf("CONTROL read as a core reset ends gives 0x%08h, want 0x%08h", value, CONTROL_RESET));
+        end
+        $display("NOTE  CONTROL read at the release of the core reset was %s",
+                 ring.refused ? "refused" : "served");
       end
     join
-    if (sent_time >= release_time) begin
-      fail("the CONTROL read was not accepted while the core was in reset");
-    end else if (entry.at < release_time) begin
-      fail("a core register answered while the core was in reset");
+    if (answered == 0) begin
+      fail("the accesses during the core reset did not finish before it ended");
     end
-    if (value !== CONTROL_RESET) begin
-      fail($sformatf("CONTROL read across a core reset gives 0x%08h, want 0x%08h", value, CONTROL_RESET));
-    end
+    repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+    ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after a core reset with refused writes");
     check_restart("long core reset");
     expect_counters(0, 0, "after core reset");
 
@@ -844,6 +923,59 @@ module lzd_tile_tb;
     ring.expect_read(ADDR_CONTROL, CONTROL_RESET, "CONTROL after core reset");
     ring.expect_read(ADDR_SCRATCH, 32'h5A5A_0002, "SCRATCH after core reset");
     expect_counters(count_from_block, sink.blocks(), "reset_core");
+
+    // Minimum-length resets falling in each clk cycle of a core access.
+    // Each access is served or refused within the latency of a served one,
+    // and the frame behind it passes as usual.
+    ring.write(ADDR_CONTROL, 32'h0);
+    access_then_pass(READ_REQUEST, ADDR_CONTROL, 32'h0, MUST_SERVE, value, normal_pair, normal_pass);
+    ring.read(ADDR_CONTROL, value);
+    core_latency = ring.latency;
+    served  = 0;
+    refused = 0;
+    for (int offset = 0; offset <= 5 * (int'(core_latency) + 1); offset++) begin
+      logic [1:0]  kind;
+      logic [31:0] data;
+
+      kind = (offset % 2 == 0) ? READ_REQUEST : WRITE_REQUEST;
+      data = (kind == WRITE_REQUEST) ? 32'h0000_0002 : 32'h0;
+      fork
+        begin
+          access_then_pass(kind, ADDR_CONTROL, data, MAY_REFUSE, value, pair, pass);
+        end
+        begin
+          @(negedge ring_clk);
+          repeat (offset) @(negedge clk);
+          core_reset_pulse();
+        end
+      join
+      if (ring.refused) begin
+        refused++;
+        if (pulse_time - access_time >= 2.0 * ring_period_ns) begin
+          fail($sformatf("a CONTROL access taken %0.3f ns before rst_n fell was refused", pulse_time - access_time));
+        end
+      end else begin
+        served++;
+      end
+      if (kind == READ_REQUEST && !ring.refused && value !== 32'h0 && value !== CONTROL_RESET) begin
+        fail($sformatf("CONTROL read with a core reset %0d cycles after it reads 0x%08h", offset, value));
+      end
+      if (pair > normal_pair + 1 || pass > normal_pass) begin
+        fail($sformatf("core reset %0d cycles into an access: %0d ring cycles (%0d passing), want at most %0d (%0d)",
+                       offset, pair, pass, normal_pair + 1, normal_pass));
+      end
+      repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+      if (!ring.quiet()) begin
+        fail($sformatf("stray frames on ring_out after a core reset %0d cycles into an access", offset));
+        ring.flush();
+      end
+      ring.expect_read(ADDR_CONTROL, CONTROL_RESET, $sformatf("CONTROL after a core reset %0d cycles into an access", offset));
+      ring.write(ADDR_CONTROL, 32'h0);
+    end
+    $display("NOTE  core resets across an access: %0d served, %0d refused", served, refused);
+    if (served == 0 || refused == 0) begin
+      fail("the core resets across an access never met both outcomes");
+    end
   endtask
 
   // --------------------------------------------------------------------------
