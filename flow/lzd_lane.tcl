@@ -117,8 +117,17 @@ set grid_connects {
   {M2 M5}
   {M5 M6}
 }
+
+# Each history macro gets M5 straps of its own, 0.504 um wide at a pitch of
+# 2.7 um from 0.6 um inside its edge, joined to its M4 supply stripes by
+# rows of single cuts and to the core's M6 straps. The stripes are 96 nm
+# high, and a via as narrow as the core's 0.216 um straps left an M4 pad
+# of 96 by 216 nm, whose 96 nm side is an even multiple of the minimum
+# width (deck rule M4.W.3); a strap that crossed a stripe's end left a pad
+# 28 nm from the wires into the pins (M4.S.2). The lane's own run reads
+# such pads as part of the macro's pins, and the tile's run does not.
 set macro_grids {
-  {history fakeregfile_128x64 {{M4 M5}}}
+  {history fakeregfile_128x64 {{M4 M5 {} {-fixed_vias VIA45}} {M5 M6}} {{M5 0.504 2.7 0.6}}}
 }
 
 # ============================================================================

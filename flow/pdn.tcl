@@ -2,14 +2,15 @@
 # pdn.tcl: supply nets, rails, straps and macro connections
 # ----------------------------------------------------------------------------
 
+# A connect is the two layers, then an optional cut pitch and a list of
+# further options of the via rule
 proc grid_connects {grid connects} {
   foreach connect $connects {
-    lassign $connect lower upper cut_pitch
-    if {$cut_pitch eq ""} {
-      add_pdn_connect -grid $grid -layers [list $lower $upper]
-    } else {
-      add_pdn_connect -grid $grid -layers [list $lower $upper] -cut_pitch $cut_pitch
+    lassign $connect lower upper cut_pitch options
+    if {$cut_pitch ne ""} {
+      lappend options -cut_pitch $cut_pitch
     }
+    add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
   }
 }
 
@@ -39,11 +40,15 @@ grid_connects core $grid_connects
 # ============================================================================
 
 # Each macro grid joins the instances' own supply pins to the core straps
-# that cross them
+# that cross them, or to straps of its own over each instance
 foreach macro_grid $macro_grids {
-  lassign $macro_grid name cells connects
+  lassign $macro_grid name cells connects straps
   define_pdn_grid -macro -name $name -cells $cells -starts_with POWER \
     -halo [list $macro_halo $macro_halo]
+  foreach strap $straps {
+    lassign $strap layer width pitch offset
+    add_pdn_stripe -grid $name -layer $layer -width $width -pitch $pitch -offset $offset
+  }
   grid_connects $name $connects
 }
 
