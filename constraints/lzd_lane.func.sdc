@@ -45,7 +45,7 @@ set_output_delay {*}$core -max 200 $write_outputs
 set_output_delay {*}$core -min 0 $write_outputs
 
 # Registers of the top launch these and the control inputs below, and their
-# clock to output at FF outlasts the clock offset between the levels by 15 ps
+# clock to output at FF outlasts the clock offset between the levels by at least 15 ps
 set write_inputs [get_ports {wr_class* wr_resv wr_resv_half}]
 set_input_delay {*}$core -max 400 $write_inputs
 set_input_delay {*}$core -min 15 $write_inputs

@@ -41,7 +41,7 @@ set_output_delay {*}$core -max 200 $request_outputs
 set_output_delay {*}$core -min 0 $request_outputs
 
 # Registers of the top launch the read data and every input below, and their
-# clock to output at FF outlasts the clock offset between the levels by 15 ps
+# clock to output at FF outlasts the clock offset between the levels by at least 15 ps
 set_input_delay {*}$core -max 250 [get_ports rd_data*]
 set_input_delay {*}$core -min 15 [get_ports rd_data*]
 
