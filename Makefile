@@ -12,7 +12,33 @@ export FLOW_HOME
 
 LEVELS     := lzd_lane lzd_transposer lzd_tile
 PARTITIONS := lzd_lane lzd_transposer
-CI_OUT     := build/ci
+
+# Build folders of the layout and of synthesis, which every include reads
+FLOW_ROOT ?= build/pnr
+SYNTH_DIR ?= build/synth
+CI_OUT    ?= build/ci
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A target that writes files depends on its stamp alone. Every run checks
+# the stamp, but it is rewritten only when the content of the inputs or a
+# setting changes, so dates never cause a rebuild. A stamp's recipe is
+# $(call stamp,FILES,SETTINGS,TOOLS), with settings and tools by variable
+# name. A recipe's own text is not stamped.
+STAMP = python3 scripts/stamp.py
+
+# The stamp also runs under make -n, so that a dry run shows what would be
+# rebuilt
+stamp = +@$(STAMP) $@ $(foreach name,$(2),--set '$(name)=$($(name))') \
+  $(foreach name,$(3),--tool '$(name)=$($(name))') $(1)
+
+# An SDC with the files that it sources
+sdc_inputs = $(1) $(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(1) 2>/dev/null)
+
+.PHONY: FORCE
+FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
@@ -32,21 +58,15 @@ place: $(addprefix place-,$(LEVELS))
 # Sign-off
 # ============================================================================
 
-# Every level to GDS, the whole sign-off of each in order, then the own
-# checks on the signed layouts; every step runs, and any failure fails
+# Every level to GDS, the whole sign-off of each in order on those same
+# layouts, then the own checks; every step runs, and any failure fails. A
+# script runs the steps, so that make -n starts none of them.
 SIGNOFF_CHECKS := flat-timing bank-table check-targets ir-sum check-latency-rtl \
                   check-latency-netlist check-reset-x $(addprefix check-scan-,$(LEVELS))
 
 .PHONY: signoff
 signoff: all
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check TEST_STAGE=6_final CHECKS_STAGE=signoff || status=1; \
-	done; \
-	exit $$status
+	scripts/signoff.sh "$(LEVELS)" $(SIGNOFF_CHECKS)
 
 # ============================================================================
 # Continuous integration

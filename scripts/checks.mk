@@ -13,7 +13,7 @@ CHECKS_STAGE      ?= signoff
 CHECKS_DIR        ?= build/checks
 CHECKS_LAYOUTS    ?= $(or $(FLOW_ROOT),build/pnr)
 SIGNOFF_ROOT      ?= build/signoff
-LATENCY_TABLE     ?= build/tests/latency/banks.txt
+LATENCY_TABLE     ?= $(LATENCY_DIR)/banks.txt
 CHECKS_TOP        := lzd_tile
 CHECKS_PARTITIONS := lzd_lane lzd_transposer
 CHECKS_LEVELS     := $(CHECKS_TOP) $(CHECKS_PARTITIONS)
@@ -82,14 +82,20 @@ endef
 # ============================================================================
 
 # Each level's placed database gives its own SPEF, which every corner reads
-checks-estimates:
-	mkdir -p $(CHECKS_WORK)/estimates
-	for level in $(CHECKS_LEVELS); do \
-	  FLOW_THREADS=4 FLOW_BLOCKS= CHECKS_DATABASE=$(CHECKS_LAYOUTS)/$$level/2_place.odb \
-	  CHECKS_SPEF=$(CHECKS_WORK)/estimates/$$level.spef \
-	    $(PNR) scripts/estimate_spef.tcl > $(CHECKS_WORK)/estimates/$$level.log 2>&1 \
-	    || { tail -20 $(CHECKS_WORK)/estimates/$$level.log; exit 1; }; \
-	done
+checks_estimate = $(CHECKS_WORK)/estimates/$(1).spef
+
+checks-estimates: $(foreach level,$(CHECKS_LEVELS),$(call checks_estimate,$(level)))
+
+define checks_estimates
+$(CHECKS_WORK)/estimates/stamps/$(1): FORCE
+	$$(call stamp,scripts/estimate_spef.tcl flow/kit.tcl $$(FLOW_KIT) $(CHECKS_LAYOUTS)/$(1)/2_place.odb,,PNR)
+
+$(call checks_estimate,$(1)): $(CHECKS_WORK)/estimates/stamps/$(1)
+	FLOW_THREADS=4 FLOW_BLOCKS= CHECKS_DATABASE=$(CHECKS_LAYOUTS)/$(1)/2_place.odb CHECKS_SPEF=$$@ \
+	  $(PNR) scripts/estimate_spef.tcl > $(CHECKS_WORK)/estimates/$(1).log 2>&1 \
+	  || { tail -20 $(CHECKS_WORK)/estimates/$(1).log; exit 1; }
+endef
+$(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_estimates,$(level))))
 
 # ============================================================================
 # Flat timing
@@ -118,8 +124,19 @@ flat-timing: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
 # ============================================================================
 
 # The table takes its slack from a functional flat run of its own, whose
-# verdict is the business of flat-timing
-bank-table: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
+# verdict is the business of flat-timing. Its stamp holds the stage, since
+# every stage writes the same table.
+BANK_TABLE := doc/bank_table.rst $(CHECKS_DIR)/bank_table.csv
+
+bank-table: $(BANK_TABLE)
+
+$(CHECKS_DIR)/stamps/bank-table: FORCE $(if $(filter place,$(CHECKS_STAGE)),| checks-estimates)
+	$(call stamp,scripts/flat_timing.tcl scripts/bank_table.py flow/kit.tcl $(FLOW_KIT) \
+	  $(call sdc_inputs,constraints/$(CHECKS_TOP).func.sdc) $(LATENCY_TABLE) \
+	  $(call checks_def_of,$(CHECKS_TOP)) $(foreach level,$(CHECKS_PARTITIONS),$(call checks_lef_of,$(level))) \
+	  $(filter-out $(CHECKS_LEVELS) $(CHECKS_CORNERS),$(checks_netlists) $(checks_spefs)),CHECKS_STAGE CHECKS_CORNERS,PNR)
+
+$(BANK_TABLE) &: $(CHECKS_DIR)/stamps/bank-table
 	mkdir -p $(CHECKS_WORK)
 	for corner in $(CHECKS_CORNERS); do \
 	  rm -f $(CHECKS_WORK)/bank_paths_$$corner.tsv; \

@@ -12,9 +12,9 @@ RESET_MODES  := core ring both
 
 # Netlists of the netlist runs. The tile's may also be its synthesized one
 # (build/synth/lzd_tile/lzd_tile.v), with the partitions' placed netlists.
-TEST_NETLIST_lzd_lane       ?= build/pnr/lzd_lane/$(TEST_STAGE).v
-TEST_NETLIST_lzd_transposer ?= build/pnr/lzd_transposer/$(TEST_STAGE).v
-TEST_NETLIST_lzd_tile       ?= build/pnr/lzd_tile/$(TEST_STAGE).v
+TEST_NETLIST_lzd_lane       ?= $(FLOW_ROOT)/lzd_lane/$(TEST_STAGE).v
+TEST_NETLIST_lzd_transposer ?= $(FLOW_ROOT)/lzd_transposer/$(TEST_STAGE).v
+TEST_NETLIST_lzd_tile       ?= $(FLOW_ROOT)/lzd_tile/$(TEST_STAGE).v
 TILE_NETLISTS = $(TEST_NETLIST_lzd_tile) $(TEST_NETLIST_lzd_lane) $(TEST_NETLIST_lzd_transposer)
 
 .PHONY: check-latency-rtl check-latency-netlist check-reset-x check-tests-broken \
@@ -33,6 +33,12 @@ test_run = { $(1) > $(2) 2>&1 && grep -q '^$(3)' $(2); } \
 test_inputs = for file in $(1); do \
   [ -f $$file ] || { echo "missing $$file, which the layout flow writes"; exit 1; }; done
 
+# A run's stamp holds its file lists and the files that they name, the
+# netlists, the seed and the simulator's command. A run that passes leaves
+# its result file, and runs again only on new inputs.
+TEST_STAMPS := $(TESTS_DIR)/stamps
+test_stamp  = $(call stamp,$(1),TEST_SEED $(2),SIM)
+
 # ============================================================================
 # Cell models
 # ============================================================================
@@ -42,7 +48,10 @@ test_inputs = for file in $(1); do \
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_LIST       := $(TESTS_DIR)/cells/cells.f
 
-$(CELL_LIST):
+$(TEST_STAMPS)/cells: FORCE
+	$(call stamp,$(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_CELL_MODELS)/empty.v)
+
+$(CELL_LIST): $(TEST_STAMPS)/cells
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for file in $(KIT_CELL_MODELS)/asap7sc7p5t_*_RVT_*.v; do \
@@ -67,15 +76,27 @@ latency_table = awk 'BEGIN { print "\# bank  half  pair  port_cycles  register_c
   NF == 6 && $$1 ~ /^[0-9]+$$/ && $$4 ~ /^[0-9]+$$/ \
   { printf "%6d  %4d  %4d  %11d  %15d\n", $$1, $$2, $$3, $$5, $$6 }' $(1) > $(2)
 
-check-latency-rtl:
-	mkdir -p $(LATENCY_DIR)/rtl
-	$(call test_run,$(call SIM_RTL,tests/latency/rtl.f,lzd_latency_tb,$(TEST_SEED)),$(LATENCY_DIR)/rtl/sim.log,LATENCY PASS)
-	$(call latency_table,$(LATENCY_DIR)/rtl/sim.log,$(LATENCY_DIR)/rtl/banks.txt)
+check-latency-rtl: $(LATENCY_DIR)/rtl/banks.txt
 	tail -1 $(LATENCY_DIR)/rtl/sim.log
 
+$(TEST_STAMPS)/latency-rtl: FORCE
+	$(call test_stamp,--list tests/latency/rtl.f,SIM_RTL)
+
+$(LATENCY_DIR)/rtl/banks.txt: $(TEST_STAMPS)/latency-rtl
+	mkdir -p $(LATENCY_DIR)/rtl
+	$(call test_run,$(call SIM_RTL,tests/latency/rtl.f,lzd_latency_tb,$(TEST_SEED)),$(LATENCY_DIR)/rtl/sim.log,LATENCY PASS)
+	$(call latency_table,$(LATENCY_DIR)/rtl/sim.log,$@)
+
 # The bank table takes both runs, counted from request register to data register
-check-latency-netlist: check-latency-rtl $(CELL_LIST)
+check-latency-netlist: check-latency-rtl $(LATENCY_DIR)/banks.txt
+	tail -1 $(LATENCY_DIR)/netlist/sim.log
+
+$(TEST_STAMPS)/latency-netlist: FORCE | $(CELL_LIST) $(LATENCY_DIR)/rtl/banks.txt
 	$(call test_inputs,$(TILE_NETLISTS))
+	$(call test_stamp,--list $(CELL_LIST) --list tests/latency/netlist.f $(TILE_NETLISTS) \
+	  $(LATENCY_DIR)/rtl/banks.txt,SIM_NETLIST)
+
+$(LATENCY_DIR)/banks.txt: $(TEST_STAMPS)/latency-netlist
 	mkdir -p $(LATENCY_DIR)/netlist
 	$(call test_run,$(call SIM_NETLIST,$(CELL_LIST) tests/latency/netlist.f,lzd_latency_tb,$(TEST_SEED)) \
 	  $(TILE_NETLISTS),$(LATENCY_DIR)/netlist/sim.log,LATENCY PASS)
@@ -85,8 +106,7 @@ check-latency-netlist: check-latency-rtl $(CELL_LIST)
 	  echo "# bank  rtl_cycles  netlist_cycles"; \
 	  awk 'FNR == NR && !/^#/ { rtl[$$1] = $$5; next } \
 	    !/^#/ { printf "%6d  %10d  %14d\n", $$1, rtl[$$1], $$5 }' \
-	    $(LATENCY_DIR)/rtl/banks.txt $(LATENCY_DIR)/netlist/banks.txt; } > $(LATENCY_DIR)/banks.txt
-	tail -1 $(LATENCY_DIR)/netlist/sim.log
+	    $(LATENCY_DIR)/rtl/banks.txt $(LATENCY_DIR)/netlist/banks.txt; } > $@
 
 # ============================================================================
 # Four-state reset
@@ -95,8 +115,15 @@ check-latency-netlist: check-latency-rtl $(CELL_LIST)
 RESET_DIR := $(TESTS_DIR)/reset_x
 
 # Every mode on RTL and on the netlists; all of them run before it fails
-check-reset-x: $(CELL_LIST)
+check-reset-x: $(RESET_DIR)/results.txt
+	cat $<
+
+$(TEST_STAMPS)/reset-x: FORCE | $(CELL_LIST)
 	$(call test_inputs,$(TILE_NETLISTS))
+	$(call test_stamp,--list tests/reset_x/rtl.f --list tests/reset_x/netlist.f --list $(CELL_LIST) \
+	  $(TILE_NETLISTS),SIM_RTL SIM_NETLIST RESET_MODES)
+
+$(RESET_DIR)/results.txt: $(TEST_STAMPS)/reset-x
 	mkdir -p $(RESET_DIR)/rtl $(RESET_DIR)/netlist
 	failed=0; \
 	for mode in $(RESET_MODES); do \
@@ -105,8 +132,9 @@ check-reset-x: $(CELL_LIST)
 	  $(call test_run,$(call SIM_NETLIST,$(CELL_LIST) tests/reset_x/netlist.f,lzd_reset_x_tb,$(TEST_SEED)) \
 	    $(TILE_NETLISTS) +mode=$$mode,$(RESET_DIR)/netlist/$$mode.log,RESET X PASS) || failed=1; \
 	done; \
-	grep -H -e '^RESET X' -e ' unknown at [0-9]* [a-z_]* edges' $(RESET_DIR)/rtl/*.log $(RESET_DIR)/netlist/*.log; \
-	exit $$failed
+	grep -H -e '^RESET X' -e ' unknown at [0-9]* [a-z_]* edges' $(RESET_DIR)/rtl/*.log $(RESET_DIR)/netlist/*.log \
+	  > $@.part; \
+	if [ $$failed = 0 ]; then mv $@.part $@; else cat $@.part; exit 1; fi
 
 # ============================================================================
 # Scan shift
@@ -114,7 +142,7 @@ check-reset-x: $(CELL_LIST)
 
 SCAN_DIR := $(TESTS_DIR)/scan
 
-scan_chains = build/pnr/$(1)/scan_chains.txt
+scan_chains = $(FLOW_ROOT)/$(1)/scan_chains.txt
 
 SCAN_LIST_lzd_lane       = tests/scan/lane.f
 SCAN_LIST_lzd_transposer = tests/scan/transposer.f
@@ -138,12 +166,19 @@ SCAN_REPORTS_lzd_transposer = $(call scan_chains,lzd_transposer)
 SCAN_REPORTS_lzd_tile       = $(foreach level,$(SCAN_LEVELS),$(call scan_chains,$(level)))
 
 define scan_level
-check-scan-$(1): $(CELL_LIST)
+check-scan-$(1): $(SCAN_DIR)/$(1)/chains.txt
+	cat $$<
+
+$(TEST_STAMPS)/scan-$(1): FORCE | $(CELL_LIST)
 	$$(call test_inputs,$(SCAN_NETLISTS_$(1)) $(SCAN_REPORTS_$(1)))
+	$$(call test_stamp,--list $(SCAN_LIST_$(1)) --list $(CELL_LIST) $(SCAN_NETLISTS_$(1)) \
+	  $(SCAN_REPORTS_$(1)),SIM_NETLIST)
+
+$(SCAN_DIR)/$(1)/chains.txt: $(TEST_STAMPS)/scan-$(1)
 	mkdir -p $(SCAN_DIR)/$(1)
 	$$(call test_run,$$(call SIM_NETLIST,$(CELL_LIST) $(SCAN_LIST_$(1)),$(SCAN_TOP_$(1)),$(TEST_SEED)) \
 	  $(SCAN_NETLISTS_$(1)) $(SCAN_ARGS_$(1)),$(SCAN_DIR)/$(1)/sim.log,SCAN PASS)
-	grep -A 20 '^chain ' $(SCAN_DIR)/$(1)/sim.log | grep -v '^SCAN'
+	grep -A 20 '^chain ' $(SCAN_DIR)/$(1)/sim.log | grep -v '^SCAN' > $$@
 endef
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
 
@@ -156,8 +191,16 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
 # cut. The target fails if one of them passes.
 BROKEN_DIR := $(TESTS_DIR)/broken
 
-check-tests-broken: $(CELL_LIST)
+check-tests-broken: $(BROKEN_DIR)/verdict.txt
+	cat $<
+
+$(TEST_STAMPS)/broken: FORCE | $(CELL_LIST)
 	$(call test_inputs,$(TEST_NETLIST_lzd_lane) $(call scan_chains,lzd_lane))
+	$(call test_stamp,--list tests/latency/rtl.f --list tests/reset_x/rtl.f --list tests/scan/lane.f \
+	  --list $(CELL_LIST) scripts/cut_scan_link.py $(TEST_NETLIST_lzd_lane) \
+	  $(call scan_chains,lzd_lane),SIM_RTL SIM_NETLIST)
+
+$(BROKEN_DIR)/verdict.txt: $(TEST_STAMPS)/broken
 	rm -rf $(BROKEN_DIR)
 	mkdir -p $(BROKEN_DIR)
 	if $(call SIM_RTL,tests/latency/rtl.f,lzd_latency_tb,$(TEST_SEED)) +latency=7 \
@@ -177,4 +220,4 @@ check-tests-broken: $(CELL_LIST)
 	    $(BROKEN_DIR)/lzd_lane.v +chains=$(call scan_chains,lzd_lane) > $(BROKEN_DIR)/scan.log 2>&1; then \
 	  echo "the scan run passed with a cut chain"; exit 1; fi
 	grep -m 1 'does not return the pattern' $(BROKEN_DIR)/scan.log
-	echo "every check failed on its broken input"
+	echo "every check failed on its broken input" > $@
