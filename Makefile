@@ -46,7 +46,7 @@ include model/model.mk
 include tests/tests.mk
 include scripts/checks.mk
 
-.PHONY: all ci ci-signoff ci-flow ci-equiv ci-early ci-floorplan ci-model place
+.PHONY: all place
 
 # Hand-off: every level's GDS, the partitions' LEF, Liberty, netlist and
 # SPEF, and the tile's netlist and SPEF; the SDCs are in constraints/
@@ -72,19 +72,41 @@ signoff: all
 # Continuous integration
 # ============================================================================
 
-ci: ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan
+# make ci runs its jobs side by side: the three levels' sign-off checks on
+# 4 cores each beside the lane's flow, its equivalence and the early runs,
+# within the machine's 15 cores. Each job's output goes to a log of its
+# own, which is printed when the job fails.
+CI_JOBS     ?= 8
+CI_CORES    ?= 4
+CI_LOGS     := $(CI_OUT)/logs
+CI_CHECKS   := lock,design,bench,coverage,mutants
+CI_SIGNOFF  := $(addprefix ci-signoff-,$(LEVELS))
+CI_EARLY    := $(addprefix ci-early-,$(LEVELS))
+
+ci_job = mkdir -p $(CI_LOGS); \
+  ( set -e; $(1) ) > $(CI_LOGS)/$@.log 2>&1; status=$$?; \
+  if [ $$status = 0 ]; then echo "$@: $$(tail -1 $(CI_LOGS)/$@.log)"; \
+  else echo "$@ failed, log $(CI_LOGS)/$@.log:"; cat $(CI_LOGS)/$@.log; fi; \
+  exit $$status
+
+.PHONY: ci ci-jobs ci-model ci-signoff ci-flow ci-equiv ci-early ci-floorplan \
+        $(CI_SIGNOFF) $(CI_EARLY)
+
+ci:
+	+$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-jobs
+
+# The flow's chain is the longest, so it comes first
+ci-jobs: ci-flow ci-equiv ci-early ci-floorplan ci-signoff ci-model
 
 ci-model:
-	python3 model/check_mapping.py
-	if python3 model/check_mapping.py --broken > /dev/null; then \
-	  echo "the mapping check passed a broken mapping"; exit 1; fi
+	$(call ci_job,python3 model/check_mapping.py; \
+	  if python3 model/check_mapping.py --broken > /dev/null; then echo "the mapping check passed a broken mapping"; exit 1; fi)
 
 # Lock, design, testbench, coverage and mutants at each level
-ci-signoff:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --only lock,design,bench,coverage,mutants \
-	    --out $(CI_OUT)/signoff/$$level || exit 1; \
-	done
+ci-signoff: $(CI_SIGNOFF)
+
+$(CI_SIGNOFF): ci-signoff-%:
+	$(call ci_job,signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/signoff/$*)
 
 # The lane through global placement, which fails on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply
@@ -94,12 +116,17 @@ ci-equiv: equiv-place-lzd_lane
 
 # Constraints of every level in every mode, on the placed lane and on the
 # synthesized netlists of the other levels
-ci-early: place-lzd_lane synth-lzd_transposer synth-lzd_tile
-	signoff run signoff/lzd_lane.toml -j 4 --early build/pnr/lzd_lane/2_place.def \
-	  --out $(CI_OUT)/early/lzd_lane
-	signoff run signoff/lzd_transposer.toml -j 4 --early build/synth/lzd_transposer/lzd_transposer.v \
-	  --out $(CI_OUT)/early/lzd_transposer
-	signoff run signoff/lzd_tile.toml -j 4 --early build/synth/lzd_tile/lzd_tile.v \
-	  --out $(CI_OUT)/early/lzd_tile
+ci-early: $(CI_EARLY)
+
+CI_EARLY_INPUT_lzd_lane       := $(FLOW_ROOT)/lzd_lane/2_place.def
+CI_EARLY_INPUT_lzd_transposer := $(SYNTH_DIR)/lzd_transposer/lzd_transposer.v
+CI_EARLY_INPUT_lzd_tile       := $(SYNTH_DIR)/lzd_tile/lzd_tile.v
+
+define ci_early
+ci-early-$(1): $(CI_EARLY_INPUT_$(1))
+	$$(call ci_job,signoff run signoff/$(1).toml -j $(CI_CORES) --early $(CI_EARLY_INPUT_$(1)) \
+	  --out $(CI_OUT)/early/$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_early,$(level))))
 
 ci-floorplan: check-floorplan-lzd_lane
