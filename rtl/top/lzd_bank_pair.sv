@@ -103,4 +103,34 @@ module lzd_bank_pair (
     end
   end
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+  // A random start leaves at most five random bits in the reset pipeline
+  // up to this module's reset register, so the checks arm only after five
+  // asserted cycles in a row, which only a real reset gives
+  int reset_cycles = 0;
+  bit checking     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Reads only at the reserved half
+  always_ff @(posedge clk) begin
+    if (checking && !reset && read_valid) begin
+      assert (reserved[read_half])
+        else $error("lzd_bank_pair: read of half %0d at an edge that does not reserve it", read_half);
+    end
+  end
+`endif
+
 endmodule

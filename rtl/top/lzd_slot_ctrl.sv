@@ -204,4 +204,53 @@ module lzd_slot_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+  // A random start leaves at most five random bits in the reset pipeline
+  // up to this module's reset register, so the checks arm only after five
+  // asserted cycles in a row, which only a real reset gives
+  int reset_cycles = 0;
+  bit checking     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Messages that the slot's state does not expect
+  for (genvar slot = 0; slot < 8; slot++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (checking && !reset) begin
+        if (g_slot[slot].first_write) begin
+          assert (state[slot] == SLOT_FREE || state[slot] == SLOT_FILLING)
+            else $error("lzd_slot_ctrl: write into slot %0d while it is full or reading", slot);
+        end
+        if (g_slot[slot].filled) begin
+          assert (state[slot] == SLOT_FILLING)
+            else $error("lzd_slot_ctrl: slot_done for slot %0d, which is not filling", slot);
+        end
+        if (g_slot[slot].freed) begin
+          assert (state[slot] == SLOT_READING)
+            else $error("lzd_slot_ctrl: blk_done for slot %0d, which is not reading", slot);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset && blk_done) begin
+      assert (started != 2'd0)
+        else $error("lzd_slot_ctrl: blk_done with no block started");
+    end
+  end
+`endif
+
 endmodule

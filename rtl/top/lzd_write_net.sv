@@ -70,4 +70,40 @@ module lzd_write_net (
     end
   end
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+  // A random start leaves at most five random bits in the reset pipeline
+  // up to this module's reset register, so the checks arm only after five
+  // asserted cycles in a row, which only a real reset gives
+  int reset_cycles = 0;
+  bit checking     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // Writes only at banks the lane owns at the edge they reach the banks
+  for (genvar lane = 0; lane < 4; lane++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (checking && !reset) begin
+        for (int pair = 0; pair < 16; pair++) begin
+          if (edge_pair[lane][pair]) begin
+            assert (pair_owner[pair][lane] && !pair_reserved[pair][edge_half[lane]])
+              else $error("lzd_write_net: lane %0d writes bank %0d at an edge it does not own", lane, 16 * edge_half[lane] + pair);
+          end
+        end
+      end
+    end
+  end
+`endif
+
 endmodule
