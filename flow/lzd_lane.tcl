@@ -156,3 +156,4 @@ set macro_clock_lead   50
 set macro_clock_reach  40
 set setup_margin       10
 set hold_margin        6
+set route_hold_repair  1

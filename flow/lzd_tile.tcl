@@ -278,3 +278,9 @@ set macro_clock_lead   50
 set macro_clock_reach  100
 set setup_margin       10
 set hold_margin        6
+
+# Hold is repaired on the extracted routes of the ECO stage, not on global
+# routes. Global routes priced the tree's wires to the top's registers about
+# 30 ps later than extraction did, and their repair put 3,840 hold buffers
+# on paths that met hold by 10 ps or more once routed.
+set route_hold_repair  0

@@ -46,7 +46,11 @@ report_worst_slack -min -digits 1
 # Extracted wires gave the scan_en tree 4% more slew than global routes
 # did, so a tenth of each slew limit is kept in hand
 repair_design -case_ports -slew_margin 10
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+if {$route_hold_repair} {
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
