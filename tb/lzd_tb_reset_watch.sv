@@ -18,9 +18,9 @@ module lzd_tb_reset_watch #(
   // Cycles are counted in rising edges, and a value sampled at edge k was
   // set at edge k-1. The outputs must be low when set at edges F+8 to R+3,
   // where F is the first edge that samples the reset low and R the first
-  // that samples it high again. A minimum-length ring reset makes that
-  // range empty, so each output must also be low at least once between F
-  // and R+8.
+  // that samples it high again. A minimum reset of 8 cycles leaves only
+  // four edges in that range, so each output must also be low at least
+  // once between F and R+8.
   longint          cycle      = 0;
   longint          fall_cycle = -1;
   longint          rise_cycle = -1;

@@ -633,6 +633,7 @@ module lzd_tile_tb;
 
     load_case("held");
     load_case("workload16");
+    load_case("changes");
     sink.ready_mode  = 2;
     sink.low_min     = 100;
     sink.low_max     = 3000;

@@ -170,6 +170,29 @@ def case_sizes():
     write_case("sizes", packets_per_lane)
 
 
+def case_changes():
+    """Every ordered pair of element sizes on every lane, between blocks
+    that keep the lane at one word per cycle up to their last word."""
+    rng = np.random.default_rng(1100)
+    pairs = [(1, 2), (2, 4), (4, 1), (1, 4), (4, 2), (2, 1)]
+    packets_per_lane = []
+    for lane in range(LANES):
+        sizes = [size for pair in pairs[lane:] + pairs[:lane] for size in pair]
+        packets = []
+        for index, size in enumerate(sizes):
+            kind = (index + lane) % 3
+            if kind == 0:
+                block = sequence(random_bytes(rng, 64), 64, BLOCK - 72) + sequence(random_bytes(rng, 8))
+            elif kind == 1:
+                raw = model.workload_blocks(1100 + 20 * lane + index, size, 1)[0]
+                block = model.compress_block(raw, size)
+            else:
+                block = sequence(random_bytes(rng, 8), 8, int(rng.integers(56, 4000)))
+            packets.append((block, code(size)))
+        packets_per_lane.append(packets)
+    write_case("changes", packets_per_lane)
+
+
 def case_malformed():
     rng = np.random.default_rng(4300)
     workload = model.workload_blocks(43, 2, 4)
@@ -315,6 +338,7 @@ def main():
     case_workload("workload16", 2, 16)
     case_workload("workload32", 4, 32)
     case_sizes()
+    case_changes()
     reasons = case_malformed()
     print("malformed rules: " + ", ".join(reasons))
     case_replicate()

@@ -97,8 +97,66 @@ PAST_BLOCK = [
     ("14 literals past the block and a match", 14, True),
 ]
 
+# Blocks that reach 8192 bytes at the end of a sequence's literals while the
+# packet goes on (rule 8), for each way in which the literals can end and
+# the bytes after them can begin
+def full_short_run(rng):
+    return prefix(rng, BLOCK - 5) + sequence(random_bytes(rng, 5), 4, 8) + sequence(random_bytes(rng, 8))
+
+
+def full_long_run(rng):
+    return prefix(rng, BLOCK - 40) + sequence(random_bytes(rng, 40), 16, 4) + sequence(random_bytes(rng, 4))
+
+
+def full_one_byte(rng):
+    return prefix(rng, BLOCK - 7) + sequence(random_bytes(rng, 7)) + random_bytes(rng, 1)
+
+
+def full_match_chain(rng):
+    return (prefix(rng, BLOCK - 3) + bytes([0x3F]) + random_bytes(rng, 3) + bytes([1, 0])
+            + bytes([255] * 300) + bytes([7]) + sequence(random_bytes(rng, 8)))
+
+
+def full_match_then_empty(rng):
+    return prefix(rng, BLOCK - 20) + sequence(random_bytes(rng, 4), 4, 16) + sequence(b"", 4, 4) + sequence(b"")
+
+
+def full_match_then_token(rng):
+    return prefix(rng, BLOCK - 20) + sequence(random_bytes(rng, 4), 4, 16) + bytes([0x00, 0x01])
+
+
+def full_match_then_chain(rng):
+    return (prefix(rng, BLOCK - 20) + sequence(random_bytes(rng, 4), 4, 16) + bytes([0x0F, 1, 0])
+            + bytes([255] * 40) + bytes([0]) + sequence(random_bytes(rng, 3)))
+
+
+FULL_BLOCK = [
+    ("a short run that fills the block, an offset and a match", full_short_run),
+    ("a long run that fills the block, an offset and a match", full_long_run),
+    ("a run that fills the block and one more byte", full_one_byte),
+    ("a run that fills the block and a match length over 38 beats", full_match_chain),
+    ("a match that fills the block and a sequence of no literals with a match", full_match_then_empty),
+    ("a match that fills the block, a token of no literals and one byte", full_match_then_token),
+    ("a match that fills the block and a token of no literals with a long match", full_match_then_chain),
+]
+
+
+def no_literals(rng):
+    """A well-formed block of sequences without literals after the first."""
+    parts = [sequence(random_bytes(rng, 16), 16, 20)]
+    produced = 36
+    while BLOCK - produced > 400:
+        offset = int(rng.integers(1, min(produced, 64) + 1))
+        length = int(rng.integers(4, 300))
+        parts.append(sequence(b"", offset, length))
+        produced += length
+    parts.append(sequence(b"", int(rng.integers(1, 9)), BLOCK - produced))
+    parts.append(sequence(b""))
+    return b"".join(parts)
+
+
 REASONS = ("end inside a length extension", "end inside the offset", "short block",
-           "literal length past the block")
+           "literal length past the block", "bytes after a full block")
 
 
 def checked(packet, size_code, lane, text):
@@ -124,6 +182,20 @@ def lane_packets(rng, lane):
         else:
             tail = sequence(random_bytes(rng, count))
         packets.append(checked(head + tail, int(rng.integers(0, 3)), lane, text))
+
+    # These draw from a generator of their own, so the packets above and
+    # the held case stay as they were
+    extra = np.random.default_rng(5200 + lane)
+    for text, ending in FULL_BLOCK:
+        packet = ending(extra)
+        if model.malformed_reason(packet, 0) != "bytes after a full block":
+            raise ValueError(f"lane {lane}, {text}: {model.malformed_reason(packet, 0)}")
+        packets.append(checked(packet, int(extra.integers(0, 3)), lane, text))
+
+    packet = no_literals(extra)
+    if model.malformed_reason(packet, 0) is not None:
+        raise ValueError(f"lane {lane}: the block without literals is malformed")
+    packets.append((packet, int(extra.integers(0, 3))))
 
     # A well-formed block last, so that the lane must have recovered
     size = (1, 2, 4, 2)[lane]
