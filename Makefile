@@ -42,6 +42,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include tests/tests.mk
 include scripts/checks.mk

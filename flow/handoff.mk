@@ -16,6 +16,7 @@ STA             ?= sta -no_init -no_splash -exit
 
 handoff_results = $(call flow_results,$(HANDOFF_LEVEL))
 handoff_env     = $(call flow_env,$(HANDOFF_LEVEL)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+handoff_stamp   = $(HANDOFF_DIR)/stamps/$(1)
 
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(corner).lib)
 HANDOFF_SPEFS  := $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -45,12 +46,14 @@ handoff-views: handoff
 # slow session also writes the abstract, which is read back and held to
 # the routed tile.
 define handoff_model
+$(call handoff_stamp,model_$(1)): FORCE | $(addprefix $(call handoff_results)/6_final.,odb spef) $(MACRO_LEFS) \
+    $(call flow_views_of,$(HANDOFF_LEVEL))
+	$$(call stamp,flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_model.tcl flow/handoff_check.tcl \
+	  $$(call flow_kit_of,$(HANDOFF_LEVEL)) $$(call flow_settings,$(HANDOFF_LEVEL)) \
+	  $$(call sdc_inputs,$(call flow_sdc,$(HANDOFF_LEVEL))) $(addprefix $(call handoff_results)/6_final.,odb spef),FLOW_THREADS,PNR STA)
+
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef) &: \
-    flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_model.tcl flow/handoff_check.tcl flow/kit.tcl \
-    flow/$(HANDOFF_LEVEL).tcl $(call flow_sdc,$(HANDOFF_LEVEL)) \
-    $(call handoff_results)/6_final.odb $(call handoff_results)/6_final.spef \
-    $(foreach block,$(FLOW_PARTITIONS),$(call flow_block_lef,$(block)) \
-      $(call flow_results,$(block))/$(block)_$(1).lib)
+    $(call handoff_stamp,model_$(1))
 	mkdir -p $(HANDOFF_WORK)
 	$(handoff_env) FLOW_CORNER=$(1) $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; exit 1; }
@@ -71,13 +74,19 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
 # The final GDS already holds both partitions' layouts and the banks, which
 # the kit gives no layout, as empty cells
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds: $(call handoff_results)/6_final.gds
-	mkdir -p $(@D)
-	cp $< $@
+$(call handoff_stamp,$(HANDOFF_LEVEL).gds): FORCE | $(call handoff_results)/6_final.gds
+	$(call stamp,$(call handoff_results)/6_final.gds)
+
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds: $(call handoff_stamp,$(HANDOFF_LEVEL).gds)
+	cp $(call handoff_results)/6_final.gds $@
 
 # The tile's netlist with one module for each partition, linked whole
-$(HANDOFF_DIR)/$(HANDOFF_LEVEL).v: flow/handoff_netlist.tcl $(call handoff_results)/6_final.v \
-    $(foreach block,$(FLOW_PARTITIONS),$(call flow_results,$(block))/6_final.v)
+HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVEL) $(FLOW_PARTITIONS),$(call flow_results,$(level))/6_final.v)
+
+$(call handoff_stamp,$(HANDOFF_LEVEL).v): FORCE | $(HANDOFF_NETLISTS) $(MACRO_LEFS) $(call flow_views_of,$(HANDOFF_LEVEL))
+	$(call stamp,flow/handoff_netlist.tcl $(call flow_kit_of,$(HANDOFF_LEVEL)) $(HANDOFF_NETLISTS),,PNR)
+
+$(HANDOFF_DIR)/$(HANDOFF_LEVEL).v: $(call handoff_stamp,$(HANDOFF_LEVEL).v)
 	mkdir -p $(HANDOFF_WORK)
 	cat $(call handoff_results)/6_final.v \
 	  $(foreach block,$(FLOW_PARTITIONS),$(call flow_results,$(block))/6_final.v) > $@.part
@@ -88,18 +97,29 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v: flow/handoff_netlist.tcl $(call handoff_resul
 # The kit's extraction rules hold one process corner, so each level's one
 # extraction serves SS, TT and FF alike
 define handoff_spef
-$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call flow_results,$(1))/6_final.spef
+$(call handoff_stamp,$(1)_$(2).spef): FORCE | $(call flow_results,$(1))/6_final.spef
+	$$(call stamp,$(call flow_results,$(1))/6_final.spef)
+
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call handoff_stamp,$(1)_$(2).spef)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cp $(call flow_results,$(1))/6_final.spef $$@
 
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_spef,$(level),$(corner)))))
 
-$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+define handoff_sdc
+$(call handoff_stamp,$(1).sdc): FORCE
+	$$(call stamp,constraints/$(1).sdc)
+
+$(HANDOFF_DIR)/sdc/$(1).sdc: $(call handoff_stamp,$(1).sdc)
+	mkdir -p $$(@D)
+	cp constraints/$(1).sdc $$@
+
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(HANDOFF_LEVEL).$(mode))))
 
 # ============================================================================
 # Pin tables
@@ -110,9 +130,18 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 PIN_SOURCE  ?= the routed tile in $(call handoff_results)/6_final.def
 PIN_SECTION ?= 3
 
+# The document is written again only when the routed tile, the pin order
+# or the script changes, and make never deletes it.
 .PHONY: pin-table
+.PRECIOUS: doc/integration.rst
 
-pin-table: scripts/pin_table.py flow/$(HANDOFF_LEVEL).pins $(call handoff_results)/6_final.def
+pin-table: doc/integration.rst
+
+$(call handoff_stamp,pin-table): FORCE | $(call handoff_results)/6_final.def
+	$(call stamp,scripts/pin_table.py flow/$(HANDOFF_LEVEL).tcl flow/$(HANDOFF_LEVEL).pins \
+	  $(call handoff_results)/6_final.def,PIN_SOURCE PIN_SECTION)
+
+doc/integration.rst: $(call handoff_stamp,pin-table)
 	python3 scripts/pin_table.py --def $(call handoff_results)/6_final.def \
 	  --settings flow/$(HANDOFF_LEVEL).tcl --pins flow/$(HANDOFF_LEVEL).pins \
 	  --source "$(PIN_SOURCE)" --section $(PIN_SECTION) --rst doc/integration.rst

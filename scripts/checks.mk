@@ -128,6 +128,8 @@ flat-timing: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
 # every stage writes the same table.
 BANK_TABLE := doc/bank_table.rst $(CHECKS_DIR)/bank_table.csv
 
+.PRECIOUS: doc/bank_table.rst
+
 bank-table: $(BANK_TABLE)
 
 $(CHECKS_DIR)/stamps/bank-table: FORCE $(if $(filter place,$(CHECKS_STAGE)),| checks-estimates)
