@@ -30,6 +30,7 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 006    7004a2b   lzd_lane        sign-off   +33.2               +9.8                0   SIGNOFF OPEN: mutants
 006    7004a2b   lzd_tile        sign-off   +48.5               +10.9               0   FAIL: drc, electrical,
                                                                                         constrained, levels
+007    f20d300   lzd_lane        place      +46.4     0                                 16,319 cells, clean CI
 009    920dd1a   lzd_lane        route      +24.7     0         +9.4      2         0   2,811.8, 17,583 cells
 009    920dd1a   lzd_transposer  route      +23.6     0         +6.3      1         0   4,889.1, 26,462 cells
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
