@@ -194,10 +194,17 @@ following table.
        ``ring_in_ready`` stays low, and a read of another node's register
        queued behind it waits 1 ms as well.
      - medium
-     - Open. Answering at once from the reset values would change the
-       interface for writes during a core reset.
-     - testbench ``ring`` with ``reset_core`` (passes, run 006; the wait
-       itself stays open)
+     - A core-register access that meets a core reset is refused without
+       waiting, with status 1 in its response, read data 0 and the write
+       not made. The ring side answers from the core reset synchronized
+       into ``ring_clk``, and the core half keeps serving the handshake in
+       reset and refuses there, so no handshake is left open at either
+       edge of the reset (interface, section 6.3).
+     - testbench ``reset_core``: a 20,000-cycle core reset with refused
+       reads and writes and a frame for another node passed behind them
+       within its normal latency, and minimum core resets in each
+       ``clk`` cycle of an access (passes on RTL, signoff bench; the
+       netlist runs need a synthesis of the changed ring node)
    * - F4
      - One literal, a match of offset 1 and length 8190, and a last sequence
        of one literal form a valid block of 8192 bytes under interface
