@@ -32,9 +32,12 @@ set_load 5 [all_outputs]
 # --- Input stream -----------------------------------------------------------
 
 set core [at_mean_arrival clk]
+# The tile's minimum input delay of 0 counts from a top register, which may
+# be clocked up to 20 ps ahead of this partition, and the port buffer adds
+# at least 12.3 ps, so a stream input can change 7.7 ps early: taken as -10 ps
 set stream_inputs [get_ports {in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid}]
 set_input_delay {*}$core -max 480 $stream_inputs
-set_input_delay {*}$core -min 0 $stream_inputs
+set_input_delay {*}$core -min -10 $stream_inputs
 set_output_delay {*}$core -max 480 [get_ports in_tready]
 set_output_delay {*}$core -min 0 [get_ports in_tready]
 
@@ -63,6 +66,6 @@ set_input_delay {*}$core -min 15 $control_inputs
 # --- Scan ports -------------------------------------------------------------
 
 set_input_delay {*}$core -max 700 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
 set_output_delay {*}$core -max 700 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -31,8 +31,11 @@ set core [at_mean_arrival clk]
 set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
 set_output_delay {*}$core -max 600 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
+# The tile's minimum input delay of 0 counts from a top register, which may
+# be clocked up to 20 ps ahead of this partition, and the port buffer adds
+# at least 12.3 ps, so out_tready can change 7.7 ps early: taken as -10 ps
 set_input_delay {*}$core -max 600 [get_ports out_tready]
-set_input_delay {*}$core -min 0 [get_ports out_tready]
+set_input_delay {*}$core -min -10 [get_ports out_tready]
 
 # --- Read port --------------------------------------------------------------
 
@@ -59,6 +62,6 @@ set_output_delay {*}$core -min 0 [get_ports blk_done]
 # --- Scan ports -------------------------------------------------------------
 
 set_input_delay {*}$core -max 700 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min -10 [get_ports scan_in*]
 set_output_delay {*}$core -max 700 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -34,9 +34,9 @@ set_input_delay {*}$core -max 3000 $timed_inputs
 set_output_delay {*}$core -max 3000 $timed_outputs
 set_output_delay {*}$core -min 0 $timed_outputs
 
-# Ports straight from the tile's ports keep a minimum of 0, and those that
-# registers of the top launch get 15 ps, as in the functional mode
+# Ports straight from the tile's ports get a minimum of -10 ps, and those
+# that registers of the top launch 15 ps, as in the functional mode
 set port_inputs [get_ports -filter "direction == input" {out_* scan_in*}]
 set register_inputs [get_ports -filter "direction == input" {rd_* blk_* rst}]
-set_input_delay {*}$core -min 0 $port_inputs
+set_input_delay {*}$core -min -10 $port_inputs
 set_input_delay {*}$core -min 15 $register_inputs

@@ -654,7 +654,9 @@ clock offset between the levels        -20     top registers spread over 22 ps
 =====================================  ======  ====================================
 
 A register-driven input thus gets 32.6 + 6.9 + 0.1 - 20 = 19.6 ps, taken as
-15 ps, and an input from a tile port 12.3 + 0.2 - 20, below 0, taken as 0.
+15 ps. The tile's own minimum input delay of 0 counts from a top register
+too, so an input from a tile port gets 0 + 12.3 + 0.2 - 20 = -7.5 ps,
+rounded down to -10 ps.
 The 8 ps hold uncertainty stays in the partitions' constraints. The minimum
 output delays stay 0, since every partition output is registered and none
 binds hold.

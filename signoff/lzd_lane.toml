@@ -37,7 +37,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
+input_ns = [-0.01, 0.48]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
@@ -54,7 +54,7 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [-0.01, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
@@ -65,7 +65,7 @@ input_ns = [0.015, 3.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [-0.01, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]

@@ -36,7 +36,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [-0.01, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]
@@ -58,7 +58,7 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [-0.01, 0.7]
 output_ns = [0.0, 0.7]
 
 [[timing.port]]
@@ -69,7 +69,7 @@ input_ns = [0.015, 3.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [-0.01, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
