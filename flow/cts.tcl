@@ -53,7 +53,11 @@ puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 # Clock trees
 # ============================================================================
 
-clock_tree_synthesis -max_slew $clock_slew -max_skew $clock_skew
+set tree_options [list -max_slew $clock_slew -max_skew $clock_skew]
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis {*}$tree_options
 estimate_parasitics -placement
 
 # ============================================================================

@@ -45,6 +45,28 @@ foreach inst [$block getInsts] {
 if {$misses} {
   global_route -start_incremental
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+  # The repair can leave a few hold misses (RSZ-0064), such as a partition
+  # input fed by a port buffer. Each gets one more buffer in front of its
+  # pin, a round at a time.
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        lappend pins [get_full_name [get_property $path endpoint]]
+      }
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_hold_buffer -net_name eco_hold_net
+    }
+    puts "eco: round $round put a buffer before [llength $pins] hold misses"
+  }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 

@@ -276,6 +276,12 @@ set clock_slew         50
 set clock_skew         25
 set macro_clock_lead   50
 set macro_clock_reach  100
+
+# No tree wire runs more than clock_buffer_distance um between two cells
+# of the tree. Without the bound one tree net ran 309 um across the pair
+# field and gave 82 ps of slew at TT on routed wires, over the 60 ps that
+# sign-off allows on ASAP7 clock pins.
+set clock_buffer_distance 60
 set setup_margin       10
 set hold_margin        6
 
