@@ -59,14 +59,15 @@ place: $(addprefix place-,$(LEVELS))
 # Sign-off
 # ============================================================================
 
-# Every level to GDS, the whole sign-off of each in order on those same
-# layouts, then the own checks; every step runs, and any failure fails. A
-# script runs the steps, so that make -n starts none of them.
+# Every level to GDS and the hand-off views, the whole sign-off of each
+# level in order on those same layouts, then the own checks; every step
+# runs, and any failure fails. A script runs the steps, so that make -n
+# starts none of them.
 SIGNOFF_CHECKS := flat-timing bank-table check-targets ir-sum check-latency-rtl \
                   check-latency-netlist check-reset-x $(addprefix check-scan-,$(LEVELS))
 
 .PHONY: signoff
-signoff: all
+signoff: all handoff
 	scripts/signoff.sh "$(LEVELS)" $(SIGNOFF_CHECKS)
 
 # ============================================================================
