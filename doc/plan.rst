@@ -510,16 +510,28 @@ floorplan.
 5.4 Area
 ~~~~~~~~
 
-At about 0.14 um2 per cell after scan and repair, a lane of 18,000 cells
-needs 2,520 um2 of cells. Its eight history macros with 2 um halos take
-8 x 12.36 x 37.6 = 3,718 um2, so the 120 um by 74 um lane leaves 5,162 um2
-of placeable area and its utilization is 49%. Utilization is cell area over
-the core less macros and halos. The lane reaches the target of 54% at about
-19,900 cells. That leaves room for an input buffer of 24 beats, which adds
-about 600 flip-flops, and a lane beyond it needs a larger outline. The transposer of 20,000 cells needs 2,800 um2 of cells,
-and 122 um by 46 um gives 50%. The top's 16,000 cells (2,240 um2) are placed
-in the pair tiles' logic columns and in the channels and strips, which hold
-about 22,000 um2 outside the partitions and tiles.
+Utilization is cell area over the core less macros and their halos. The
+partition outlines were sized at placement to the targets, and the routed
+figures of the flow (run 011) are given in the following table.
+
+============  ===============  ==========  ========  ==========  ===========
+Block         Outline (um)     Free (um2)  Cells     Cell um2    Utilization
+============  ===============  ==========  ========  ==========  ===========
+lane          118.80 x 70.74   4,995       17,577    2,812       56.3%
+transposer    80.14 x 118.80   9,088       26,462    4,889       53.8%
+top           L, 380 x 373     27,243      34,401    4,400       16%
+============  ===============  ==========  ========  ==========  ===========
+
+A lane's eight history macros with their halos take 2,247 um2 of macro and
+about 760 um2 of halo from its core of 7,999 um2. The input buffer of 16
+beats fills the lane to 56%. One of 24 beats added 937 cells in run 004,
+about 150 um2, which takes the lane to about 59%, so a lane of 24 beats
+needs about 4 um more height (269 rows instead of 254). The top's 4,681
+scan flip-flops (the cluster, pair, return and edge registers, the ring
+node and its counters) take 1,707 um2, and the repair buffers of its long
+wires about 1,500 um2. The top's cells stand in the pair tiles' logic
+columns, the return channels beside the transposer and the strips along
+the edges.
 
 6. Power grid
 -------------
