@@ -203,8 +203,9 @@ following table.
      - testbench ``reset_core``: a 20,000-cycle core reset with refused
        reads and writes and a frame for another node passed behind them
        within its normal latency, and minimum core resets in each
-       ``clk`` cycle of an access (passes on RTL, signoff bench; the
-       netlist runs need a synthesis of the changed ring node)
+       ``clk`` cycle of an access (passes on RTL and on the top
+       synthesized from it; the routed tile of run 006 predates the change
+       and fails this run)
    * - F4
      - One literal, a match of offset 1 and length 8190, and a last sequence
        of one literal form a valid block of 8192 bytes under interface
