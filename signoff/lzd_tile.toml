@@ -74,6 +74,17 @@ to     = ["u_ring_node.count_enable", "u_ring_node.g_counter[*].clear", "u_ring_
 reason = "address, kind and write data held in the ring domain while the request is up, used once the synchronized request is seen"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_reset"]
+reason = "the node's core reset register, taken into ring_clk by three flip-flops so that the ring side refuses core-register accesses during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.refused_hold"]
+to     = ["u_ring_node.frame"]
+reason = "refusal of a core access held in the core domain from the acknowledge until the request falls, taken with the read data once the synchronized acknowledge is seen"
+
+[[crossing]]
 scheme = "static"
 from   = ["u_lane*.scan_out", "u_transposer.scan_out"]
 to     = ["scan_out"]
