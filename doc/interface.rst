@@ -315,9 +315,12 @@ The node refuses an access in one of two places. A request accepted while
 the node's own view of the core reset is asserted is answered at once, in
 the cycles that an ``ID`` read takes. This view is the core reset as the
 core half of the node applies it, synchronized into ``ring_clk`` by three
-flip-flops. A request that has already gone to the core domain is refused
-there if the core logic is in reset at the edge that serves it, and is
-answered in the cycles of a served access. A handshake between the clocks
+flip-flops. The view has no reset of its own, so a ring reset alone leaves
+it deasserted, and a core-register access in the first cycle after a ring
+reset alone is served. A request that has already gone to the core domain
+is never held there. It is refused if the core reset that ``CONTROL``
+obeys is asserted at the edge that serves it, and it is answered in the
+cycles of a served access in either case. A handshake between the clocks
 is therefore never cut by the core reset. An access that is served before
 the reset reaches the logic completes with the value it read, and a write
 that it made is then cleared by the reset.

@@ -79,19 +79,36 @@ cycle. The ring reset passes one reset register in the top.
 Registers that hold a valid bit, an enable, a state, a count or the phase
 have a synchronous reset, and data registers have none. The exceptions are
 the enables in the top's write and read pipelines, which the reset flushes
-(section 2.4). A clock gate opens while
-its domain is in reset (its enable is ORed with the pipelined reset), so a
-gated register sees its reset at the same edge as an ungated one. Reset
+(section 2.4). The clock gate of a register with a synchronous reset opens
+while that reset is asserted (its enable is ORed with the pipelined reset),
+so a gated register sees its reset at the same edge as an ungated one. A
+data register without a reset is gated by its load enable alone, because a
+gate opened by a reset would load it with whatever its input holds. Reset
 pipelines and synchronizers are never gated.
 
 The register crossing between the ring node and the core registers is a
 four-phase request and acknowledge handshake with a 3-flop synchronizer each
 way. Its core half is reset by the ring reset, taken from the ring node's
 reset register through a 3-flop synchronizer in the ``clk`` domain, and not
-by the core reset. While the core domain is in reset the core half holds a
-request it has received and serves it after the reset, so a core reset never
-breaks the handshake (see doc/design_review.rst, F1). The ring node raises a
-request only after it has seen the acknowledge low.
+by the core reset, so a core reset never breaks the handshake (see
+doc/design_review.rst, F1). A clock gate in the core half opens on that
+ring reset alone. The ring node raises a request only after it has seen the
+acknowledge low.
+
+The core half serves every request that it receives, also during a core
+reset. At the serving edge it samples the node's core reset register, which
+``CONTROL`` also sees and which changes at the same edge as the counters'
+own copies. When that register is asserted the access is refused (status
+1, read data 0, write not made), and otherwise the response carries the
+value read. The two response
+registers (``read_hold`` and ``refused_hold``) have no reset and load only
+at a serving edge, so the value of an access served just before the reset
+survives until the ring side takes it. The ring side refuses a core-register
+access at once when its own view of the core reset is asserted at the edge
+that accepts the request. That view is the node's core reset register
+synchronized into ``ring_clk`` by a 3-flop ``lzd_sync`` without a reset. A
+ring reset alone therefore leaves it deasserted while ``rst_n`` is high, and
+its three stages have settled by the end of a ring reset of minimum length.
 
 2.3 What each reset does
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -140,12 +157,35 @@ reset needs the following.
   before the reset reaches a bank after it.
 * The transposer's record of requests in flight has a reset, so read data
   that returns after the reset is ignored.
-* The core half of the ring crossing holds its request while the core is in
-  reset and needs no length.
+* The core half of the ring crossing is not reset by the core reset. It
+  refuses from a register that asserts at the same edge as every other
+  core register, so it needs no length of its own.
 
 The core reset therefore needs 2 asserted cycles, which a pulse of 3 cycles
 gives. The specified minimum of 8 ``clk`` cycles holds with 5 cycles of
 margin.
+
+The outcome of a core-register access near an edge of ``rst_n`` follows
+from three delays, counted from that edge with ``clk`` at 1 ns and
+``ring_clk`` at 5 ns.
+
+* The node's core reset register changes at the fifth or sixth ``clk``
+  edge, at most 6 ns after ``rst_n``.
+* A forwarded request is served at the fourth or fifth ``clk`` edge after
+  the request register rises, one ring edge after the acceptance, so 8 to
+  10 ns after it is accepted.
+* The view in the ring domain changes at the third or fourth ring edge
+  after the register, and the next ring edge is the first to act on it,
+  at most 31 ns (6.2 ring cycles) after ``rst_n``.
+
+A request accepted 10 ns or more before the fall is therefore served before
+the register asserts. One accepted from 35 ns after the fall until the rise
+meets the asserted view and is refused at once, and one accepted between is
+refused in the core half unless it was served before the register asserted.
+A request forwarded after the rise is served after the register has
+deasserted, and the view has deasserted 31 ns after the rise at the latest,
+so every access accepted from 35 ns on is served. Interface section 6.3
+gives these bounds as 2 and 7 ring cycles.
 
 The ring reset must clear the ring node and both halves of the crossing. The
 core half drops its acknowledge at most 5 ``clk`` edges after the ring
