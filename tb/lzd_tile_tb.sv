@@ -834,6 +834,84 @@ module lzd_tile_tb;
     rst_n = 1'b1;
   endtask
 
+  // A long rst_n with one core-register access taken at a chosen ring edge
+  // around its fall and a frame for another node queued behind it. Edge 1
+  // is the first ring edge after the fall and edge 0 the last one before.
+  // A frame queued at a falling edge of ring_clk is taken at the second
+  // rising edge after it, and rst_n falls within 1 ns after a falling edge.
+  task automatic window_access(input int ring_edge, input logic [1:0] kind, input int packet,
+                               input longint normal_pair, input longint normal_pass,
+                               output bit was_refused);
+    localparam int WINDOW_RESET_CYCLES = 1200;
+
+    logic [7:0]  addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] count_before;
+    longint      pair;
+    longint      pass;
+    real         taken;
+    string       what;
+
+    addr         = ADDR_CONTROL;
+    data         = 32'h0;
+    count_before = 32'(sink.blocks() - count_from_block);
+    what         = "CONTROL write";
+    if (kind == READ_REQUEST) begin
+      addr = ADDR_OUT_BLOCKS;
+      what = "OUT_BLOCKS read";
+    end
+    what = $sformatf("%s at ring edge %0d of a %0d-cycle core reset", what, ring_edge, WINDOW_RESET_CYCLES);
+
+    @(negedge ring_clk);
+    fork
+      begin
+        repeat (ring_edge + 2) @(negedge ring_clk);
+        access_then_pass(kind, addr, data, MAY_REFUSE, value, pair, pass);
+        was_refused = ring.refused;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        @(negedge clk);
+        rst_n      = 1'b0;
+        pulse_time = $realtime;
+        core_reset_hold(WINDOW_RESET_CYCLES, packet);
+      end
+    join
+
+    // Outcome by the time from the fall, in ring cycles
+    taken = (access_time - pulse_time) / ring_period_ns;
+    if (taken <= real'(ring_edge - 1) || taken >= real'(ring_edge)) begin
+      fail($sformatf("%s: taken %0.2f ring cycles from the fall", what, taken));
+    end
+    if (was_refused && taken <= -2.0) begin
+      fail($sformatf("%s: refused, but taken %0.2f ring cycles before the fall", what, -taken));
+    end
+    if (!was_refused && taken >= 7.0) begin
+      fail($sformatf("%s: served, but taken %0.2f ring cycles after the fall", what, taken));
+    end
+    if (kind == READ_REQUEST && !was_refused && value !== count_before) begin
+      fail($sformatf("%s: served with 0x%08h, the value before the reset is 0x%08h", what, value, count_before));
+    end
+
+    // The queued frame waits no longer than behind a served access
+    if (pair > normal_pair + 1 || pass > normal_pass) begin
+      fail($sformatf("%s: %0d ring cycles (%0d passing), want at most %0d (%0d)",
+                     what, pair, pass, normal_pair + 1, normal_pass));
+    end
+
+    repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+    if (!ring.quiet()) begin
+      fail($sformatf("%s: stray frames on ring_out after the reset", what));
+      ring.flush();
+    end
+    ring.expect_read(ADDR_CONTROL, CONTROL_RESET, $sformatf("%s: CONTROL after the reset", what));
+
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(count_from_block, sink.blocks(), what);
+  endtask
+
   task automatic test_reset_core();
     localparam int LONG_RESET_CYCLES = 20_000;
 
@@ -976,6 +1054,34 @@ module lzd_tile_tb;
     $display("NOTE  core resets across an access: %0d served, %0d refused", served, refused);
     if (served == 0 || refused == 0) begin
       fail("the core resets across an access never met both outcomes");
+    end
+
+    // Long resets with one access in each ring cycle around the fall. The
+    // last packet of every lane is sent again after each reset, so a served
+    // OUT_BLOCKS read has a value of 4 to return.
+    packet = lane_packet_count - 1;
+    core_reset(CORE_RESET_CYCLES, packet);
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(count_from_block, sink.blocks(), "before the long resets");
+    for (int ring_edge = -2; ring_edge <= 8; ring_edge++) begin
+      for (int write = 0; write < 2; write++) begin
+        bit    was_refused;
+        string access_name;
+        string outcome;
+
+        window_access(ring_edge, write ? WRITE_REQUEST : READ_REQUEST, packet, normal_pair, normal_pass,
+                      was_refused);
+        access_name = "read";
+        if (write) begin
+          access_name = "write";
+        end
+        outcome = "served";
+        if (was_refused) begin
+          outcome = "refused";
+        end
+        $display("NOTE  %s at ring edge %0d of a long core reset: %s", access_name, ring_edge, outcome);
+      end
     end
   endtask
 
