@@ -202,8 +202,9 @@ following table.
        edge of the reset (interface, section 6.3).
      - testbench ``reset_core``: a 20,000-cycle core reset with refused
        reads and writes and a frame for another node passed behind them
-       within its normal latency, and minimum core resets in each
-       ``clk`` cycle of an access (passes on RTL and on the top
+       within its normal latency, minimum core resets in each ``clk``
+       cycle of an access, and 1,200-cycle resets with an access in each
+       ring cycle around the fall (F10) (passes on RTL and on the top
        synthesized from it; the routed tile of run 006 predates the change
        and fails this run)
    * - F4
@@ -216,3 +217,57 @@ following table.
        with literals. The reference model follows section 4.3 and is
        compared with the package only on blocks that the package decodes.
      - ``model/check_model.py``, testbench ``malformed`` (passes, run 006)
+   * - F10
+     - ``rst_n`` is held for 1 ms, and a ``BLOCKS_0`` read is accepted 5 ns
+       after the fall. The ring side's view of the core reset asserts 14 ns
+       after the fall at the earliest, so the node forwards the request,
+       and the core half serves it 13 to 15 ns after the fall, when the
+       core logic has been in reset since 6 ns at the latest. The plan still said that the core half holds such a
+       request until the reset ends, so a node built to it answers after
+       1 ms and a frame queued behind waits as long, the fault of F3 for
+       any request accepted in the first 3 to 5 ring cycles after the fall.
+     - medium
+     - A fault of the plan alone. The core half of the RTL serves every
+       request and refuses it when the node's core reset register, which
+       ``CONTROL`` sees, is asserted at the serving edge. Plan sections 2.2
+       and 2.4 now say so, replace the hold that was the fix of F1, and
+       derive the windows of interface section 6.3.
+     - testbench ``reset_core``: 1,200-cycle resets with an ``OUT_BLOCKS``
+       read and a ``CONTROL`` write accepted at each ring edge from 2
+       before the fall to 8 after it and a frame for another node queued
+       behind each. Each gets one response with the outcome of the table,
+       a served read returns the value from before the reset, and the
+       queued frame leaves within the latency of a served access (passes
+       on RTL in both simulators; fails on a copy that holds the request,
+       ``tb/README.rst``, section 6)
+   * - F11
+     - A gated response-data register of the core half loads its input at
+       every edge while ``rst_n`` opens its gate. ``BLOCKS_0`` = 5 is served
+       at the edge before the reset reaches the counters, and the next
+       edge loads the register with 0, which the ring side takes 10 to
+       20 ns later as a read of 0 with status 0.
+     - low
+     - A fault of the plan alone. The core half has no clock gate, and
+       ``read_hold`` and ``refused_hold`` load only at a serving edge. Plan
+       section 2.2 now opens a gate in reset only for a register with a
+       synchronous reset, gates a data register by its load enable alone,
+       and lets the core half's gates open on the ring reset only.
+     - testbench ``reset_core``, the served reads of F10 just before the
+       fall (passes on RTL; fails on a copy whose ``read_hold`` loads in
+       reset, ``tb/README.rst``, section 6)
+   * - F12
+     - The reset value of the node's view of the core reset was not given.
+       If the ring reset set it asserted, then after a ring reset alone
+       with ``rst_n`` high the first frame, accepted 2 edges after the
+       release while the third synchronizer flip-flop still holds 1, is a
+       ``BLOCKS_0`` read that is refused where interface section 6.3
+       requires it to be served.
+     - low
+     - A fault of the specification alone. The view is a 3-flop
+       synchronizer without a reset, so a ring reset leaves it deasserted
+       while ``rst_n`` is high. Plan section 2.2 and interface section 6.3
+       now say so.
+     - testbench ``reset_ring``: a ``BLOCKS_1`` read presented in the
+       first cycle after ring resets of 8 cycles, which must be served
+       (passes on RTL in both simulators; fails on a copy whose view is set
+       by the ring reset, ``tb/README.rst``, section 6)
