@@ -11,7 +11,7 @@ Echinacea-LZD design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through it. Their findings are given in the
 following table with the fix now in the specification and the check that
-covers each one. No check has been run yet.
+covers each one, with the run in which it last passed or failed.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +148,8 @@ following table with their outcome.
        words, which the mapping meets. Planes are multiples of 8 words, so
        there are no stalls at plane boundaries, and the 146 spare cycles per
        lane block are left for sequence overhead and slot waits (plan,
-       sections 1 and 3). Covered by ``model/check_mapping.py`` (not yet
-       run).
+       sections 1 and 3). Covered by ``model/check_mapping.py``, which
+       passes in every CI run (``make ci-model``).
 
 3. Findings while writing the specification
 -------------------------------------------
@@ -174,10 +174,11 @@ following table.
        ``ERRORS_0``, which takes the second answer, the value of
        ``BLOCKS_0``.
      - high
-     - The core half of the crossing is reset by the ring reset only and
-       holds a request while the core is in reset (plan, section 2.2). The
-       interface states the outcome for an access taken before a core reset
-       (section 6.2).
+     - The core half of the crossing is reset by the ring reset only, so a
+       core reset leaves its handshake as it was, and it refuses a request
+       that it serves during a core reset (F10; plan, section 2.2). The
+       interface states the outcome for an access taken around a core reset
+       (sections 6.2 and 6.3).
      - testbench ``reset_core`` with a ring access in each cycle of the
        crossing, ``ring`` (passes, run 006)
    * - F2
@@ -217,6 +218,70 @@ following table.
        with literals. The reference model follows section 4.3 and is
        compared with the package only on blocks that the package decodes.
      - ``model/check_model.py``, testbench ``malformed`` (passes, run 006)
+
+4. Review of the floorplan and reset changes
+--------------------------------------------
+
+The southwest quarter of the floorplan, the port-buffer strip, the
+partitions' minimum delays and the answer to core-register accesses during
+a core reset (F3) were reviewed in the same way after they were made, by a
+reviewer who had the requirements, the plan, the interface and this table
+only. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - At 20,000 cells of 0.14 um2 the transposer's 80.14 um by 118.80 um
+       outline would be filled to 29%, not 50%, since it was stretched to
+       close the channel below lane 1.
+     - medium
+     - None to the outline. The routed transposer has 26,491 cells and
+       4,889 um2 of cells, 53.8% of its free area, above the 50% target,
+       so the estimate of 0.14 um2 a cell does not hold for it. The plan's
+       section 5.4 now gives the routed figures.
+     - ``scripts/check_targets.py``, utilization (run 012)
+   * - F6
+     - The output stream's 500 ps, taken from the clock port, leaves about
+       470 ps for a clock insertion of 450 ps or more, a clock to output
+       and the port buffer, so ``out_*`` would miss setup at SS.
+     - medium
+     - None to the design. Port delays count from the tile's reference
+       register, the one nearest the mean clock arrival, not from the
+       clock port (``at_mean_arrival``), so the insertion delay is not in
+       the budget. The integration notes, section 6, state the reference.
+     - sign-off slack at SS, output paths (run 012)
+   * - F7
+     - An input straight from a tile port gets 12.3 + 0.2 - 20 = -7.5 ps,
+       which the plan took as 0, the optimistic side for a minimum delay.
+     - low
+     - Accepted. These inputs now have -10 ps in both modes (plan,
+       section 7.2). The rebuilt tile had missed hold by 1.6 ps at FF at
+       the transposer's ``out_tready`` before the change.
+     - flat hold at FF in both modes, sign-off hold of each level (run 012)
+   * - F8
+     - The plan's area section still described a 120 um by 74 um lane. The
+       placed lane of 118.80 um by 70.74 um leaves 4,686 um2, in which a
+       lane of 24 beats would fill about 60%.
+     - low
+     - Accepted. Section 5.4 gives the routed areas and the 269 rows that
+       a lane of 24 beats would need.
+     - plan, section 5.4
+   * - F9
+     - The top's 16,000 cells in 2,240 um2 leave 0.033 um2 for each cell
+       that is not one of its about 5,100 scan flip-flops, less than an
+       inverter.
+     - low
+     - Accepted. Section 5.4 gives the routed top: 4,681 flip-flops of
+       1,707 um2 and about 4,400 um2 of cells in all, 16% of its free
+       area.
+     - ``scripts/check_floorplan.py``, cell area (run 012)
    * - F10
      - ``rst_n`` is held for 1 ms, and a ``BLOCKS_0`` read is accepted 5 ns
        after the fall. The ring side's view of the core reset asserts 14 ns
