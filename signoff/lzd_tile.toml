@@ -84,11 +84,6 @@ from   = ["u_ring_node.refused_hold"]
 to     = ["u_ring_node.frame"]
 reason = "refusal of a core access held in the core domain from the acknowledge until the request falls, taken with the read data once the synchronized acknowledge is seen"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_lane*.scan_out", "u_transposer.scan_out"]
-to     = ["scan_out"]
-reason = "each partition gates its scan outputs with scan_en, so they hold 0 in functional mode"
 
 [[rebuilt]]
 committed = "views/lzd_tile.lef"
