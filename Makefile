@@ -61,10 +61,11 @@ place: $(addprefix place-,$(LEVELS))
 
 # Every level to GDS and the hand-off views, the whole sign-off of each
 # level in order on those same layouts, then the own checks; every step
-# runs, and any failure fails. A script runs the steps, so that make -n
-# starts none of them.
-SIGNOFF_CHECKS := flat-timing bank-table check-targets ir-sum check-latency-rtl \
-                  check-latency-netlist check-reset-x $(addprefix check-scan-,$(LEVELS))
+# runs, and any failure fails. The bank table reads the latency runs, so
+# they come first. A script runs the steps, so that make -n starts none of
+# them.
+SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
+                  check-targets ir-sum check-reset-x $(addprefix check-scan-,$(LEVELS))
 
 .PHONY: signoff
 signoff: all handoff

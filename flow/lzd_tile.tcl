@@ -227,14 +227,17 @@ if {[dict size $pin_spans]} {
 # Rails and M5 and M6 straps serve the top's own cells, the M5 straps also
 # cross the banks' M4 supply pins. M7 straps land on the partitions' M6
 # supply pins and join M8, and M8 and M9 carry power alone. The pitch of
-# the M9 pair matches the 50 um bump pitch of each rail. Vias above M6 take
-# wider cut pitches, which the kit's spacing rules need.
+# the M9 pair matches the 50 um bump pitch of each rail. M8 takes its
+# widest strap at twice the density of M7's pairs: at 1.6 um every 25 um
+# the drop to lane 0 was 2.26% against the top's 2.25%, and 2.0 um every
+# 12.5 um gave 1.34%. Vias above M6 take wider cut pitches, which the
+# kit's spacing rules need.
 set grid_rails    {M1 M2}
 set grid_straps   {
   {M5 0.216 10.8  2.70}
   {M6 0.576 10.8  2.70}
   {M7 0.544 21.6  5.40}
-  {M8 1.600 25.0  6.25}
+  {M8 2.000 12.5  3.125}
   {M9 1.600 50.0 12.50}
 }
 set grid_connects {
