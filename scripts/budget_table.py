@@ -315,11 +315,15 @@ def main():
             group["measured"] = found
             label = f"{level} {' '.join(group['patterns'])}"
             faults.check(found["pins"], f"{label}: no pin of the driver table matches")
-            if group["direction"] != "input" or "path" not in found:
+            if group["direction"] != "input":
+                continue
+            if not faults.check("path" in found, f"{label}: no pin has a timed path from the top"):
                 continue
             # The budget must stay below the shortest launch that the tile
-            # gives, less the clock offset that the top may add
-            supported = max(0.0, found["path"] - CLOCK_OFFSET_PS)
+            # gives, less the clock offset that the top may add. A negative
+            # minimum is held to the same rule, so an input from a tile port
+            # needs a port buffer and route of at least the offset less it.
+            supported = found["path"] - CLOCK_OFFSET_PS
             faults.check(group["min"] <= supported,
                          f"{label}: minimum {group['min']:.0f} ps over the {supported:.1f} ps "
                          "that the tile's drivers support")
