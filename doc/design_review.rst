@@ -99,7 +99,8 @@ covers each one, with the run in which it last passed or failed.
        are fed as their pad footprints, macro clocks are gated per access,
        and the straps are derived (plan, section 6).
      - signoff ir at each level and the sum of the two levels' worst drops
-       (the tile read 2.30% on VSS against its 2.25% share in run 006, open)
+       (lane 0.26%, transposer 0.47%, tile 1.35%, sum 1.82% of 3%, pass,
+       run 012)
    * - R11
      - Every SRAM input needs 50 ps of hold, and a register beside the pin
        gives about 47 ps at FF, so thousands of inputs could take buffers.
@@ -107,8 +108,10 @@ covers each one, with the run in which it last passed or failed.
      - Macro clock pins are hung on the register tree about 50 ps early,
        the history write mask is tied high, and hold buffers count in the
        cell budgets.
-     - signoff hold at FF in every mode, cell counts after repair (not yet
-       run)
+     - signoff hold at FF in every mode (lane +8.1 ps, transposer +6.8 ps,
+       tile +3.6 ps, pass, run 012), cell counts after repair (777 hold
+       buffers in the top, 2,410 in the transposer, 727 in each lane,
+       run 012)
 
 2. Second review
 ----------------

@@ -33,14 +33,25 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 007    f20d300   lzd_lane        place      +46.4     0                                 16,319 cells, clean CI
 009    920dd1a   lzd_lane        route      +24.7     0         +9.4      2         0   2,811.8, 17,583 cells
 009    920dd1a   lzd_transposer  route      +23.6     0         +6.3      1         0   4,889.1, 26,462 cells
+010    7032a88   lzd_lane        route      +26.0     0         +9.4                0   17,577 cells, M4 markers 0
+011    9671b73   lzd_tile        place      +87.3     0                                 pairs above the transposer
+011    9671b73   lzd_tile        route      +45.6     0         +7.6      0         0   34,124 cells
+011    502ecad   lzd_tile        final      +32.2     0         +8.8      0         0   34,401 cells, hold in ECO
+012    b123a61   lzd_lane        sign-off   +19.2               +8.1                0   SIGNOFF OPEN: mutants
+012    b123a61   lzd_transposer  sign-off   +20.0               +6.8                0   SIGNOFF PASS
+012    d47c49f   lzd_tile        sign-off   +26.2               +3.7                0   FAIL: crossings, ir
+012    7cc727d   lzd_lane        sign-off   +19.2               +8.1                0   SIGNOFF OPEN: mutants
+012    7cc727d   lzd_transposer  sign-off   +20.0               +6.8                0   SIGNOFF PASS, 4,890.6
+012    7cc727d   lzd_tile        sign-off   +28.3               +3.6                0   SIGNOFF OPEN: levels,
+                                                                                        31,630 cells
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``003-input-depth.rst``, ``004-first-routing.rst``,
-``005-lane-signoff.rst`` and ``006-signoff.rst``. The pictures
-``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed layouts, drawn by ``make picture-final-LEVEL``. The partitions'
-are those of run 006. The tile's was drawn from its rebuild after the
-scan-enable repair of the commit that follows run 006, which reached
-+59.2 ps at SS and +9.8 ps of hold at FF in the flow's report and has had
-no whole sign-off run.
+``005-lane-signoff.rst``, ``006-signoff.rst``,
+``007-build-by-content.rst``, ``009-hold-budgets.rst``,
+``010-tile-drc.rst``, ``011-southwest-quarter.rst`` and
+``012-closing-signoff.rst``. The pictures ``lzd_lane.png``,
+``lzd_transposer.png`` and ``lzd_tile.png`` are of the routed layouts of
+run 012 (commit 7cc727d), drawn by ``make picture-final-LEVEL`` and reduced
+to 480 pixels with ImageMagick's ``convert``.

@@ -1,41 +1,41 @@
 name,figure,value
 lzd_lane,bench_sustained_bytes_per_cycle,31.148
-lzd_lane,cell_area_um2,2836.83
+lzd_lane,cell_area_um2,2821.51
 lzd_lane,core_area_um2,7999.17
 lzd_lane,die_area_um2,8403.91
 lzd_lane,excepted_endpoints,0
 lzd_lane,exceptions,2
-lzd_lane,hold_slack_ns,0.009759
+lzd_lane,hold_slack_ns,0.008146
 lzd_lane,period_ns,1
-lzd_lane,power_mw,16.2289
-lzd_lane,setup_slack_ns,0.033229
+lzd_lane,power_mw,16.2657
+lzd_lane,setup_slack_ns,0.019155
 lzd_lane,synth_cells,14946
 lzd_lane,timed_endpoints,17098
-lzd_lane,wire_length_um,136602
+lzd_lane,wire_length_um,138109
 lzd_tile,bench_sustained_bytes_per_cycle,31.148
-lzd_tile,cell_area_um2,4435.16
+lzd_tile,cell_area_um2,4185.54
 lzd_tile,core_area_um2,140026
 lzd_tile,die_area_um2,141648
-lzd_tile,excepted_endpoints,332
+lzd_tile,excepted_endpoints,340
 lzd_tile,exceptions,14
-lzd_tile,hold_slack_ns,0.010876
+lzd_tile,hold_slack_ns,0.003629
 lzd_tile,max_delays_ns,1
 lzd_tile,period_ns,1
-lzd_tile,power_mw,80.3366
-lzd_tile,setup_slack_ns,0.048533
-lzd_tile,synth_cells,15914
-lzd_tile,timed_endpoints,27906
-lzd_tile,wire_length_um,521590
+lzd_tile,power_mw,149.656
+lzd_tile,setup_slack_ns,0.028347
+lzd_tile,synth_cells,15945
+lzd_tile,timed_endpoints,27946
+lzd_tile,wire_length_um,467168
 lzd_transposer,bench_sustained_bytes_per_cycle,31.148
-lzd_transposer,cell_area_um2,4990.09
+lzd_transposer,cell_area_um2,4890.55
 lzd_transposer,core_area_um2,9095.12
 lzd_transposer,die_area_um2,9520.16
 lzd_transposer,excepted_endpoints,0
 lzd_transposer,exceptions,2
-lzd_transposer,hold_slack_ns,0.004076
+lzd_transposer,hold_slack_ns,0.006847
 lzd_transposer,period_ns,1
-lzd_transposer,power_mw,4.48897
-lzd_transposer,setup_slack_ns,0.051016
+lzd_transposer,power_mw,4.57409
+lzd_transposer,setup_slack_ns,0.019967
 lzd_transposer,synth_cells,19397
 lzd_transposer,timed_endpoints,33122
-lzd_transposer,wire_length_um,285940
+lzd_transposer,wire_length_um,283021
