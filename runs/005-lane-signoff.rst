@@ -16,7 +16,7 @@ Check        Report                                             Fix
 ===========  =================================================  ================================
 rtl, equiv   ``Cannot add cell macro_clock_tap_0``: a cell      the tap net is now
 (first try)  and a net of one name                              ``macro_clock_tap_net_N``
-gatesim      ``lzd_write_net.sv:80: Assertion failed``, from     the top's assertions were
+gatesim      ``lzd_write_net.sv:80: Assertion failed``, from    the top's assertions were
              every random start                                 removed (commit d628cc0)
 ir           ``drop/VSS: 0.93159 % (at most 0.75)`` at a port   M5 and M6 straps at 5.4 um in
              buffer on the west edge                            place of 10.8 um

@@ -59,18 +59,18 @@ macro grid.
 The deck's M3, M4 and M5 rules, run on the lane's whole GDS in deep mode,
 give the following counts before and after.
 
-=========  ===========  ==========  =========================================
-Rule       Before       After       Note
-=========  ===========  ==========  =========================================
-M4.W.3     1 via cell   0           1,056 instances of the via
-M4.S.2     30           0           all at macro 0's pin edge
-M4.S.3     100          18          stock
-M4.S.4     14           12          stock
-M4.S.5     1,482        1,476       stock
-M5.S.5     442          310         stock
-M5.W.2     0            48          stock, the wide straps
-V4.M5.AUX.2  46         8           stock
-=========  ===========  ==========  =========================================
+============  ===========  ==========  ========================================
+Rule          Before       After       Note
+============  ===========  ==========  ========================================
+M4.W.3        1 via cell   0           1,056 instances of the via
+M4.S.2        30           0           all at macro 0's pin edge
+M4.S.3        100          18          stock
+M4.S.4        14           12          stock
+M4.S.5        1,482        1,476       stock
+M5.S.5        442          310         stock
+M5.W.2        0            48          stock, the wide straps
+V4.M5.AUX.2   46           8           stock
+============  ===========  ==========  ========================================
 
 The routed lane with the new grid reached +26.0 ps of setup at SS and
 +9.4 ps of hold at FF in the flow's report, with no router violation. The
