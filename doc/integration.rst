@@ -19,9 +19,14 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. Sign-off figures are those of run 006. The views, the pin
-positions and the clock latencies come from the layouts rebuilt after run
-006 at commit c091d89, which have had no whole sign-off run.
+``runs/runs.rst``. Every measured figure of these notes comes from run 012,
+the closing ``make signoff`` of commit 7cc727d, which built every level, the
+views and the pin positions from one clean checkout and then ran the whole
+sign-off of each level on those layouts. The transposer gave SIGNOFF PASS
+there. The lane gave SIGNOFF OPEN on its mutant bar, and the tile SIGNOFF
+OPEN only because the lane is open. The project's own checks of that run
+(flat timing, read latency, bank table, targets, summed drop, four-state
+reset and scan shift) passed.
 
 2. Outline and keep-outs
 ------------------------
@@ -42,6 +47,14 @@ Corner  x (um)        y (um)
 5       380.16        186.30
 6       380.16        0.00
 ======  ============  ============
+
+The outline, the notch and the pin order have not changed since commit
+c091d89, but the floorplan inside has. Bank pairs 10 and 11 now stand
+between the transposer and lane 1, and the transposer stands on a strip of
+rows along the south edge that holds the port buffers of the output stream
+(doc/plan.rst, section 5). Lanes 0 and 1 moved about 4 um south with that
+change, and the pins of ``in0`` and ``in1``, whose spans follow the lanes,
+moved with them.
 
 The LEF abstract (``views/lzd_tile.lef``) has the bounding box as its
 ``SIZE``, since LEF has no other outline. The kit's technology LEF has no
@@ -72,12 +85,11 @@ both.
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the layouts rebuilt after run 006 at commit
-c091d89. Each edge gives its pin groups in the order of the pin order file,
-and each row one port or a run of bits of a bus in the order written. The
-order counts the pins of a group from the first end of its span, and the
-positions are the pin centres along the edge, of the first and the last pin of
-the row.
+The tables were written from the routed tile of run 012. Each edge gives its
+pin groups in the order of the pin order file, and each row one port or a run
+of bits of a bus in the order written. The order counts the pins of a group
+from the first end of its span, and the positions are the pin centres along
+the edge, of the first and the last pin of the row.
 
 3.1 West-facing outer edge at x = 0.00 um
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,18 +140,18 @@ sides lie 0.048 um inside it. They are listed below, with positions in y.
 =====  ===================  =====  ========  ==================
 Group  Port                 Layer  Order     Position (um)
 =====  ===================  =====  ========  ==================
-in0    ``in0_tvalid``       M4     1         273.036
-in0    ``in0_tready``       M4     2         273.228
-in0    ``in0_tlast``        M4     3         273.468
-in0    ``in0_tuser[1:0]``   M4     4 to 5    273.660 to 273.900
-in0    ``in0_tkeep[7:0]``   M4     6 to 13   274.092 to 275.580
-in0    ``in0_tdata[63:0]``  M4     14 to 77  275.772 to 289.020
-in1    ``in1_tvalid``       M4     1         194.316
-in1    ``in1_tready``       M4     2         194.508
-in1    ``in1_tlast``        M4     3         194.700
-in1    ``in1_tuser[1:0]``   M4     4 to 5    194.940 to 195.132
-in1    ``in1_tkeep[7:0]``   M4     6 to 13   195.372 to 196.812
-in1    ``in1_tdata[63:0]``  M4     14 to 77  197.052 to 210.300
+in0    ``in0_tvalid``       M4     1         269.052
+in0    ``in0_tready``       M4     2         269.244
+in0    ``in0_tlast``        M4     3         269.484
+in0    ``in0_tuser[1:0]``   M4     4 to 5    269.676 to 269.868
+in0    ``in0_tkeep[7:0]``   M4     6 to 13   270.108 to 271.548
+in0    ``in0_tdata[63:0]``  M4     14 to 77  271.788 to 285.036
+in1    ``in1_tvalid``       M4     1         190.284
+in1    ``in1_tready``       M4     2         190.524
+in1    ``in1_tlast``        M4     3         190.716
+in1    ``in1_tuser[1:0]``   M4     4 to 5    190.908 to 191.148
+in1    ``in1_tkeep[7:0]``   M4     6 to 13   191.340 to 192.828
+in1    ``in1_tdata[63:0]``  M4     14 to 77  193.020 to 206.316
 =====  ===================  =====  ========  ==================
 
 3.4 North-facing notch edge at y = 186.30 um
@@ -187,21 +199,38 @@ Clock         Functional mode      Shift mode         Contents
 ``ring_clk`` has no phase relation to ``clk``. Requests and acknowledges
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
-Their insertion delays from the clock ports to the top's registers, as the
-flow's final report gives them for the layouts of commit c091d89, are given
-in the following table. Each register's delay is taken midway between its
-early and late arrival, and the table gives the least, the mean and the
-greatest.
+Their insertion delays from the clock ports to the top's registers in run
+012, as the flow's final report gives them, are listed in the following
+table. Each register's delay is taken midway between its early and late
+arrival, and the table gives the least, the mean and the greatest.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       491.2, 515.8, 533.9     355.0, 371.3, 385.1     275.4, 287.8, 300.0
-``ring_clk``  172.7, 183.8, 187.1     119.0, 125.9, 128.8     88.9, 93.4, 96.0
+``clk``       610.1, 633.4, 659.6     421.5, 434.8, 448.8     304.7, 323.0, 332.1
+``ring_clk``  175.5, 177.4, 179.9     122.3, 124.9, 127.7     92.7, 95.5, 98.1
 ============  ======================  ======================  ======================
 
+The clock check of the tile's sign-off in run 012 gives the figures of the
+following table for the functional mode. The mean arrival is taken over the
+top's register clock pins, each midway between its early and late arrival.
+The port offset is the largest distance of a port register's clock from
+that mean, which sign-off holds to 50 ps for ``clk`` and 250 ps for
+``ring_clk``.
+
+============  ==============  ==============  ==============  ===========
+Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
+============  ==============  ==============  ==============  ===========
+``clk``       634.8           436.5           325.0           12.8 ps
+``ring_clk``  179.0           125.9           96.2            2.9 ps
+============  ==============  ==============  ==============  ===========
+
+The same check reads a clock skew of 44.5 ps and a worst slew of 38.7 ps
+at TT over the 4,685 register clock pins, against its limit of 60 ps.
+
 The timing models carry the trees as clock tree path arcs of the clock
-pins. The ``clk`` pin presents 1.26 fF at SS.
+pins. In the SS model of run 012 the ``clk`` pin presents 5.61 fF and the
+``ring_clk`` pin 5.58 fF.
 
 5. Resets
 ---------
@@ -272,45 +301,61 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 =======================================  ========  =====  ==========  ===================
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
-output as loaded with 5 fF, the output stream with 10 fF. The inputs
-present 0.60 fF to 10.75 fF at SS, the most on lane 3's inputs, whose wires
-run down the east strip to the lane.
+output as loaded with 5 fF, the output stream with 10 fF. Every switching
+port has one buffer beside its pin, so in the SS model of run 012 the
+inputs present only 0.60 fF (``ring_in_data``) to 0.87 fF (lane 3's
+inputs).
 
-The worst slack at each interface in the tile's own analysis of the layouts
-of commit c091d89 is given in the following table, for setup at SS and hold
-at FF.
+The worst slack at each interface in run 012 is given in the following
+table, for setup at SS and hold at FF, from two analyses of the routed tile
+with its parasitics. The model sessions, which write the timing models,
+time every path of every port. Sign-off reports the worst path at each
+endpoint, so its figure for an input interface can hide a port path behind
+a worse path from a register at the same endpoint. The two analyses pick
+different reference registers (for ``clk`` at SS, sign-off's is clocked at
+634.8 ps midway, the models' at 568.3 ps early and 656.0 ps late), which
+moves the output slacks most.
 
-=============================  ============  ==========
-Ports                          Setup, SS     Hold, FF
-=============================  ============  ==========
-lane inputs                    +94.4 ps      +17.5 ps
-``inN_tready``                 +249.3 ps     +54.3 ps
-output stream                  +153.0 ps     +40.7 ps
-``out_tready``                 +61.0 ps      +24.9 ps
-ring inputs                    +2147.8 ps    +8.0 ps
-ring outputs                   +2479.3 ps    +47.9 ps
-``scan_in``                    +164.0 ps     +23.2 ps
-=============================  ============  ==========
+=============================  ==========  ==========  ==========  ==========
+Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
+                               models      sign-off    models      sign-off
+=============================  ==========  ==========  ==========  ==========
+lane inputs                    +45.1 ps    +31.3 ps    +18.7 ps    +21.7 ps
+``inN_tready``                 +224.4 ps   +298.4 ps   +43.3 ps    +75.0 ps
+output stream                  +117.3 ps   +176.8 ps   +47.4 ps    +72.5 ps
+``out_tready``                 +41.3 ps    +28.3 ps    +14.4 ps    +17.0 ps
+ring inputs                    +2087.3 ps  +2084.1 ps  +1.9 ps     +3.6 ps
+ring outputs                   +2530.4 ps  +2545.5 ps  +40.4 ps    +50.4 ps
+``scan_in``                    +106.3 ps   +93.1 ps    +9.2 ps     +9.9 ps
+``scan_out`` 0 to 11           +44.5 ps    +114.5 ps   +117.1 ps   +140.8 ps
+=============================  ==========  ==========  ==========  ==========
 
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
-register's clock arrival to the delays above. That arrival is given in the
-following table, early and late, for the layouts of commit c091d89.
+register's clock arrival to the delays above. That arrival in the model
+sessions of run 012 is given in the following table, early and late.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       471.2 to 544.6          340.4 to 391.9          264.0 to 304.3
-``ring_clk``  139.2 to 166.5          98.5 to 117.1           75.5 to 88.9
+``clk``       568.3 to 656.0          392.6 to 451.5          292.6 to 336.4
+``ring_clk``  142.5 to 171.3          102.4 to 122.0          79.9 to 94.4
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
-timing, with the tile's constraints and the reference arrival added. Every
-port agrees within 1 ps once the tile's credit for clock reconvergence
-pessimism is left out. That credit, up to 29.9 ps at SS, is lost at the
-chip, so the models are pessimistic by it.
-The models describe the functional mode, in which ``scan_en`` holds every
-scan output's gate closed, so the scan outputs have no arc.
+timing, with the tile's constraints and the reference arrival added, over
+1,392 port checks at each corner. Once the tile's credit for clock
+reconvergence pessimism is left out, no model slack in run 012 is more than
+0.1 ps above the tile's, and none is more than 2.3 ps below it at SS,
+1.7 ps at TT or 1.4 ps at FF. The credit itself, up to 38.7 ps at SS,
+26.3 ps at TT and 19.2 ps at FF, is lost at the chip, so the models are
+pessimistic by it. The abstract and the tile's netlist passed their own
+checks against the routed tile in the same run.
+
+The models describe the functional mode. Scan outputs 0 to 11 come
+straight from the partitions' last scan flip-flops and have arcs. Each of
+the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
+closed in that mode, so those four have no arc.
 
 The budgets of the partitions inside the tile are given in
 doc/budgets.rst.
@@ -320,9 +365,11 @@ doc/budgets.rst.
 
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
-of 50 um per rail. They are given in the following table. The four VDD and
-three VSS straps west of x = 187 um run the full height of 372.60 um, and
-the others end 1.0 um below the notch, at y = 185.30 um.
+of 50 um per rail. They are given in the following table, from the LEF
+abstract of run 012. The four VDD and three VSS straps west of x = 187 um
+run the full height of 372.60 um. The VSS strap at 187.78 um, 0.70 um west
+of the notch, ends at y = 186.455 um, and the four straps east of the notch
+end 1.0 um below it, at y = 185.30 um.
 
 =====  ======================================================  ======
 Net    Strap left edges (um)                                   Straps
@@ -333,55 +380,74 @@ VSS    37.78, 87.78, 137.78, 187.78, 237.78, 287.78, 337.78    7
 =====  ======================================================  ======
 
 The chip's bumps must land on these straps, one bump of each rail in every
-50 um. The specification's static drop of 3% per rail is shared between the
-levels, since their drops add. A partition gets 0.75% (4.7 mV) and the top
-2.25% (14.2 mV). The drops measured by sign-off are given in the following
-table, with each level's supply pins taken as ideal sources.
+50 um. Below them the M8 straps, 2.0 um wide and horizontal, repeat every
+12.5 um for each rail. The specification's static drop of 3% per rail is
+shared between the levels, since their drops add. A partition gets 0.75%
+(4.7 mV) and the top 2.25% (14.2 mV). The drops measured by the sign-off of
+run 012 are given in the following table, with each level's supply pins
+taken as ideal sources.
 
-==============  =============  ==========  ===========
-Level           Worst drop     Limit       Run
-==============  =============  ==========  ===========
-lane            0.29%          0.75%       006
-transposer      0.25%          0.75%       006
-tile top        2.01%          2.25%       006
-lane and top    2.30%          3%          006
-==============  =============  ==========  ===========
+==============  ========  ========  ==========  ====
+Level           VDD       VSS       Limit       Run
+==============  ========  ========  ==========  ====
+lane            0.21%     0.26%     0.75%       012
+transposer      0.47%     0.29%     0.75%       012
+tile top        1.35%     1.35%     2.25%       012
+==============  ========  ========  ==========  ====
 
-The power of the testbench's detector workload at SS, 1.0 GHz, is given
-in the following table. The tile's own figure counts the banks at their
-stated 1.5 mW each and the partitions not at all, since their timing views
-carry no power, so the total is the sum of the levels' runs.
+The levels' drops add where a partition stands under the top's grid. The
+worst partition and the top sum to 1.82% in run 012 (the transposer's
+0.47% and the top's 1.35%), against the specification's 3%. The top's
+worst VDD drop is 8.51 mV, near the north edge of the southwest quarter, and
+its worst VSS drop 8.52 mV, at lane 2.
+
+The tile's drop is fed over the whole length of its M9 straps, which is
+sign-off's feed for a block whose supply pins are those straps. The drop
+along the straps between the chip's bumps is therefore not in the tile's
+figure, and the chip's own analysis must add it.
+
+The power of the testbench's detector workload at SS, 1.0 GHz, over its
+18,780 ns in run 012 is given in the following table. The tile's sign-off
+counts each partition with the figure of its own run and the banks with
+their stated 1.5 mW and what their Liberty adds for each clock edge. The
+top level's row is the tile's figure less the five partitions.
 
 =====================================  ==========  ====
 Part                                   Power (mW)  Run
 =====================================  ==========  ====
-top level with 32 banks                80.3        006
-lane, each of four                     16.2        006
-transposer                             4.5         006
-tile                                   149.7
+top level with 32 banks                80.0        012
+lane, each of four                     16.3        012
+transposer                             4.6         012
+tile                                   149.7       012
 =====================================  ==========  ====
+
+Of the top level's 80.0 mW, the 32 banks take 71.2 mW (the tile's macro
+power of 140.8 mW less the partitions' 69.6 mW), 2.2 mW a bank, and the
+top's own cells 8.9 mW. A lane's 16.3 mW holds 11.6 mW of its eight history
+macros.
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
-chains are given in the following table. Their lengths are those of the
-chain reports of the layouts of commit c091d89, which equal those of the
-scan shift simulation through every chain of run 006. Every scan flip-flop
-is an ``SDFHx1``, whose only output inverts, so a chain with an odd count
-of inversions delivers its data inverted at ``scan_out``.
+chains are given in the following table, from the scan shift simulation of
+run 012 on the routed netlists. The simulation takes each chain's length
+and inversion from the layout's chain report and found a 256-bit pattern at
+every ``scan_out`` exactly that many edges after it entered, with that
+inversion. Every scan flip-flop is an ``SDFHx1``, whose only output
+inverts, so a chain with an odd count of inversions delivers its data
+inverted at ``scan_out``.
 
-=======  ============  ===========  ========  ===========
-Chains   Clock         Registers    Flops     Inverting
-=======  ============  ===========  ========  ===========
-2N       ``clk``       lane N       1836      no
-2N+1     ``clk``       lane N       1837      yes
-8 to 10  ``clk``       transposer   1916      no
-11       ``clk``       transposer   1917      yes
-12       ``clk``       top, core    1530      no
-13, 14   ``clk``       top, core    1531      yes
-15       ``ring_clk``  ring node    89        yes
-=======  ============  ===========  ========  ===========
+========  ============  ===========  ========  ===========
+Chains    Clock         Registers    Flops     Inverting
+========  ============  ===========  ========  ===========
+2N        ``clk``       lane N       1836      no
+2N+1      ``clk``       lane N       1837      yes
+8 to 10   ``clk``       transposer   1916      no
+11        ``clk``       transposer   1917      yes
+12 to 14  ``clk``       top, core    1531      yes
+15        ``ring_clk``  ring node    92        no
+========  ============  ===========  ========  ===========
 
 A full load of the longest chain takes 1917 shift cycles, 19.2 us at
 100 MHz. ``scan_en`` drives every scan flip-flop's enable and the test
@@ -405,13 +471,17 @@ outside its edge, on the pin's layer.
 10. Figures that are estimates
 ------------------------------
 
-The bank and history macros have typical views only, and their power is
-the specification's stated figure (1.5 mW a bank, 1.0 mW a history macro).
-Every figure that rests on them is therefore an estimate: timing through a
-bank (each bank's read-path slack in doc/bank_table.rst), the power of
-section 7 and the drops that follow from it. Sign-off derates the macros
-by 10% to cover the missing corners. The port timing of section 6 does not
-pass through a macro.
+The bank and history macros have typical views only. Their power in
+sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
+history macro) with what their Liberty adds for each clock edge. Every
+figure of run 012 that rests on them is therefore an estimate: the slack of
+every path into or out of a macro (each bank's read-path slack in
+doc/bank_table.rst, and the history paths inside the lanes), the power of
+section 7, and the drops of section 7 at every level, which follow from
+that power. Sign-off derates the macros by 10% to cover the missing
+corners. The pin positions of section 3, the clock insertion delays of
+section 4 and the port timing and models of section 6 rest on no macro
+view, since no port path and no register clock passes through a macro.
 
 11. Views and files
 -------------------
@@ -419,8 +489,9 @@ pass through a macro.
 ``make handoff`` writes the hand-off into ``build/handoff`` from the routed
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
-sign-off of the tile compares the committed views with the ones just built.
-The files are given in the following table.
+sign-off of the tile compares the committed views with the ones just built,
+and in run 012 the committed abstract and models equalled them. The files
+are given in the following table.
 
 ==========================================  =====================================================
 File                                        Contents
