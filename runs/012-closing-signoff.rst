@@ -102,20 +102,19 @@ reasons stand in ``signoff/pending``.
 
 The own checks all passed, as given in the following table.
 
-==================================  ============================================
+==================================  ==================================================
 Check                               Result
-==================================  ============================================
-flat timing, func and shift, SS     setup +24.7 ps (func, SS), hold +3.7 ps (FF);
+==================================  ==================================================
+flat timing, func and shift, SS     setup +24.7 ps (func, SS), hold +3.7 ps (FF), and
 and FF                              hold at the partition edges +23.2 ps or more
 latency, RTL and netlist            6 cycles for all 32 banks in both
 bank table                          32 banks, ``doc/bank_table.rst``
-targets                             widest channel 10.0 um, utilization 56.5%
-                                    and 53.8%, SLVT 0.6%, 1.2% and 5.5%
+targets                             widest channel 10.0 um, utilization 56.5% and
+                                    53.8%, SLVT 0.6%, 1.2% and 5.5%
 IR sum                              0.47% + 1.35% = 1.82% of 3%
-four-state reset, RTL and netlist   core, ring and both: no control output
-                                    unknown
+four-state reset, RTL and netlist   core, ring and both: no control output unknown
 scan shift                          2, 4 and 16 chains shift
-==================================  ============================================
+==================================  ==================================================
 
 Against run 006 the tile has 3,049 fewer cells (34,679 to 31,630). Most of
 them are hold buffers: the top's fell from 1,543 (its rebuild after run
