@@ -123,3 +123,21 @@ fell from 2.01% to 1.35%.
 
 A clean ``make ci`` at commit af39487, run beside the first attempt, took
 12 min 59 s and passed.
+
+Release bars
+------------
+
+After the second attempt, ``signoff run signoff/LEVEL.toml -j 8 --release``
+ran at each level in the same clone, each with an ``--out`` of its own. In
+a release run nothing may be open, so a pending row fails. The verdicts are
+given in the following table.
+
+==============  ============  ================================================
+Level           Verdict       Failed
+==============  ============  ================================================
+lzd_lane        FAIL          mutants, 25 of 30 (bar 26), 26 checks passed,
+                              14 min 9 s
+lzd_transposer  PASS          none, 26 checks passed, 23 min 15 s
+lzd_tile        not finished  started after the transposer's run; not finished
+                              when this record was written
+==============  ============  ================================================
