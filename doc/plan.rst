@@ -586,9 +586,13 @@ is 2.5 / 0.63 = 3.97 uA/um2. A bank at 1.5 mW over 702 um2 is 2.1 W/mm2,
 inside that figure. A history macro at 1.0 mW over 281 um2 is 3.6 W/mm2,
 1.4 times the figure, which the partition grid covers with margin. The
 chip's bumps are at a pitch of 50 um per rail, so one bump feeds
-50 x 50 x 3.97 uA = 9.9 mA per rail. Each bump is fed as its pad
-footprint on the M9 straps, and the arithmetic below takes it as a point,
-which gives the larger drop. Sheet resistances are 0.4 ohm per
+50 x 50 x 3.97 uA = 9.9 mA per rail. The arithmetic below takes each bump
+as a point on the M9 straps, which gives the larger drop. Sign-off feeds
+the tile over its supply pins, which are the whole M9 straps, and reads
+1.35% with the M8 straps of section 6.2 (run 012). Fed at bump footprints
+instead (three points a bump on each rail's straps), the grid before the
+M8 straps were doubled read 2.87%; that case was not run again, and it
+is the chip's to meet with its bumps over the straps. Sheet resistances are 0.4 ohm per
 square on M9 in signoff's extraction, the same taken for M8, and the kit's
 figures of 0.40 on M7, 0.38 on M6, 0.46 on M5, 1.27 on M1 and 0.83 on M2.
 
