@@ -589,31 +589,39 @@ chip's bumps are at a pitch of 50 um per rail, so one bump feeds
 50 x 50 x 3.97 uA = 9.9 mA per rail. The arithmetic below takes each bump
 as a point on the M9 straps, which gives the larger drop. Sign-off feeds
 the tile over its supply pins, which are the whole M9 straps, and reads
-1.35% with the M8 straps of section 6.2 (run 012). Fed at bump footprints
+1.35% with the straps of the table below (run 012). Fed at bump footprints
 instead (three points a bump on each rail's straps), the grid before the
 M8 straps were doubled read 2.87%; that case was not run again, and it
 is the chip's to meet with its bumps over the straps. Sheet resistances are 0.4 ohm per
 square on M9 in signoff's extraction, the same taken for M8, and the kit's
 figures of 0.40 on M7, 0.38 on M6, 0.46 on M5, 1.27 on M1 and 0.83 on M2.
 
-The straps are given in the following table. Pitches are per rail, and VDD
-and VSS alternate at half the pitch.
+The straps as built (``flow/lzd_tile.tcl`` and the partitions' settings)
+are given in the following table. Pitches are per rail, and VDD and VSS
+alternate at half the pitch.
 
 =======  ===========  =========  =========  =====================================
 Layer    Direction    Width      Pitch      Use
 =======  ===========  =========  =========  =====================================
-M9       vertical     5.0 um     50 um      top, one strap under each bump column
-M8       horizontal   1.0 um     10 um      top
-M7       vertical     0.5 um     10 um      top, joins M8 to the partitions' M6
-M6       horizontal   0.288 um   5.4 um     partitions and top, supply pins
-M5       vertical     0.12 um    5.4 um     partitions, top, and over the banks
+M9       vertical     1.6 um     50 um      top, one strap under each bump column,
+                                            the tile's supply pins
+M8       horizontal   2.0 um     12.5 um    top
+M7       vertical     0.544 um   21.6 um    top, joins M8 to the partitions' M6
+M6       horizontal   0.576 um   10.8 um    top; 0.288 um at 5.4 um in the
+                                            partitions, their supply pins
+M5       vertical     0.216 um   10.8 um    top and over the banks; 5.4 um in
+                                            the partitions, and 0.504 um at
+                                            2.7 um over each history macro
 M1, M2   horizontal   0.018 um   0.54 um    rails on every cell row
 =======  ===========  =========  =========  =====================================
 
-Power takes 20% of M9, 20% of M8, 10% of M7, 11% of M6 and 4% of M5. The
-banks' supply pins are M4, so the top's M5 straps over the banks reach them
-directly. Macro clocks are gated per access, which keeps the Liberty energy
-per clock edge that signoff adds to the stated macro power small.
+The banks' supply pins are M4, so the top's M5 straps over the banks reach
+them directly. Macro clocks are gated per access, which keeps the Liberty
+energy per clock edge that signoff adds to the stated macro power small.
+The arithmetic of section 6.2 was made for the first strap sizes and is
+kept as the derivation of the split. The straps were then sized by
+sign-off's measurement, which gave 1.35% for the top and 0.26% and 0.47%
+for the partitions (run 012).
 
 6.2 Drop
 ~~~~~~~~
