@@ -138,6 +138,6 @@ Level           Verdict       Failed
 lzd_lane        FAIL          mutants, 25 of 30 (bar 26), 26 checks passed,
                               14 min 9 s
 lzd_transposer  PASS          none, 26 checks passed, 23 min 15 s
-lzd_tile        not finished  started after the transposer's run; not finished
-                              when this record was written
+lzd_tile        FAIL          levels alone, which reads the lane's release
+                              verdict, 29 checks passed, 30 min 22 s
 ==============  ============  ================================================
