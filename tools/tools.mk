@@ -10,6 +10,10 @@ VIEWER = openroad -no_splash -exit
 SIM    = poppy sim
 EQUIV  = eqcheck --config
 
+# The timing engine that sign-off runs, for steps that must pick the same
+# reference registers as sign-off does; FLOW_THREADS sets its threads
+TIMER  = openroad -no_init -no_splash -exit
+
 # --- Synthesis --------------------------------------------------------------
 
 SYNTH        = gatesyn
