@@ -344,13 +344,72 @@ Clock         SS (ps)                 TT (ps)                 FF (ps)
 
 Each model is checked in the static timing tool against the tile's own port
 timing, with the tile's constraints and the reference arrival added, over
-1,392 port checks at each corner. Once the tile's credit for clock
-reconvergence pessimism is left out, no model slack in run 012 is more than
-0.1 ps above the tile's, and none is more than 2.3 ps below it at SS,
-1.7 ps at TT or 1.4 ps at FF. The credit itself, up to 38.7 ps at SS,
-26.3 ps at TT and 19.2 ps at FF, is lost at the chip, so the models are
-pessimistic by it. The abstract and the tile's netlist passed their own
-checks against the routed tile in the same run.
+1,392 port checks at each corner. A model cannot carry the tile's credit
+for clock reconvergence pessimism, so the check holds it to the tile's
+slack without that credit. It may read at most 2 ps above that slack and
+at most 10 ps below it. In run 012 no model slack is more than 0.1 ps above
+the tile's, and none is more than 2.3 ps below it at SS, 1.7 ps at TT or
+1.4 ps at FF. The credit itself, up to 38.7 ps at SS, 26.3 ps at TT and
+19.2 ps at FF, is lost at the chip, so the models are pessimistic by it.
+The abstract and the tile's netlist passed their own checks against the
+routed tile in the same run.
+
+The check writes, for each interface and check, the largest amount by
+which the model reads below the tile and the port that sets it, into
+``work/model_check_CORNER.txt`` and ``model_check_groups_CORNER.tsv``.
+``make model-margin-table MODEL_RUN=NNN`` writes the two tables below again
+from the hand-off in ``HANDOFF_DIR``.
+
+.. begin model margin tables
+
+.. The tables are written by scripts/model_margin_table.py (make model-margin-
+.. table) from the model checks of a hand-off. Change the check or the script,
+.. not the tables.
+
+The largest amount by which a model reads below the tile's slack without the
+credit, which is the figure that the check bounds, is given in ps for each
+interface in the following table.
+
+====================  ========  =======  ========  =======  ========  =======  ===
+Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
+====================  ========  =======  ========  =======  ========  =======  ===
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      012
+``inN_tready``        0.8       0.2      0.4       0.1      0.5       0.1      012
+output stream         1.1       0.7      0.7       0.5      0.7       0.4      012
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      012
+ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      012
+ring outputs          0.4       2.3      0.4       1.7      0.3       1.4      012
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      012
+``scan_out`` 0 to 11  1.0       0.8      1.0       0.6      0.6       0.5      012
+====================  ========  =======  ========  =======  ========  =======  ===
+
+The largest amount by which a model reads below the tile's own slack, credit
+included, which timing the tile's netlist and parasitics recovers, is given in
+ps in the following table.
+
+====================  ========  =======  ========  =======  ========  =======  ===
+Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
+====================  ========  =======  ========  =======  ========  =======  ===
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      012
+``inN_tready``        39.4      38.8     26.5      26.3     19.7      19.3     012
+output stream         34.0      33.6     12.5      12.3     16.6      16.3     012
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      012
+ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      012
+ring outputs          14.0      16.0     10.4      11.7     14.6      14.5     012
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      012
+``scan_out`` 0 to 11  39.1      39.0     27.3      26.8     19.8      19.7     012
+====================  ========  =======  ========  =======  ========  =======  ===
+
+.. end model margin tables
+
+Without the credit the models lie within 2.3 ps of the tile. The largest
+figures are at the ring ports at SS, where ``ring_out_data[33]`` reads
+2.3 ps slow for hold and ``ring_in_valid`` 2.1 ps slow for setup. With the
+credit, every port that a register of the tile launches (``inN_tready``,
+the output stream, the ring outputs and ``scan_out``) reads up to 39.4 ps
+slow at SS, 27.3 ps at TT and 19.8 ps at FF. The chip recovers that margin by timing those ports
+from the tile's netlist and SPEF instead of the model. The inputs carry no
+credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of

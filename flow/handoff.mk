@@ -122,6 +122,20 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(HANDOFF_LEVEL).$(mode))))
 
 # ============================================================================
+# Model margin tables
+# ============================================================================
+
+# The margin tables of the integration notes, from the model checks of the
+# hand-off in HANDOFF_DIR. MODEL_RUN names the run that wrote it.
+MODEL_RUN ?=
+
+.PHONY: model-margin-table
+
+model-margin-table: $(HANDOFF_MODELS)
+	python3 scripts/model_margin_table.py --work $(HANDOFF_WORK) --run "$(MODEL_RUN)" \
+	  --rst doc/integration.rst
+
+# ============================================================================
 # Pin tables
 # ============================================================================
 

@@ -7,12 +7,12 @@ set corner  $::env(FLOW_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set model   [expr {[info exists ::env(HANDOFF_MODEL)] ? $::env(HANDOFF_MODEL) : "$handoff/${level}_$corner.lib"}]
 set report  $handoff/work/model_check_$corner.txt
+file delete -force $handoff/work/model_check_groups_$corner.tsv
 
 # The model is held to the tile's slack without the credit for clock
 # reconvergence pessimism, which it cannot know. It may be optimistic by
-# at most 2 ps, and pessimistic by at most 10 ps: the model's arcs through
-# the ring node's crossings read up to 3.8 ps slower than the tile's own
-# paths, which costs the chip only margin.
+# at most 2 ps, and pessimistic by at most 10 ps, which costs the chip only
+# margin.
 set optimistic_limit  2.0
 set pessimistic_limit 10.0
 
@@ -103,6 +103,35 @@ if {![llength $rows] || ![dict size $latency]} {
   error "ports_$corner.tsv holds no port timing"
 }
 
+# Interfaces of the tile, for the margin of each group
+proc port_group {name direction} {
+  switch -regexp -- $name {
+    {^in\d+_tready$} { return "lane ready" }
+    {^in\d+_}        { return "lane inputs" }
+    {^out_tready$}   { return "stream ready" }
+    {^out_}          { return "stream outputs" }
+    {^ring_}         { return [expr {$direction eq "input" ? "ring inputs" : "ring outputs"}] }
+    {^scan_in}       { return "scan inputs" }
+    {^scan_out}      { return "scan outputs" }
+  }
+  return other
+}
+
+# Per group and check, the most that the model reads below the tile without
+# the reconvergence credit, and below the tile's own slack with it
+proc note_margin {group delay name below below_credit} {
+  set key [list $group $delay]
+  dict incr ::margin_ports $key
+  foreach {field value} [list below $below below_credit $below_credit] {
+    if {![dict exists $::margins $key $field] || $value > [dict get $::margins $key $field]} {
+      dict set ::margins $key $field $value
+      dict set ::margins $key ${field}_port $name
+    }
+  }
+}
+set margins {}
+set margin_ports {}
+
 set table [open $handoff/work/model_check_$corner.tsv w]
 puts $table "port\tdirection\tdelay\tmodel_ps\ttile_ps\tcredit_ps"
 set compared 0
@@ -130,6 +159,7 @@ foreach row $rows {
   set worst_credit [expr {max($worst_credit, $credit)}]
   puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name $direction $delay \
     [expr {$model_slack - $shift}] $tile_plain $credit]
+  note_margin [port_group $name $direction] $delay $name [expr {-$difference}] [expr {$credit - $difference}]
   set worst_optimistic [expr {max($worst_optimistic, $difference)}]
   set worst_pessimistic [expr {min($worst_pessimistic, $difference)}]
   if {$difference > $optimistic_limit || -$difference > $pessimistic_limit} {
@@ -146,6 +176,19 @@ puts $out [format "%-36s %d" "port checks compared" $compared]
 puts $out [format "%-36s %+.1f" "most optimistic, ps" $worst_optimistic]
 puts $out [format "%-36s %+.1f" "most pessimistic, ps" $worst_pessimistic]
 puts $out [format "%-36s %.1f" "largest reconvergence credit, ps" $worst_credit]
+set groups [open $handoff/work/model_check_groups_$corner.tsv w]
+puts $groups "group\tdelay\tports\tbelow_ps\tbelow_port\tbelow_credit_ps\tbelow_credit_port"
+foreach key [lsort [dict keys $margins]] {
+  set margin [dict get $margins $key]
+  lassign $key group delay
+  puts $groups [format "%s\t%s\t%d\t%.1f\t%s\t%.1f\t%s" $group $delay [dict get $margin_ports $key] \
+    [dict get $margin below] [dict get $margin below_port] \
+    [dict get $margin below_credit] [dict get $margin below_credit_port]]
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts $out [format "%-36s %+.1f (%s), %+.1f with the credit" "$group, $check, ps below" \
+    [dict get $margin below] [dict get $margin below_port] [dict get $margin below_credit]]
+}
+close $groups
 foreach fault $faults {
   puts $out "FAIL $fault"
 }
