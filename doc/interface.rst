@@ -414,7 +414,7 @@ Port                    Dir    Width  Function
 ``wr_slot``             out    1      slot 2N + ``wr_slot``
 ``wr_row``              out    5      r, the row within the slot
 ``wr_data``             out    64     word
-``slot_done``           out    1      pulse while the last word of a block is on ``wr_*``
+``slot_done``           out    1      pulse when a block is finished, in the cycle given below
 ``slot_done_sel``       out    1      which of the lane's slots
 ``slot_done_size``      out    2      element size code of the block (0 for code 3)
 ``slot_done_error``     out    1      the block was malformed
@@ -427,7 +427,41 @@ All lane outputs are registered. A word on ``wr_*`` in cycle n is written at
 the rising edge that ends cycle n+2. The lane marks both slots free at
 reset, fills a slot only while it is free, and marks a slot busy from the
 cycle it sends ``slot_done`` for it until ``slot_release`` names it.
-``slot_done`` is sent in the same cycle as the block's last word, or later.
+
+A block is exactly 1024 words on ``wr_*``, in any order, and ``slot_done``
+is high for exactly one cycle for each block, with its slot on
+``slot_done_sel``. The words of a slot are counted from reset or from its
+previous ``slot_done``. Let the 1024th word of a block be on ``wr_*`` in
+cycle n, and let the lane's write window take the end of the block in
+cycle e, which is not visible at the ports. ``slot_done`` for the block is
+then high in cycle max(n+1, e+2), never earlier, so the slot controller,
+which takes the slot as full two cycles after ``slot_done``, sees it full
+only after the last word has been written.
+
+The end of a block is taken in the cycle after the block's word 1023 (by
+address), or with that word where a malformed block's zero fill ends
+inside it. It is taken later when the window is full as the end arrives,
+and when the bytes that end the block come after those that fill it, as
+the last token after a match that fills the block does, or a last beat
+without bytes, or bytes that break rule 2 or 8 after a full block. The
+first word of the lane's next block, which goes into the other
+slot, enters the window no earlier than the cycle after the end, so if it
+is on ``wr_*`` in cycle m, then e is at most m-3. At the ports ``slot_done``
+for a block is therefore high as the following table gives.
+
+=====================================  ============================
+First word of the next block           ``slot_done`` of the block
+=====================================  ============================
+on ``wr_*`` in cycle m, m <= n+2       exactly in cycle n+1
+on ``wr_*`` in cycle m, m > n+2        in one cycle from n+1 to m-1
+not yet on ``wr_*``                    in cycle n+1 or later
+=====================================  ============================
+
+The two slots of a lane are due in the same cycle only if the older
+block's last word left the window after the newer block's 1024th word,
+which the window's order of oldest eligible word first prevents. Should
+it happen, ``slot_done`` names the older block's slot in that cycle and
+the newer one in the next.
 
 8.2 Transposer
 ~~~~~~~~~~~~~~

@@ -354,4 +354,136 @@ module lzd_tile (
   // The top's own chains are stitched after placement
   assign scan_out[15:12] = 4'b0000;
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+
+  localparam int BLOCK_WORDS = 1024;
+
+  // A random start leaves at most five random bits in the reset pipeline
+  // up to this register, so the checks arm only after five asserted cycles
+  // in a row, which only a real reset gives
+  logic check_reset;
+  int   reset_cycles = 0;
+  bit   checking     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    check_reset <= core_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!check_reset) begin
+      reset_cycles <= 0;
+    end else if (reset_cycles < 4) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // slot_done of each lane, counted against the words of each slot on wr_*
+  // (interface section 8.1). The cycle of a late block end is not visible
+  // here, so it is checked exactly once the next block's first word bounds it.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_done_check
+    int     words      [2] = '{0, 0};
+    longint first_word [2] = '{0, 0};
+    longint last_word  [2] = '{0, 0};
+    bit     yielded    [2] = '{0, 0};
+    bit     missed     [2] = '{0, 0};
+    longint now            = 0;
+
+    always @(posedge clk) begin
+      bit     word  [2];
+      bit     done  [2];
+      bit     older [2];
+      longint newer [2];
+      longint due   [2];
+
+      for (int s = 0; s < 2; s++) begin
+        word[s] = wr_valid[lane] && (wr_slot[lane] == 1'(s));
+        done[s] = slot_done[lane] && (slot_done_sel[lane] == 1'(s));
+      end
+
+      // The next block's first word on wr_*, if it has been seen
+      for (int s = 0; s < 2; s++) begin
+        if (words[1 - s] > 0 && first_word[1 - s] > first_word[s]) begin
+          newer[s] = first_word[1 - s];
+        end else if (words[1 - s] == 0 && word[1 - s]) begin
+          newer[s] = now;
+        end else begin
+          newer[s] = -1;
+        end
+        older[s] = (words[1 - s] != BLOCK_WORDS) || (first_word[s] < first_word[1 - s]);
+      end
+
+      // Last cycle for each full slot, if one is known yet
+      for (int s = 0; s < 2; s++) begin
+        if (newer[s] >= 0 && newer[s] <= last_word[s] + 2) begin
+          due[s] = last_word[s] + 1;
+        end else if (newer[s] >= 0) begin
+          due[s] = newer[s] - 1;
+        end else begin
+          due[s] = -1;
+        end
+        if (due[s] >= 0 && yielded[s]) begin
+          due[s] = due[s] + 1;
+        end
+      end
+
+      if (checking && !check_reset) begin
+        for (int s = 0; s < 2; s++) begin
+          if (word[s]) begin
+            assert (words[s] < BLOCK_WORDS)
+              else $error("lzd_tile: lane %0d writes a word into slot %0d after its %0d words and before slot_done",
+                          lane, s, BLOCK_WORDS);
+          end
+          if (done[s]) begin
+            assert (words[s] == BLOCK_WORDS)
+              else $error("lzd_tile: lane %0d sends slot_done for slot %0d after %0d of its %0d words",
+                          lane, s, words[s], BLOCK_WORDS);
+            assert (words[s] != BLOCK_WORDS || missed[s] || due[s] < 0 || now <= due[s])
+              else $error("lzd_tile: lane %0d sends slot_done for slot %0d in cycle %0d, want cycle %0d",
+                          lane, s, now - last_word[s], due[s] - last_word[s]);
+            assert (older[s] || due[1 - s] < 0 || now < due[1 - s])
+              else $error("lzd_tile: lane %0d finishes slot %0d before slot %0d, whose block is older",
+                          lane, s, 1 - s);
+          end else if (words[s] == BLOCK_WORDS && !missed[s] && due[s] >= 0 && now >= due[s]) begin
+            if (done[1 - s] && older[1 - s] && !yielded[s] && now == last_word[s] + 1) begin
+              yielded[s] = 1'b1;
+            end else begin
+              missed[s] = 1'b1;
+              assert (0)
+                else $error("lzd_tile: lane %0d sends no slot_done for slot %0d by cycle %0d after its last word",
+                            lane, s, due[s] - last_word[s]);
+            end
+          end
+        end
+      end
+
+      // Counts since the last slot_done of each slot
+      for (int s = 0; s < 2; s++) begin
+        if (check_reset) begin
+          words[s]   = 0;
+          yielded[s] = 1'b0;
+          missed[s]  = 1'b0;
+        end else if (done[s]) begin
+          words[s]   = 0;
+          yielded[s] = 1'b0;
+          missed[s]  = 1'b0;
+        end else if (word[s]) begin
+          if (words[s] == 0) begin
+            first_word[s] = now;
+          end
+          words[s] = words[s] + 1;
+          if (words[s] == BLOCK_WORDS) begin
+            last_word[s] = now;
+          end
+        end
+      end
+      now = now + 1;
+    end
+  end
+`endif
+
 endmodule
