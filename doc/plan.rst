@@ -389,9 +389,18 @@ A lane produces each output beat of up to 8 bytes from one of three
 sources. Literals come from the input byte window. A match with an offset of
 1 to 7 comes from the replication path, whose state is the last 8 bytes
 output in byte order, so one beat follows the next in one cycle. Any other
-match reads two adjacent history words, which lie in two different history
-macros (word A in macro A mod 8). A match whose source bytes have not yet
-reached the history macros is served from the recent-output window register.
+match reads the history macros, where word A lies in macro A mod 8 at row
+A div 8. A match whose source bytes have not yet reached the history macros
+is served from the recent-output window register.
+
+A far match is cut into chunks of 8 bytes from its first byte, and its last
+chunk holds the rest (1 to 8 bytes). Each chunk reads the macros in one
+cycle, the cycle in which it leaves the copy unit's read stage. A chunk whose
+first source byte is byte S of the block reads word S div 8, and also word
+S div 8 + 1 when S is not a multiple of 8, whatever the chunk's length. An
+unaligned chunk therefore reads two adjacent macros and an aligned one reads
+one, which never meets the write of the next word at the same edge. No other
+macro is enabled in that cycle.
 The source is chosen by the match distance, and the distances at which each
 source is used follow from the depths of the lane's history write and read
 pipelines.
@@ -412,7 +421,7 @@ Distance d          Source                  Byte i of a beat
 ==================  ======================  ====================================
 1 to 7              window, replication     window[40 - d + (i mod d)]
 8 to 40             window                  window[40 - d + i]
-41 to 8191          history macros          two adjacent words, rotated
+41 to 8191          history macros          one word, or two adjacent, rotated
 ==================  ======================  ====================================
 
 The per-byte window indices are computed when the match is issued, so the

@@ -20,7 +20,7 @@ sdc  = ["constraints/lzd_lane.shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["sim/models/fakeregfile_128x64.sv"]
+model = ["sim/models/lzd_hist_read_pkg.sv", "sim/models/fakeregfile_128x64.sv"]
 
 # The bench runs the whole tile, whose banks need their model too
 [[macro]]

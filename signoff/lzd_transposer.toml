@@ -24,7 +24,7 @@ model = ["sim/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["sim/models/fakeregfile_128x64.sv"]
+model = ["sim/models/lzd_hist_read_pkg.sv", "sim/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold   = { scan_en = 0 }

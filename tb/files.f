@@ -28,6 +28,7 @@ rtl/transposer/lzd_tp_unshuffle.sv
 rtl/transposer/lzd_transposer.sv
 sim/models/ICGx1_ASAP7_75t_R.sv
 sim/models/fakeram_256x64.sv
+sim/models/lzd_hist_read_pkg.sv
 sim/models/fakeregfile_128x64.sv
 tb/lzd_tb_pkg.sv
 tb/lzd_tb_source.sv

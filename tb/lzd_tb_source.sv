@@ -98,6 +98,104 @@ module lzd_tb_source #(
     first_ready    = -1;
   endtask
 
+  // ==========================================================================
+  // Far chunks of a packet
+  // ==========================================================================
+
+  // First source byte of every chunk of a match from 41 bytes back or more,
+  // in order, up to the event that ends the block (interface sections 3.1
+  // and 4.3). Matches are cut into chunks of 8 bytes from their start.
+  int far_queue [$];
+
+  function automatic void far_chunks(input int number);
+    byte unsigned data [$];
+    int           first;
+    int           bytes;
+    int           at;
+    int           position;
+    int           token;
+    int           literals;
+    int           offset;
+    int           length;
+    int           extra;
+
+    far_queue.delete();
+    first = packet_start[number];
+    for (int index = first; index < first + packet_beats(number); index++) begin
+      bytes = 8;
+      if (beats[index][74]) begin
+        bytes = 0;
+        while (bytes < 8 && beats[index][64 + bytes]) begin
+          bytes++;
+        end
+      end
+      for (int b = 0; b < bytes; b++) begin
+        data.push_back(beats[index][8 * b +: 8]);
+      end
+    end
+    if (beats[first][73:72] == 2'd3) begin
+      return;
+    end
+
+    position = 0;
+    at       = 0;
+    while (at < data.size()) begin
+      token    = int'(data[at]);
+      literals = token >> 4;
+      at++;
+      if (literals == 15) begin
+        do begin
+          if (at >= data.size()) begin
+            return;
+          end
+          extra = int'(data[at]);
+          literals += extra;
+          at++;
+        end while (extra == 255);
+      end
+
+      // Rule 2, and the packet's end in or after the literals
+      if (position + literals > 8192 || at + literals >= data.size()) begin
+        return;
+      end
+      at       += literals;
+      position += literals;
+
+      // Rules 8, 6, 3 and 4
+      if (position == 8192 || at + 2 > data.size()) begin
+        return;
+      end
+      offset = int'(data[at]) | (int'(data[at + 1]) << 8);
+      at += 2;
+      if (offset == 0 || offset > position) begin
+        return;
+      end
+
+      length = (token & 15) + 4;
+      if ((token & 15) == 15) begin
+        do begin
+          if (at >= data.size()) begin
+            return;
+          end
+          extra = int'(data[at]);
+          length += extra;
+          at++;
+        end while (extra == 255);
+      end
+
+      // Rule 5
+      if (position + length > 8192) begin
+        return;
+      end
+      if (offset > 40) begin
+        for (int chunk = 0; chunk < length; chunk += 8) begin
+          far_queue.push_back(position - offset + chunk);
+        end
+      end
+      position += length;
+    end
+  endfunction
+
   function automatic bit has_beat(input int index);
     return running && index < count && packet < packet_limit;
   endfunction

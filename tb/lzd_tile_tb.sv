@@ -109,6 +109,7 @@ module lzd_tile_tb;
   longint lane_longest [LANES];
   longint lane_first   [LANES];
   longint lane_ready   [LANES];
+  bit     far_armed = 0;
 
   for (genvar n = 0; n < LANES; n++) begin : lane
     lzd_tb_source #(
@@ -134,7 +135,101 @@ module lzd_tile_tb;
       .first_transfer (lane_first[n]),
       .first_ready    (lane_ready[n])
     );
+
+    // History reads of far matches. Every read of the lane's history macros
+    // must be the next far chunk of its packets: the word holding the
+    // chunk's first source byte, and the next word only when that byte is
+    // not on a word boundary (word A in macro A mod 8, row A div 8).
+    int     far_packet = 0;
+    int     far_source [$];
+    longint far_reads  = 0;
+
+    // Queues the chunks of the next packets that have started
+    function automatic void far_fill();
+      while (far_source.size() == 0 && far_packet <= lane[n].source.packet
+             && far_packet < lane[n].source.packets()) begin
+        lane[n].source.far_chunks(far_packet);
+        foreach (lane[n].source.far_queue[i]) begin
+          far_source.push_back(lane[n].source.far_queue[i]);
+        end
+        far_packet++;
+      end
+    endfunction
+
+    function automatic void far_restart(input int packet);
+      far_packet = packet;
+      far_source.delete();
+    endfunction
+
+    function automatic void far_check(input logic [7:0] mask, input logic [6:0] row [8]);
+      int         first;
+      int         word;
+      logic [7:0] want;
+      logic [6:0] want_row [8];
+
+      far_fill();
+      if (far_source.size() == 0) begin
+        fail($sformatf("lane %0d reads history macros %08b with no far chunk due (packet %0d)",
+                       n, mask, far_packet - 1));
+        return;
+      end
+      first = far_source.pop_front();
+      word  = first / 8;
+      want  = 8'(1) << (word % 8);
+      want_row[word % 8] = 7'(word / 8);
+      if (first % 8 != 0) begin
+        want |= 8'(1) << ((word + 1) % 8);
+        want_row[(word + 1) % 8] = 7'((word + 1) / 8);
+      end
+      far_reads++;
+      if (mask != want) begin
+        fail($sformatf("lane %0d far chunk %0d from byte %0d of packet %0d reads macros %08b, want %08b",
+                       n, far_reads, first, far_packet - 1, mask, want));
+        return;
+      end
+      for (int m = 0; m < 8; m++) begin
+        if (want[m] && row[m] != want_row[m]) begin
+          fail($sformatf("lane %0d far chunk %0d from byte %0d reads row %0d of macro %0d, want %0d",
+                         n, far_reads, first, row[m], m, want_row[m]));
+        end
+      end
+    endfunction
+
+    function automatic void far_finish();
+      far_fill();
+      if (far_source.size() != 0) begin
+        fail($sformatf("lane %0d: %0d far chunks never read, the first from byte %0d of packet %0d",
+                       n, far_source.size(), far_source[0], far_packet - 1));
+      end
+      $display("NOTE  lane %0d: %0d far chunks read", n, far_reads);
+    endfunction
+
+    // Reads reach the models at the rising edge and are collected at the
+    // falling edge, one cycle at a time
+    always @(negedge clk) begin
+      logic [7:0] mask;
+      logic [6:0] row [8];
+
+      lzd_hist_read_pkg::collect(n, mask, row);
+      if (far_armed && mask != 8'd0) begin
+        far_check(mask, row);
+      end
+    end
   end
+
+  // Every macro must report, or the far check would pass on no reads at all
+  function automatic void far_enrolled();
+    if (lzd_hist_read_pkg::strays != 0) begin
+      fail($sformatf("history macro %s names no lane and macro", lzd_hist_read_pkg::stray));
+    end
+    if (lzd_hist_read_pkg::enrolled != '1) begin
+      fail($sformatf("history macros reporting reads: %032b, want all 32", lzd_hist_read_pkg::enrolled));
+    end
+    if (lzd_hist_read_pkg::repeats != 0) begin
+      fail($sformatf("%0d history macro reads at an edge that had read it already",
+                     lzd_hist_read_pkg::repeats));
+    end
+  endfunction
 
   // ==========================================================================
   // Output sink, ring master and reset watches
@@ -309,6 +404,10 @@ module lzd_tile_tb;
   endtask
 
   task automatic restart_lanes(input int packet);
+    lane[0].far_restart(packet);
+    lane[1].far_restart(packet);
+    lane[2].far_restart(packet);
+    lane[3].far_restart(packet);
     lane[0].source.restart(packet);
     lane[1].source.restart(packet);
     lane[2].source.restart(packet);
@@ -354,6 +453,8 @@ module lzd_tile_tb;
         @(negedge clk);
         rst_n        = 1'b1;
         sink.enabled = 1'b1;
+        far_armed    = 1'b1;
+        lzd_hist_read_pkg::repeats = 0;
         repeat (RESET_EXIT_CYCLES + 1) @(negedge clk);
         check_x         = 1;
         sink.check_x    = 1;
@@ -1479,6 +1580,13 @@ module lzd_tile_tb;
 
     if (sink.pointer < sink.count) begin
       fail($sformatf("only %0d of %0d output beats seen", sink.pointer, sink.count));
+    end
+    far_enrolled();
+    if (sink.pointer >= sink.count) begin
+      lane[0].far_finish();
+      lane[1].far_finish();
+      lane[2].far_finish();
+      lane[3].far_finish();
     end
     $display("NOTE  %0d cycles, %0d output beats, %0d ring frames, %0d errors",
              cycle, sink.beats_seen, ring.frames_out, errors);

@@ -34,4 +34,23 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef LZD_HIST_READ_PKG
+  // Every read is reported by lane and macro, for the testbench. The macro
+  // itself is unchanged, and a file list without the package skips this.
+  int lane_index;
+  int macro_index;
+
+  initial begin
+    lane_index  = lzd_hist_read_pkg::index_after($sformatf("%m"), "u_lane");
+    macro_index = lzd_hist_read_pkg::index_after($sformatf("%m"), "g_macro");
+    lzd_hist_read_pkg::enrol(lane_index, macro_index, $sformatf("%m"));
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      lzd_hist_read_pkg::note(lane_index, macro_index, raddr_in);
+    end
+  end
+`endif
+
 endmodule
