@@ -438,15 +438,15 @@ then high in cycle max(n+1, e+2), never earlier, so the slot controller,
 which takes the slot as full two cycles after ``slot_done``, sees it full
 only after the last word has been written.
 
-The end of a block is taken in the cycle after the block's word 1023 (by
-address), or with that word where a malformed block's zero fill ends
-inside it. It is taken later when the window is full as the end arrives,
-and when the bytes that end the block come after those that fill it, as
-the last token after a match that fills the block does, or a last beat
-without bytes, or bytes that break rule 2 or 8 after a full block. The
-first word of the lane's next block, which goes into the other
-slot, enters the window no earlier than the cycle after the end, so if it
-is on ``wr_*`` in cycle m, then e is at most m-3. At the ports ``slot_done``
+The window takes the end of a block in the cycle after it takes the
+block's word 1023 (by address), or with that word where a malformed
+block's zero fill ends inside it. The end can come later when the window
+is full as it arrives, and when the bytes that end the block come after
+those that fill it, as the last token after a match that fills the block
+does, or a last beat without bytes, or bytes that break rule 2 or 8 after
+a full block. The first word of the lane's next block, which goes into
+the other slot, enters the window no earlier than the cycle after the
+end, so if it is on ``wr_*`` in cycle m, then e is at most m-3. At the ports ``slot_done``
 for a block is therefore high as the following table gives.
 
 =====================================  ============================
