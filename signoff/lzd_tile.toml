@@ -2,7 +2,7 @@
 # lzd_tile.toml: sign-off configuration of the tile top level
 # ============================================================================
 
-include = "signoff/lzd_tile.limits.toml"
+include = ["signoff/lzd_tile.limits.toml", "signoff/lzd_tile.bumps.toml"]
 design  = "design.json"
 patience = 3
 
