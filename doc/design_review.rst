@@ -100,9 +100,9 @@ covers each one, with the run in which it last passed or failed.
        and the straps are derived (plan, section 6).
      - signoff ir at each level and the sum of the two levels' worst drops
        (lane 0.26%, transposer 0.47%, tile 1.35%, sum 1.82% of 3%, pass,
-       run 012). Sign-off feeds the tile over its whole M9 straps; fed at
-       bump footprints the grid before run 012's M8 change read 2.87%,
-       which was not run again.
+       run 012, fed over the tile's whole M9 straps). Sign-off feeds the
+       tile at the bumps' pad footprints on its M9 straps, which reads
+       1.79% and a sum of 2.27% on the same layout (plan, section 6.1).
    * - R11
      - Every SRAM input needs 50 ps of hold, and a register beside the pin
        gives about 47 ps at FF, so thousands of inputs could take buffers.

@@ -438,32 +438,41 @@ VDD    12.78, 62.78, 112.78, 162.78, 212.78, 262.78, 312.78,   8
 VSS    37.78, 87.78, 137.78, 187.78, 237.78, 287.78, 337.78    7
 =====  ======================================================  ======
 
-The chip's bumps must land on these straps, one bump of each rail in every
-50 um. Below them the M8 straps, 2.0 um wide and horizontal, repeat every
-12.5 um for each rail. The specification's static drop of 3% per rail is
-shared between the levels, since their drops add. A partition gets 0.75%
-(4.7 mV) and the top 2.25% (14.2 mV). The drops measured by the sign-off of
-run 012 are given in the following table, with each level's supply pins
-taken as ideal sources.
+The chip's bumps must land on these straps, one bump of each rail every
+50 um along each of its straps. The tile's figure assumes that both rails'
+bumps stand on shared rows at y = 11.30 + 50 n um from the tile's south
+edge (n = 0 to 7, and 0 to 3 on the straps that end below the notch), and
+that each pad covers at least 16 um of its strap. The M8 straps below them
+are 2.0 um wide and horizontal and repeat every 12.5 um for each rail. The
+specification's static drop of 3% per rail is shared between the levels,
+since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
+(14.2 mV). The drops measured by sign-off are given in the following table.
+A partition is fed over its own supply pins. The top was fed over its whole
+M9 straps in run 012, and at the bumps above on the same layout.
 
-==============  ========  ========  ==========  ====
-Level           VDD       VSS       Limit       Run
-==============  ========  ========  ==========  ====
-lane            0.21%     0.26%     0.75%       012
-transposer      0.47%     0.29%     0.75%       012
-tile top        1.35%     1.35%     2.25%       012
-==============  ========  ========  ==========  ====
+==============  ===============  ========  ========  ==========  ==========================
+Level           Feed             VDD       VSS       Limit       Run
+==============  ===============  ========  ========  ==========  ==========================
+lane            M6 pins          0.21%     0.26%     0.75%       012
+transposer      M6 pins          0.47%     0.29%     0.75%       012
+tile top        whole M9 straps  1.35%     1.35%     2.25%       012
+tile top        bumps            1.55%     1.79%     2.25%       012 layout, commit b56e977
+==============  ===============  ========  ========  ==========  ==========================
 
-The levels' drops add where a partition stands under the top's grid. The
-worst partition and the top sum to 1.82% in run 012 (the transposer's
-0.47% and the top's 1.35%), against the specification's 3%. The top's
-worst VDD drop is 8.51 mV, near the north edge of the southwest quarter, and
-its worst VSS drop 8.52 mV, at lane 2.
+The levels' drops add where a partition stands under the top's grid. Fed
+at the bumps, the worst partition and the top sum to 2.27% (the
+transposer's 0.47% and the top's 1.79%), against the specification's 3%.
+The top's worst VDD drop is 9.79 mV, beside the strap at 62.78 um between
+the bump rows at 161.3 um and 211.3 um, and its worst VSS drop 11.3 mV, at
+lane 1.
 
-The tile's drop is fed over the whole length of its M9 straps, which is
-sign-off's feed for a block whose supply pins are those straps. The drop
-along the straps between the chip's bumps is therefore not in the tile's
-figure, and the chip's own analysis must add it.
+The tile's figure includes the drop along its M9 straps between the bumps,
+under the bump positions above. The chip may therefore take the drop from
+each bump pad to any cell or macro pin of the tile as at most 2.27% per
+rail, and must add only the drop in its own bumps, package and supply. With
+the rows 25 um higher the top read 1.89% and 2.09%, worst at the strap ends
+below the notch, which is still within its share. No other bump positions
+were run.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
 18,780 ns in run 012 is given in the following table. The tile's sign-off

@@ -596,14 +596,56 @@ inside that figure. A history macro at 1.0 mW over 281 um2 is 3.6 W/mm2,
 1.4 times the figure, which the partition grid covers with margin. The
 chip's bumps are at a pitch of 50 um per rail, so one bump feeds
 50 x 50 x 3.97 uA = 9.9 mA per rail. The arithmetic below takes each bump
-as a point on the M9 straps, which gives the larger drop. Sign-off feeds
-the tile over its supply pins, which are the whole M9 straps, and reads
-1.35% with the straps of the table below (run 012). Fed at bump footprints
-instead (three points a bump on each rail's straps), the grid before the
-M8 straps were doubled read 2.87%; that case was not run again, and it
-is the chip's to meet with its bumps over the straps. Sheet resistances are 0.4 ohm per
-square on M9 in signoff's extraction, the same taken for M8, and the kit's
-figures of 0.40 on M7, 0.38 on M6, 0.46 on M5, 1.27 on M1 and 0.83 on M2.
+as a point on the M9 straps, which gives the larger drop. Sheet resistances
+are 0.4 ohm per square on M9 in signoff's extraction, the same taken for
+M8, and the kit's figures of 0.40 on M7, 0.38 on M6, 0.46 on M5, 1.27 on M1
+and 0.83 on M2.
+
+Sign-off feeds the top's drop at the bumps, each taken as its pad's
+footprint on the M9 strap below it. The feed is given in the following
+table.
+
+=====================  =====================================================
+Item                   Feed taken
+=====================  =====================================================
+Bumps                  one of each rail every 50 um along each of its M9
+                       straps
+Rows                   shared by VDD and VSS, at y = 11.30 + 50 n um from
+                       the tile's south edge
+Pad                    16 um along the strap, over its whole 1.6 um width
+Feed points            five a pad, 4 um apart
+Bumps taken            48 VDD, 40 VSS, each with its whole pad on a strap
+=====================  =====================================================
+
+The rows are centred on the tile's height of 372.60 um. A full-height strap
+then runs 11.3 um beyond its first and last rows, and a strap that stops
+below the notch at most 25.2 um, about half the pitch, so no strap end is
+fed from one side over more than half a span. Rows staggered between the
+rails would leave some strap ends 45 um or more beyond a bump at any
+height. With shared rows the bumps of the two rails alternate 25 um apart
+along a row, and a 16 um pad leaves 9 um between pads. A shorter pad gives
+a larger drop, so the chip's pads must cover at least 16 um of the straps.
+``scripts/bump_sources.py`` writes the feed points from the routed DEF into
+``signoff/lzd_tile.bumps.toml``, which the tile's sign-off configuration
+includes, so the ir check holds the bump-fed drop to the top's 2.25%.
+
+The measured drops are given in the following table. The bump feed was run
+on the routed tile of run 012, and the difference between the two feeds is
+the drop along the M9 straps between the bumps.
+
+==========================  ========  ========  ==========================
+Feed                        VDD       VSS       Run
+==========================  ========  ========  ==========================
+whole M9 straps             1.35%     1.35%     012
+bumps, rows as above        1.55%     1.79%     012 layout, commit b56e977
+bumps, rows 25 um higher    1.89%     2.09%     012 layout, commit b56e977
+==========================  ========  ========  ==========================
+
+With the rows as above, the top's worst drop is 11.3 mV on VSS at lane 1,
+and with the transposer's 0.47% the levels sum to 2.27% of the 3%. Rows
+25 um higher leave the east arm's straps 49 um beyond their last bump, and
+the worst drop moves to the strap ends below the notch. Before the M8
+straps were doubled, bump footprints of three points read 2.87%.
 
 The straps as built (``flow/lzd_tile.tcl`` and the partitions' settings)
 are given in the following table. Pitches are per rail, and VDD and VSS
@@ -629,8 +671,9 @@ them directly. Macro clocks are gated per access, which keeps the Liberty
 energy per clock edge that signoff adds to the stated macro power small.
 The arithmetic of section 6.2 was made for the first strap sizes and is
 kept as the derivation of the split. The straps were then sized by
-sign-off's measurement, which gave 1.35% for the top and 0.26% and 0.47%
-for the partitions (run 012).
+sign-off's measurement over the whole M9 straps (run 012). On the same
+layout the top reads 1.79% fed at the bumps, and the partitions 0.26% and
+0.47%.
 
 6.2 Drop
 ~~~~~~~~
