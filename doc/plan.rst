@@ -691,16 +691,21 @@ M8, between M9 straps    39.7 uA/um      50 um     0.4 ohm/um    4.96 mV
 M7, between M8 straps    39.7 uA/um      10 um     0.8 ohm/um    0.40 mV
 V6 to V8                 0.21 mA         4 cuts    2.1 ohm       0.5 mV
 top total                                                        10.8 mV
-M6, between M7 straps    21.4 uA/um      10 um     1.32 ohm/um   0.35 mV
+M6, between M7 straps    21.4 uA/um      21.6 um   1.32 ohm/um   1.65 mV
 M5, between M6 straps    21.4 uA/um      5.4 um    3.86 ohm/um   0.30 mV
 V2 to V4, rail stack     11.6 uA         1 cut     46 ohm        0.54 mV
 V5, M5 to M6             0.12 mA         2 cuts    5.9 ohm       0.68 mV
 M1 and M2 rails          2.14 uA/um      5.4 um    27.9 ohm/um   0.22 mV
-partition total                                                  2.1 mV
+partition total                                                  3.4 mV
 =======================  ==============  ========  ============  ========
 
-The top reaches 10.8 mV of its 14.2 mV and a partition 2.1 mV of its
-4.7 mV, or 3.0 mV over the history macros. In a partition the rails and the
+The top reaches 10.8 mV of its 14.2 mV and a partition 3.4 mV of its
+4.7 mV, or 4.3 mV over the history macros. The M6 row takes the top's M7
+straps as built, 21.6 um apart per rail. Note that neither level's measured
+drop holds that part: a partition is judged with its M6 supply pins as
+ideal sources, and the top loads those pins where its M7 straps cross
+them. The estimate of 1.65 mV (0.26%) therefore comes on top of the
+measured sum of section 6.1. In a partition the rails and the
 single-cut via stacks that feed them dominate, and both grow with the M5
 pitch. The same metal at twice the pitch (M5 0.216 um and M6 0.576 um at
 10.8 um) gives about 4.4 mV by this arithmetic, and 6.3 mV over the history
