@@ -65,7 +65,7 @@ place: $(addprefix place-,$(LEVELS))
 # they come first. A script runs the steps, so that make -n starts none of
 # them.
 SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
-                  check-targets ir-sum check-reset-x $(addprefix check-scan-,$(LEVELS))
+                  check-targets check-bumps ir-sum check-reset-x $(addprefix check-scan-,$(LEVELS))
 
 .PHONY: signoff
 signoff: all handoff

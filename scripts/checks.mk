@@ -75,7 +75,7 @@ CHECKS_REPORT=$(3) \
 CHECKS_BANK_PATHS=$(CHECKS_WORK)/bank_paths_$(2).tsv
 endef
 
-.PHONY: flat-timing bank-table check-targets ir-sum checks-estimates
+.PHONY: flat-timing bank-table check-targets check-bumps ir-sum checks-estimates
 
 # ============================================================================
 # Wire estimates of placed levels
@@ -163,6 +163,15 @@ check-targets:
 	  $(foreach level,$(CHECKS_PARTITIONS),--settings $(level)=flow/$(level).tcl \
 	    --lef $(call checks_lef_of,$(level))) \
 	  --tile-settings flow/$(CHECKS_TOP).tcl | tee $(CHECKS_DIR)/check_targets.txt
+
+# The tile's sign-off takes its feed points from a committed file, which
+# must still match the straps of the routed tile
+check-bumps:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/bump_sources.py --def $(CHECKS_LAYOUTS)/$(CHECKS_TOP)/6_final.def \
+	  --out $(CHECKS_DIR)/$(CHECKS_TOP).bumps.toml
+	diff signoff/$(CHECKS_TOP).bumps.toml $(CHECKS_DIR)/$(CHECKS_TOP).bumps.toml \
+	  && echo "bump feed: PASS" || { echo "bump feed: FAIL, signoff/$(CHECKS_TOP).bumps.toml is stale"; exit 1; }
 
 ir-sum:
 	mkdir -p $(CHECKS_DIR)
