@@ -330,6 +330,76 @@ ring outputs                   +2530.4 ps  +2545.5 ps  +40.4 ps    +50.4 ps
 ``scan_out`` 0 to 11           +44.5 ps    +114.5 ps   +117.1 ps   +140.8 ps
 =============================  ==========  ==========  ==========  ==========
 
+6.1 Constraints
+~~~~~~~~~~~~~~~
+
+The sign-off constraints of the tile (``constraints/lzd_tile.func.sdc``
+and ``lzd_tile.shift.sdc``) find the reference register by a procedure of
+the sign-off tool, which the chip's timing tool does not have. The hand-off
+therefore holds one SDC for each mode and corner
+(``sdc/lzd_tile_CORNER.MODE.sdc``), written by ``make handoff`` from the
+sign-off SDC on the routed tile, its SPEF and the partitions' timing views.
+Every value in it is resolved: the clocks and their uncertainty, the
+reference pin of every port delay, the delays, loads, drivers, derates,
+case analysis and exceptions. It reads no variable and calls no procedure.
+Times are in ps and capacitances in fF, as its ``set_units`` line states.
+
+The reference register is the one whose clock arrival lies nearest the mean
+at that corner in that mode, so it moves between corners and modes, and
+each pair has its own file. The registers whose clock pins (``CLK``) the
+files of run 012 name are given in the following table.
+
+=====  ======  ==========================================  =====================================
+Mode   Corner  ``clk``                                     ``ring_clk``
+=====  ======  ==========================================  =====================================
+func   SS      ``g_pair[5].u_pair.bank_write[1]$_DFF_P_``  ``u_ring_node.scratch[30]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[817]$_DFFE_PP_``       ``u_ring_node.scratch[30]$_DFFE_PP_``
+func   FF      ``u_read_net.rd_data[180]$_DFFE_PP_``       ``u_ring_node.frame[25]$_DFFE_PP_``
+shift  SS      ``u_write_net.edge_row[3]$_DFFE_PP_``       ``u_ring_node.frame[43]$_DFFE_PP_``
+shift  TT      ``u_write_net.edge_data[101]$_DFFE_PP_``    ``u_ring_node.frame[43]$_DFFE_PP_``
+shift  FF      ``u_phase.pair_owner[39]$_DFF_P_``          ``u_ring_node.frame[43]$_DFFE_PP_``
+=====  ======  ==========================================  =====================================
+
+Sign-off extracts the parasitics afresh, and on its own extraction it chose
+other registers in run 012 (for ``clk`` at SS in both modes,
+``g_pair[13].u_pair.pair_data[38]$_DFFE_PP_``). The hand-off files follow
+the SPEF that is handed off with them.
+
+``make handoff`` checks every file. The tile is timed at the file's corner
+twice, each time in a session of its own in the timing engine that
+sign-off runs: by the sign-off SDC on the routed tile, and by the hand-off
+SDC alone on the hand-off netlist and SPEF, with no procedure of the
+sign-off tool loaded. Both read the partitions by their timing views, as
+sign-off times the tile. The worst setup and hold slack of every endpoint
+must print the same to 0.001 ps, every object that the file names must
+match exactly one, and the file may hold no Tcl command other than SDC.
+The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
+worst slack of each endpoint group (ports and register groups) to the
+``.tsv`` beside it. The figures of run 012's hand-off are given in the
+following table. No endpoint differed.
+
+=====  ======  =========  ==============  =============
+Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
+=====  ======  =========  ==============  =============
+func   SS      27,936     +32.734         +13.003
+func   TT      27,936     +171.921        +6.671
+func   FF      27,936     +244.048        +2.988
+shift  SS      5,292      +651.653        +24.861
+shift  TT      5,292      +768.004        +17.488
+shift  FF      5,292      +828.307        +7.427
+=====  ======  =========  ==============  =============
+
+These figures rest on the hand-off SPEF, so they differ by a few ps from
+those of sign-off's own extraction (hold +3.6 ps at FF). The files also
+read without a warning in a flat analysis of the hand-off netlist with the
+SPEF of every level, because they name only ports, clocks, library cells
+and clock pins of the top's own registers. Such an analysis of run 012's
+hand-off in the functional mode gave +24.6 ps of setup slack at SS and
++3.0 ps of hold slack at FF.
+
+6.2 Timing models
+~~~~~~~~~~~~~~~~~
+
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
@@ -572,11 +642,13 @@ File                                        Contents
 ``lzd_tile.v``                              routed netlist with one module for each partition
 ``spef/LEVEL_CORNER.spef``                  parasitics of the tile and of each partition at SS,
                                             TT and FF
-``sdc/lzd_tile.func.sdc``, ``.shift.sdc``   constraints of both modes
+``sdc/lzd_tile_CORNER.MODE.sdc``            constraints of each mode at SS, TT and FF, every
+                                            value resolved (section 6.1)
 ==========================================  =====================================================
 
 The kit's extraction rules hold a single process corner, so each level's
 one extraction serves SS, TT and FF, and the corners differ in their
-Liberty views alone. The constraints source the sign-off helper for
-``at_mean_arrival``, which picks the reference register of the port delays.
+Liberty views alone. The constraints need nothing beyond the chip's own
+timing tool, since they name the reference registers that sign-off's
+procedure picks at each corner.
 ``make pin-table`` rewrites the tables of section 3 from the routed tile.

@@ -21,7 +21,8 @@ handoff_stamp   = $(HANDOFF_DIR)/stamps/$(1)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(corner).lib)
 HANDOFF_SPEFS  := $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
                     $(HANDOFF_DIR)/spef/$(level)_$(corner).spef))
-HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL).$(mode).sdc)
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                    $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(corner).$(mode).sdc))
 HANDOFF_FILES  := $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds $(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef \
                   $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
@@ -30,6 +31,8 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds $(HANDOFF_DIR)/$(HANDOFF_L
 handoff: $(HANDOFF_FILES)
 	cat $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/netlist_check.txt \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_check_$(corner).txt) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt)) \
 	  | grep -e ": PASS" -e ": FAIL"
 
 handoff-views: handoff
@@ -69,7 +72,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
 # ============================================================================
-# Layout, netlist, parasitics and constraints
+# Layout, netlist and parasitics
 # ============================================================================
 
 # The final GDS already holds both partitions' layouts and the banks, which
@@ -109,17 +112,45 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_spef,$(level),$(corner)))))
 
-define handoff_sdc
-$(call handoff_stamp,$(1).sdc): FORCE
-	$$(call stamp,constraints/$(1).sdc)
+# ============================================================================
+# Constraints
+# ============================================================================
 
-$(HANDOFF_DIR)/sdc/$(1).sdc: $(call handoff_stamp,$(1).sdc)
-	mkdir -p $$(@D)
-	cp constraints/$(1).sdc $$@
+# The sign-off SDC of each mode is read on the routed tile at each corner
+# and written out with every value resolved, the reference registers of the
+# port delays included. The check then times the tile once by the sign-off
+# SDC and once by the written one alone, on the hand-off netlist and
+# parasitics, and every endpoint's slack must print the same. Both run in
+# the engine that sign-off uses, since the router's own timing picks other
+# reference registers on the same tile.
+handoff_sdc_source = constraints/$(HANDOFF_LEVEL).$(1).sdc
+handoff_sdc_env    = $(handoff_env) FLOW_CORNER=$(2) HANDOFF_MODE=$(1) \
+                     HANDOFF_SOURCE_SDC=$(abspath $(call handoff_sdc_source,$(1)))
+
+define handoff_sdc
+$(call handoff_stamp,sdc_$(1)_$(2)): FORCE | $(addprefix $(call handoff_results)/6_final.,v spef) $(MACRO_LEFS) \
+    $(call flow_views_of,$(HANDOFF_LEVEL))
+	$$(call stamp,flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl $$(call flow_kit_of,$(HANDOFF_LEVEL)) \
+	  $$(call sdc_inputs,$(call handoff_sdc_source,$(1))) $(HANDOFF_NETLISTS) \
+	  $(addprefix $(call handoff_results)/6_final.,v spef),FLOW_THREADS,TIMER)
+
+$(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(2).$(1).sdc: $(call handoff_stamp,sdc_$(1)_$(2)) \
+    | $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v $(HANDOFF_DIR)/spef/$(HANDOFF_LEVEL)_$(2).spef
+	mkdir -p $$(@D) $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt
+	$(call handoff_sdc_env,$(1),$(2)) $(TIMER) flow/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_$(2).log; exit 1; }
+	$(call handoff_sdc_env,$(1),$(2)) HANDOFF_SIDE=signoff $(TIMER) flow/handoff_sdc_check.tcl \
+	  > $(HANDOFF_WORK)/sdc_check_$(1)_$(2)_signoff.log 2>&1 \
+	  || tail -5 $(HANDOFF_WORK)/sdc_check_$(1)_$(2)_signoff.log
+	$(call handoff_sdc_env,$(1),$(2)) HANDOFF_SIDE=handoff $(TIMER) flow/handoff_sdc_check.tcl \
+	  > $(HANDOFF_WORK)/sdc_check_$(1)_$(2).log 2>&1 \
+	  || { grep FAIL $(HANDOFF_WORK)/sdc_check_$(1)_$(2).txt | head -20; rm -f $$@; exit 1; }
 
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(HANDOFF_LEVEL).$(mode))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # ============================================================================
 # Model margin tables
