@@ -49,8 +49,9 @@ include scripts/checks.mk
 
 .PHONY: all place
 
-# Hand-off: every level's GDS, the partitions' LEF, Liberty, netlist and
-# SPEF, and the tile's netlist and SPEF; the SDCs are in constraints/
+# Every level's GDS, the partitions' LEF, Liberty, netlist and SPEF, and
+# the tile's netlist and SPEF. make handoff adds the tile's views and its
+# SDCs with every value resolved.
 all: final-lzd_tile views-lzd_lane views-lzd_transposer
 
 place: $(addprefix place-,$(LEVELS))
