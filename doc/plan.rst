@@ -401,6 +401,7 @@ S div 8 + 1 when S is not a multiple of 8, whatever the chunk's length. An
 unaligned chunk therefore reads two adjacent macros and an aligned one reads
 one, which never meets the write of the next word at the same edge. No other
 macro is enabled in that cycle.
+
 The source is chosen by the match distance, and the distances at which each
 source is used follow from the depths of the lane's history write and read
 pipelines.
@@ -630,15 +631,17 @@ a larger drop, so the chip's pads must cover at least 16 um of the straps.
 includes, so the ir check holds the bump-fed drop to the top's 2.25%.
 
 The measured drops are given in the following table. The bump feed was run
-on the routed tile of run 012, and the difference between the two feeds is
-the drop along the M9 straps between the bumps.
+first on the routed tile of run 012 and then in the sign-off of run 013,
+whose layouts are those of run 012, and the difference between the two
+feeds is the drop along the M9 straps between the bumps. The row 25 um
+higher was run once by hand, with the generator's ``--first`` option.
 
 ==========================  ========  ========  ==========================
 Feed                        VDD       VSS       Run
 ==========================  ========  ========  ==========================
 whole M9 straps             1.35%     1.35%     012
-bumps, rows as above        1.55%     1.79%     012 layout, commit b56e977
-bumps, rows 25 um higher    1.89%     2.09%     012 layout, commit b56e977
+bumps, rows as above        1.55%     1.79%     013
+bumps, rows 25 um higher    1.89%     2.09%     012, by hand
 ==========================  ========  ========  ==========================
 
 With the rows as above, the top's worst drop is 11.3 mV on VSS at lane 1,
