@@ -44,14 +44,18 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 012    7cc727d   lzd_transposer  sign-off   +20.0               +6.8                0   SIGNOFF PASS, 4,890.6
 012    7cc727d   lzd_tile        sign-off   +28.3               +3.6                0   SIGNOFF OPEN: levels,
                                                                                         31,630 cells
+013    9b16c81   lzd_lane        sign-off   +19.2               +8.1                0   SIGNOFF PASS, release PASS
+013    9b16c81   lzd_transposer  sign-off   +20.0               +6.8                0   SIGNOFF PASS, release PASS
+013    9b16c81   lzd_tile        sign-off   +28.3               +3.6                0   SIGNOFF PASS, release PASS
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``003-input-depth.rst``, ``004-first-routing.rst``,
 ``005-lane-signoff.rst``, ``006-signoff.rst``,
 ``007-build-by-content.rst``, ``009-hold-budgets.rst``,
-``010-tile-drc.rst``, ``011-southwest-quarter.rst`` and
-``012-closing-signoff.rst``. The pictures ``lzd_lane.png``,
-``lzd_transposer.png`` and ``lzd_tile.png`` are of the routed layouts of
-run 012 (commit 7cc727d), drawn by ``make picture-final-LEVEL`` and reduced
-to 480 pixels with ImageMagick's ``convert``.
+``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
+``012-closing-signoff.rst`` and ``013-release-1.1.rst``. The pictures
+``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
+routed layouts of run 013 (commit 9b16c81), drawn by ``make
+picture-final-LEVEL`` and reduced to 480 pixels and 256 colours with
+ImageMagick's ``convert``.
