@@ -19,14 +19,16 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. Every measured figure of these notes comes from run 012,
-the closing ``make signoff`` of commit 7cc727d, which built every level, the
-views and the pin positions from one clean checkout and then ran the whole
-sign-off of each level on those layouts. The transposer gave SIGNOFF PASS
-there. The lane gave SIGNOFF OPEN on its mutant bar, and the tile SIGNOFF
-OPEN only because the lane is open. The project's own checks of that run
-(flat timing, read latency, bank table, targets, summed drop, four-state
-reset and scan shift) passed.
+``runs/runs.rst``. The views are those of release 1.1, run 013, the
+``make signoff`` of commit 9b16c81, which built every level, the views and
+the pin positions from one clean checkout and then ran the whole sign-off of
+each level on those layouts. Every level gave SIGNOFF PASS, and so did the
+release bars at each level. The project's own checks of that run (flat
+timing, read latency, bank table, targets, bump feed, summed drop,
+four-state reset and scan shift) passed. The routed DEF of every level in
+run 013 is the same, byte for byte, as in run 012 (commit 7cc727d), so the
+figures that these notes give from run 012 hold for run 013 as well, and
+sign-off gave the same timing, power and cell figures in both.
 
 2. Outline and keep-outs
 ------------------------
@@ -347,7 +349,7 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 012 name are given in the following table.
+files of runs 012 and 013 name are given in the following table.
 
 =====  ======  ==========================================  =====================================
 Mode   Corner  ``clk``                                     ``ring_clk``
@@ -375,8 +377,8 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of run 012's hand-off are given in the
-following table. No endpoint differed.
+``.tsv`` beside it. The figures of the hand-off of runs 012 and 013 are
+given in the following table. No endpoint differed in either run.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
@@ -443,14 +445,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      012
-``inN_tready``        0.8       0.2      0.4       0.1      0.5       0.1      012
-output stream         1.1       0.7      0.7       0.5      0.7       0.4      012
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      012
-ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      012
-ring outputs          0.4       2.3      0.4       1.7      0.3       1.4      012
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      012
-``scan_out`` 0 to 11  1.0       0.8      1.0       0.6      0.6       0.5      012
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      013
+``inN_tready``        0.8       0.2      0.4       0.1      0.5       0.1      013
+output stream         1.1       0.7      0.7       0.5      0.7       0.4      013
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      013
+ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      013
+ring outputs          0.4       2.3      0.4       1.7      0.3       1.4      013
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      013
+``scan_out`` 0 to 11  1.0       0.8      1.0       0.6      0.6       0.5      013
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -460,14 +462,14 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      012
-``inN_tready``        39.4      38.8     26.5      26.3     19.7      19.3     012
-output stream         34.0      33.6     12.5      12.3     16.6      16.3     012
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      012
-ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      012
-ring outputs          14.0      16.0     10.4      11.7     14.6      14.5     012
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      012
-``scan_out`` 0 to 11  39.1      39.0     27.3      26.8     19.8      19.7     012
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      013
+``inN_tready``        39.4      38.8     26.5      26.3     19.7      19.3     013
+output stream         34.0      33.6     12.5      12.3     16.6      16.3     013
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      013
+ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      013
+ring outputs          14.0      16.0     10.4      11.7     14.6      14.5     013
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      013
+``scan_out`` 0 to 11  39.1      39.0     27.3      26.8     19.8      19.7     013
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
@@ -518,7 +520,8 @@ specification's static drop of 3% per rail is shared between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV). The drops measured by sign-off are given in the following table.
 A partition is fed over its own supply pins. The top was fed over its whole
-M9 straps in run 012, and at the bumps above on the same layout.
+M9 straps in run 012, and at the bumps above in run 013, whose layouts are
+those of run 012.
 
 ==============  ===============  ========  ========  ==========  ==========================
 Level           Feed             VDD       VSS       Limit       Run
@@ -526,7 +529,7 @@ Level           Feed             VDD       VSS       Limit       Run
 lane            M6 pins          0.21%     0.26%     0.75%       012
 transposer      M6 pins          0.47%     0.29%     0.75%       012
 tile top        whole M9 straps  1.35%     1.35%     2.25%       012
-tile top        bumps            1.55%     1.79%     2.25%       012 layout, commit b56e977
+tile top        bumps            1.55%     1.79%     2.25%       013
 ==============  ===============  ========  ========  ==========  ==========================
 
 The levels' drops add where a partition stands under the top's grid. Fed
@@ -539,7 +542,11 @@ lane 1.
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above. The chip may therefore take the drop from
 each bump pad to any cell or macro pin of the tile as at most 2.27% per
-rail, and must add only the drop in its own bumps, package and supply. With
+rail, and must add only the drop in its own bumps, package and supply. Note
+that the drop along a partition's M6 straps between the top's M7 straps is
+in neither level's figure, since a partition is judged with its M6 pins as
+ideal sources. doc/plan.rst (section 6.2) estimates it at 1.65 mV (0.26%),
+which gives 2.53% in all. With
 the rows 25 um higher the top read 1.89% and 2.09%, worst at the strap ends
 below the notch, which is still within its share. No other bump positions
 were run.
