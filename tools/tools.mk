@@ -14,6 +14,14 @@ EQUIV  = eqcheck --config
 # reference registers as sign-off does; FLOW_THREADS sets its threads
 TIMER  = openroad -no_init -no_splash -exit
 
+# --- Layout hooks -----------------------------------------------------------
+
+# Settings of the place-and-route tool's own, which OpenROAD has no command
+# for. A flow step sources hooks/STEP.tcl where that file exists.
+FLOW_HOOKS := $(abspath tools/hooks)
+FLOW_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+export FLOW_HOOKS
+
 # --- Synthesis --------------------------------------------------------------
 
 SYNTH        = gatesyn
