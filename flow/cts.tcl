@@ -50,15 +50,226 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_gates] macro clock gates taken off the tree"
 
 # ============================================================================
+# Register clock gates
+# ============================================================================
+
+# The synthesized gates are ICGx1, too weak for their registers, and the
+# builder would put a buffer behind every one. The trees are built on the
+# clock roots alone instead, and each gate stands among its registers and
+# is sized for them, so that it drives them directly.
+proc gate_load_slew {gate corner} {
+  set worst 0.0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [pin_slew $pin $corner])}]
+    }
+  }
+  return $worst
+}
+
+proc gates_over_target {gates} {
+  return [lmap gate $gates {
+    expr {[gate_load_slew $gate $::slow] > $::clock_slew ? $gate : [continue]}
+  }]
+}
+
+# Greatest slew at the loads of a buffer's output
+proc load_slew {inst corner} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [pin_slew $pin $corner])}]
+    }
+  }
+  return $worst
+}
+
+# Buffers grow a size at a time until their loads see the tree's slew
+# target, and never shrink
+proc size_for_slew {buffers sizes} {
+  set db [ord::get_db]
+  foreach size $sizes {
+    set open {}
+    foreach buffer $buffers {
+      regexp {^(.*)_ASAP7_75t_(\w+)$} [[$buffer getMaster] getName] -> name vt
+      set now [lsearch $sizes $name]
+      if {$now >= 0 && $now < [lsearch $sizes $size] && [load_slew $buffer $::slow] > $::clock_slew} {
+        lappend open [list $buffer $vt]
+      }
+    }
+    foreach entry $open {
+      lassign $entry buffer vt
+      $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_$vt]
+    }
+    estimate_parasitics -placement
+  }
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A gate goes to the middle of its registers, since its clock output
+# switches every cycle and its enable far less often
+proc centre_of_loads {gate} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_of [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set db [ord::get_db]
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    lappend register_gates $inst
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_R]
+    $inst setLocation {*}[centre_of_loads $inst]
+  }
+}
+detailed_placement
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 
-set tree_options [list -max_slew $clock_slew -max_skew $clock_skew]
+set clock_roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_roots [get_full_name [get_nets -of_objects $source]]
+  }
+}
+
+set tree_options [list -max_slew $clock_slew -max_skew $clock_skew -clk_nets [lsort -unique $clock_roots]]
 if {[info exists clock_buffer_distance]} {
   lappend tree_options -distance_between_buffers $clock_buffer_distance
 }
+
+# Gates grow a size at a time until their registers see the slew target
+# on a first tree. The tree is then built again, so that it is balanced for
+# the gates' own delays.
+set slow         [lindex $corners 0]
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 clock_tree_synthesis {*}$tree_options
 estimate_parasitics -placement
+set over $register_gates
+foreach size {ICGx3 ICGx4 ICGx5} {
+  set over [gates_over_target $over]
+  foreach gate $over {
+    $gate swapMaster [$db findMaster ${size}_ASAP7_75t_R]
+  }
+  estimate_parasitics -placement
+}
+
+# A gate that the largest size leaves over the target is copied, and the
+# copies share its registers out by place. A buffer behind the gate would
+# clock them late, since the builder does not count it.
+proc split_gate {gate parts} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [centre_of [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set share [expr {int(ceil([llength $loads] / double($parts)))}]
+  set copies {}
+  for {set part 1} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    if {![llength $group]} {
+      break
+    }
+    set name [$gate getName]_copy_[incr ::gate_copies]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    $copy setLocation {*}[centre_of_loads $copy]
+    $copy setPlacementStatus PLACED
+    lappend copies $copy
+  }
+  $gate setLocation {*}[centre_of_loads $gate]
+  return $copies
+}
+
+# Gates over the target are split in two, then three, then four
+proc split_gates {gates} {
+  foreach parts {2 3 4} {
+    set over [gates_over_target $gates]
+    if {![llength $over]} {
+      return
+    }
+    foreach gate $over {
+      lappend ::register_gates {*}[split_gate $gate $parts]
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set gates $::register_gates
+  }
+}
+
+set gate_copies 0
+split_gates $over
+set sizes {}
+foreach gate $register_gates {
+  dict incr sizes [string map {_ASAP7_75t_R ""} [[$gate getMaster] getName]]
+}
+puts "cts: register clock gates $sizes, $gate_copies of them copies"
+
+clock_tree_synthesis {*}$tree_options
+estimate_parasitics -placement
+
+# The final tree can leave a few gates over the target
+set gate_sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+foreach round {1 2 3} {
+  foreach gate $register_gates {
+    set size [lsearch $gate_sizes [string map {_ASAP7_75t_R ""} [[$gate getMaster] getName]]]
+    if {$size < [llength $gate_sizes] - 1 && [gate_load_slew $gate $slow] > $clock_slew} {
+      $gate swapMaster [$db findMaster [lindex $gate_sizes [incr size]]_ASAP7_75t_R]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Larger gates load the tree's leaves more, so the buffers that drive them
+# are sized again for the slew target
+set gate_drivers {}
+foreach gate $register_gates {
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(BUF|CKBUF)} [[[$driver getInst] getMaster] getName]]} {
+    dict set gate_drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+size_for_slew [dict values $gate_drivers] $buffer_sizes
+detailed_placement
+estimate_parasitics -placement
+
+# A copy hangs on its gate's clock net, so gates still over the target are
+# split without moving the tree's arrival at them
+split_gates $register_gates
+set over [gates_over_target $register_gates]
+puts "cts: [llength $over] register clock gates over the slew target on the final tree, $gate_copies copies in all"
 
 # ============================================================================
 # Macro clocks on the register tree
@@ -130,10 +341,6 @@ proc macro_slew {gate corner} {
   return [tcl::mathfunc::max {*}[lmap pin [macro_pins_of $gate] {pin_slew $pin $corner}]]
 }
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Distance in um from an instance to the nearest pin of a net that belongs
 # to no instance in skip, and that pin's place
@@ -195,41 +402,11 @@ proc hang_gates {gates candidates path_delay} {
   return $chosen
 }
 
-# Greatest slew at the loads of a buffer's output
-proc load_slew {inst corner} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [pin_slew $pin $corner])}]
-    }
-  }
-  return $worst
-}
-
-# Buffers grow a size at a time until their loads see the tree's slew target
-proc size_for_slew {buffers sizes} {
-  set db [ord::get_db]
-  foreach size $sizes {
-    set open {}
-    foreach buffer $buffers {
-      if {[load_slew $buffer $::slow] > $::clock_slew} {
-        lappend open $buffer
-      }
-    }
-    if {![llength $open]} {
-      return
-    }
-    foreach buffer $open {
-      $buffer swapMaster [$db findMaster ${size}_ASAP7_75t_R]
-    }
-    estimate_parasitics -placement
-  }
-}
-
+# The lead is set at the fast corner, where the SRAMs' hold binds. At SS
+# it comes out about twice as long, which the read from the SRAM gains and
+# the short paths into its pins can spare.
 set core_clock   clk
-set slow         [lindex $corners 0]
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+set lead_corner  [lindex $corners end]
 
 set macro_report [open $results/3_cts.macro_clocks.rpt w]
 puts $macro_report [format "%-56s %-8s %-8s %-24s %6s %8s %8s %8s" \
@@ -261,21 +438,31 @@ if {[llength $gates]} {
   }
   global_connect
 
+  # The clock root itself is a candidate too, at the input of its first
+  # tree buffer, since a shallow tree leaves its other nets little lead
+  set root_net [lindex [lindex $macro_gates 0] 1]
+  set tree_pins [ungated_tree_pins $root_net]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $root_net]
+      break
+    }
+  }
   set candidates {}
-  foreach candidate [ungated_tree_pins [lindex [lindex $macro_gates 0] 1]] {
+  foreach candidate $tree_pins {
     lassign $candidate pin_name net
-    set arrival [rise_arrival [get_pins $pin_name] $slow]
+    set arrival [rise_arrival [get_pins $pin_name] $lead_corner]
     if {$arrival ne ""} {
       lappend candidates [list $pin_name $net $arrival]
     }
   }
-  set register_mean [lindex [register_latency $core_clock $slow] 1]
+  set register_mean [lindex [register_latency $core_clock $lead_corner] 1]
 
   # A first guess of each path from tap to SRAM, then the buffers are sized
   # and the gates hung again by their measured paths
   set path_delay {}
   foreach gate $gates {
-    dict set path_delay [$gate getName] 150.0
+    dict set path_delay [$gate getName] 80.0
   }
   set chosen [hang_gates $gates $candidates $path_delay]
   size_for_slew [concat [lmap gate $gates {macro_buffer_of $gate}] [dict values $taps]] \
@@ -286,7 +473,7 @@ if {[llength $gates]} {
   foreach gate $gates {
     set tap [dict get $taps [$gate getName]]
     dict set path_delay [$gate getName] \
-      [expr {[macro_arrival $gate $slow] - [rise_arrival [get_pins [$tap getName]/A] $slow]}]
+      [expr {[macro_arrival $gate $lead_corner] - [rise_arrival [get_pins [$tap getName]/A] $lead_corner]}]
   }
   set chosen [hang_gates $gates $candidates $path_delay]
   foreach gate $gates {
@@ -323,7 +510,12 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis, and its tree still needs repair
 repair_design -case_ports
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+if {$placement_hold_repair} {
+  kit_hold_cells 1
+  repair_timing -hold -hold_margin $placement_hold_margin
+  kit_hold_cells 0
+}
 
 global_connect
 

@@ -30,7 +30,7 @@ set block   [ord::get_db_block]
 set misses 0
 foreach corner $corners {
   foreach side {max min} {
-    if {[lindex [corner_slacks $corner $side] 0] < 0} {
+    if {[lindex [corner_slacks $corner $side] 0] < ($side eq "min" ? $hold_margin : 0)} {
       incr misses
     }
   }
@@ -44,7 +44,10 @@ foreach inst [$block getInsts] {
 
 if {$misses} {
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  kit_hold_cells 1
+  repair_timing -hold -hold_margin $hold_margin
+  kit_hold_cells 0
 
   # The repair can leave a few hold misses (RSZ-0064), such as a partition
   # input fed by a port buffer. Each gets one more buffer in front of its

@@ -13,7 +13,7 @@ FLOW_PARTITIONS := lzd_lane lzd_transposer
 FLOW_ROOT       ?= build/pnr
 FLOW_THREADS    ?= 4
 BLOCK_VIEWS     ?= routed
-ECO_LEVELS      ?= lzd_tile
+ECO_LEVELS      ?= lzd_tile lzd_transposer lzd_lane
 VIEW_CORNERS    := SS TT FF
 GDS_MERGE       ?= klayout -zz -r scripts/merge_gds.py
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
@@ -69,7 +69,7 @@ FLOW_KIT := $(KIT_LEFS) $(KIT_LIBS) \
 # database before it, with the tool and the thread count. The stamp waits
 # for the files that earlier rules write.
 flow_views_of = $(foreach block,$(call flow_blocks,$(1)),$(call flow_block_views,$(block)))
-flow_kit_of   = flow/kit.tcl $(MACRO_LEFS) $(FLOW_KIT) $(call flow_views_of,$(1))
+flow_kit_of   = flow/kit.tcl $(MACRO_LEFS) $(FLOW_KIT) $(FLOW_HOOK_FILES) $(call flow_views_of,$(1))
 flow_options  = FLOW_THREADS $(if $(call flow_blocks,$(1)),BLOCK_VIEWS)
 
 # $(call flow_stage_stamp,LEVEL,STAGE,SCRIPTS,DATABASES)

@@ -111,6 +111,22 @@ proc kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
 }
 
+# A step's settings of the tool's own, from the tool folder
+proc kit_hook {step} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$step.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$step.tcl]
+  }
+}
+
+# Hold repair may take the kit's delay cells, which no other repair uses
+proc kit_hold_cells {allowed} {
+  if {$allowed} {
+    unset_dont_use {HB*xp67_ASAP7*}
+  } else {
+    set_dont_use {HB*xp67_ASAP7*}
+  }
+}
+
 proc kit_timing_setup {} {
   kit_wire_values
   kit_dont_use

@@ -149,11 +149,18 @@ set scan_async_inputs {}
 
 # Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
 # tree net that clocks its SRAM about macro_clock_lead ahead of the mean
-# register at SS, within macro_clock_reach um of the gate.
+# register at FF, within macro_clock_reach um of the gate.
 set clock_slew         50
 set clock_skew         25
 set macro_clock_lead   50
 set macro_clock_reach  40
 set setup_margin       10
-set hold_margin        6
-set route_hold_repair  1
+
+# Hold is repaired on placement estimates only where it is missed, and
+# then on the extracted routes of the ECO stage with 2 ps in hand. On
+# global routes, with 6 ps in hand, the repair padded ends that met hold
+# once routed.
+set placement_hold_repair 1
+set placement_hold_margin 0
+set hold_margin           2
+set route_hold_repair     0

@@ -274,7 +274,7 @@ set scan_async_inputs {rst_n ring_rst_n}
 
 # Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
 # tree net that clocks its SRAM about macro_clock_lead ahead of the mean
-# register at SS, within macro_clock_reach um of the gate.
+# register at FF, within macro_clock_reach um of the gate.
 set clock_slew         50
 set clock_skew         25
 set macro_clock_lead   50
@@ -286,10 +286,13 @@ set macro_clock_reach  100
 # sign-off allows on ASAP7 clock pins.
 set clock_buffer_distance 60
 set setup_margin       10
-set hold_margin        6
+set hold_margin        2
 
-# Hold is repaired on the extracted routes of the ECO stage, not on global
-# routes. Global routes priced the tree's wires to the top's registers about
-# 30 ps later than extraction did, and their repair put 3,840 hold buffers
-# on paths that met hold by 10 ps or more once routed.
-set route_hold_repair  0
+# Hold is repaired on the extracted routes of the ECO stage alone, with
+# 2 ps in hand for sign-off's own extraction. Global routes priced the
+# tree's wires to the top's registers about 30 ps later than extraction
+# did, and their repair put 3,840 hold buffers on paths that met hold by
+# 10 ps or more once routed. Of the 777 that placement estimates asked for
+# in release 1.1, 630 served ends that met hold without them once routed.
+set placement_hold_repair 0
+set route_hold_repair     0

@@ -105,6 +105,13 @@ set macro_grids {}
 
 set place_density 0.58
 
+# The read data change 15 ps after the mean clock at the earliest, and
+# with a plain port buffer most bits missed hold at FF by a few ps, so
+# their port buffer is a delay cell. The placer's early repair passes are
+# left out, since they buffered nets while the cells were still spread.
+set port_delay_cells   {rd_data* HB2xp67_ASAP7_75t_R}
+set place_early_repair 0
+
 # Clock, then the scan_in and scan_out indices of its chains
 set scan_chains {
   {clk {0 1 2 3}}
@@ -118,11 +125,17 @@ set scan_async_inputs {}
 
 # Slew and skew targets of the tree in ps. Each SRAM clock gate hangs on the
 # tree net that clocks its SRAM about macro_clock_lead ahead of the mean
-# register at SS, within macro_clock_reach um of the gate.
+# register at FF, within macro_clock_reach um of the gate.
 set clock_slew         50
 set clock_skew         25
 set macro_clock_lead   50
 set macro_clock_reach  40
 set setup_margin       10
-set hold_margin        6
-set route_hold_repair  1
+
+# Hold is repaired on placement estimates only where it is missed, and
+# then on the extracted routes of the ECO stage with 2 ps in hand. The
+# margin of 6 ps on global routes padded ends that met hold once routed.
+set placement_hold_repair 1
+set placement_hold_margin 0
+set hold_margin           2
+set route_hold_repair     0

@@ -13,6 +13,7 @@ kit_read_libs
 read_db $results/1_floorplan.odb
 read_sdc $::env(FLOW_SDC)
 kit_timing_setup
+kit_hook place
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -64,7 +65,9 @@ source $flow_dir/scan_stitch.tcl
 
 # Every port but the clocks gets one buffer beside its pin, fixed there
 # before the timing-driven placement. Buffer and port net are kept from
-# repair, which would take the buffer out and hang loads on the port.
+# repair, which would take the buffer out and hang loads on the port. A
+# level can name inputs whose buffer is a delay cell (port_delay_cells),
+# where the buffer alone would leave their hold to extra cells.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_buffers {}
@@ -79,7 +82,15 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell \
+  set cell $port_buffer_cell
+  if {[info exists port_delay_cells]} {
+    foreach {pattern delay_cell} $port_delay_cells {
+      if {[string match $pattern $name]} {
+        set cell $delay_cell
+      }
+    }
+  }
+  lappend port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell \
     -location $location -buffer_name port_buffer -net_name port_net]
   lappend port_names $name
 }
@@ -96,7 +107,13 @@ puts "place: [llength $port_buffers] port buffers"
 # Placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+# The placer's own repair passes buffer nets while the cells are still
+# spread, and a level that sets place_early_repair 0 leaves them out
+set early_repair 1
+if {[info exists place_early_repair]} {
+  set early_repair $place_early_repair
+}
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $early_repair
 foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }

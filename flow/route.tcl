@@ -47,7 +47,10 @@ report_worst_slack -min -digits 1
 # did, so a tenth of each slew limit is kept in hand
 repair_design -case_ports -slew_margin 10
 if {$route_hold_repair} {
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  kit_hold_cells 1
+  repair_timing -hold -hold_margin $hold_margin
+  kit_hold_cells 0
 } else {
   repair_timing -setup -setup_margin $setup_margin
 }

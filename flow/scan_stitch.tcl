@@ -78,6 +78,23 @@ proc by_serpentine {a b} {
   return [expr {$x_a < $x_b ? -1 : ($x_a > $x_b ? 1 : 0)}]
 }
 
+# Flops behind one clock gate stay together in the chain, in the order of
+# their first member, so that few links join registers clocked apart and
+# need hold buffers in shift
+proc by_clock_group {flops} {
+  set groups {}
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    set key [$flop getName]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set key [$net getName]
+    }
+    dict lappend groups $key $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 proc scan_port {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -96,7 +113,7 @@ set stitched {}
 
 foreach domain $scan_chains {
   lassign $domain clock_name indices
-  set flops [lsort -command by_serpentine [scan_flops_of $clock_name]]
+  set flops [by_clock_group [lsort -command by_serpentine [scan_flops_of $clock_name]]]
   set chain_count [llength $indices]
   set total [llength $flops]
   if {$total < $chain_count} {
