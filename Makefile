@@ -46,6 +46,7 @@ include flow/handoff.mk
 include model/model.mk
 include tests/tests.mk
 include scripts/checks.mk
+include scripts/causes.mk
 
 .PHONY: all place
 
