@@ -47,6 +47,7 @@ include model/model.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/causes.mk
+include scripts/feed.mk
 
 .PHONY: all place
 
@@ -67,7 +68,8 @@ place: $(addprefix place-,$(LEVELS))
 # they come first. A script runs the steps, so that make -n starts none of
 # them.
 SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
-                  check-targets check-bumps ir-sum check-reset-x $(addprefix check-scan-,$(LEVELS))
+                  check-targets check-bumps ir-sum ir-feed ir-feed-sum check-reset-x \
+                  $(addprefix check-scan-,$(LEVELS))
 
 .PHONY: signoff
 signoff: all handoff

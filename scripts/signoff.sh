@@ -14,9 +14,10 @@ for level in $levels; do
   signoff run "signoff/$level.toml" -j 8 --record || status=1
 done
 
-# Own checks on the signed layouts, each in a make run of its own
+# Own checks on the signed layouts, each in a make run of its own, whose
+# parts run three at a time
 for check in "$@"; do
-  make --no-print-directory "$check" TEST_STAGE=6_final CHECKS_STAGE=signoff || status=1
+  make --no-print-directory -j 3 "$check" TEST_STAGE=6_final CHECKS_STAGE=signoff || status=1
 done
 
 exit $status
