@@ -87,7 +87,7 @@ both.
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 012. Each edge gives its
+The tables were written from the routed tile of run 015. Each edge gives its
 pin groups in the order of the pin order file, and each row one port or a run
 of bits of a bus in the order written. The order counts the pins of a group
 from the first end of its span, and the positions are the pin centres along
@@ -445,14 +445,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      013
-``inN_tready``        0.8       0.2      0.4       0.1      0.5       0.1      013
-output stream         1.1       0.7      0.7       0.5      0.7       0.4      013
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      013
-ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      013
-ring outputs          0.4       2.3      0.4       1.7      0.3       1.4      013
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      013
-``scan_out`` 0 to 11  1.0       0.8      1.0       0.6      0.6       0.5      013
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      015
+``inN_tready``        0.6       0.3      0.6       0.3      0.5       0.2      015
+output stream         0.6       0.7      0.6       0.5      0.5       0.4      015
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      015
+ring inputs           2.6       0.1      1.4       0.0      0.7       0.0      015
+ring outputs          0.4       1.7      0.3       1.2      0.2       1.0      015
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      015
+``scan_out`` 0 to 11  1.4       0.4      1.0       0.1      0.8       0.1      015
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -462,14 +462,14 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      013
-``inN_tready``        39.4      38.8     26.5      26.3     19.7      19.3     013
-output stream         34.0      33.6     12.5      12.3     16.6      16.3     013
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      013
-ring inputs           2.1       0.1      0.9       0.1      0.4       0.0      013
-ring outputs          14.0      16.0     10.4      11.7     14.6      14.5     013
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      013
-``scan_out`` 0 to 11  39.1      39.0     27.3      26.8     19.8      19.7     013
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      015
+``inN_tready``        17.7      17.4     14.9      14.7     11.4      11.0     015
+output stream         10.7      10.8     8.5       8.4      6.9       6.8      015
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      015
+ring inputs           2.6       0.1      1.4       0.0      0.7       0.0      015
+ring outputs          24.7      24.6     16.8      16.6     12.0      11.9     015
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      015
+``scan_out`` 0 to 11  18.4      17.5     15.4      14.4     11.6      10.9     015
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables

@@ -60,9 +60,12 @@ Clock         Function    Shift      Contents
 The modes are ``func`` and ``shift``. ``scan_en`` is 0 by case analysis in
 ``func`` and 1 in ``shift``, where both clocks run at 100 MHz. The tile has
 16 scan chains: two in each lane, four in the transposer, three of the top's
-core registers and one of the ring registers. No chain mixes clocks. Every
-clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``lzd_clock_gate``, with SE
-driven by ``scan_en``.
+core registers and one of the ring registers. No chain mixes clocks, and the flops
+behind one clock gate are neighbours in their chain. Every clock gate is an
+``ICGx1_ASAP7_75t_R`` of synthesis, behind ``lzd_clock_gate`` or inferred,
+with SE driven by ``scan_en``. The layout places each register clock gate
+among its registers and sizes it from ``ICGx2`` to ``ICGx5``, so that it
+drives them directly, and builds the clock trees on the clock roots alone.
 
 2.2 Reset structure
 ~~~~~~~~~~~~~~~~~~~
@@ -522,8 +525,10 @@ buses cross the pair tiles on M5 to M7.
 
 Every SRAM input has 50 ps of hold at every corner. The macro clock pins
 are hung on the register tree, clocked about 50 ps ahead of the registers
-that drive them, so hold is met without buffer chains. Remaining hold
-buffers count in the top's cell budget.
+that drive them at FF, where that hold binds, so hold is met without buffer
+chains. At SS the lead comes out about half as long again, which the read
+from the SRAM gains and the short paths into its pins can spare. Remaining
+hold buffers count in the top's cell budget.
 
 5.3 Pair sites
 ~~~~~~~~~~~~~~
@@ -704,11 +709,12 @@ partition total                                                  3.4 mV
 
 The top reaches 10.8 mV of its 14.2 mV and a partition 3.4 mV of its
 4.7 mV, or 4.3 mV over the history macros. The M6 row takes the top's M7
-straps as built, 21.6 um apart per rail. Note that neither level's measured
-drop holds that part: a partition is judged with its M6 supply pins as
-ideal sources, and the top loads those pins where its M7 straps cross
-them. The estimate of 1.65 mV (0.26%) therefore comes on top of the
-measured sum of section 6.1. In a partition the rails and the
+straps as built, 21.6 um apart per rail. A partition's own sign-off judges
+it with its M6 supply pins as ideal sources, while the top loads those pins
+only where its M7 straps cross them, so ``make signoff`` also measures each
+placement fed at those vias alone (doc/integration.rst, section 7). The
+measured figure exceeds this estimate, because a strap end beyond the last
+M7 strap is fed from one side only, over up to 20 um. In a partition the rails and the
 single-cut via stacks that feed them dominate, and both grow with the M5
 pitch. The same metal at twice the pitch (M5 0.216 um and M6 0.576 um at
 10.8 um) gives about 4.4 mV by this arithmetic, and 6.3 mV over the history
