@@ -509,7 +509,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # scan_en is held by case analysis, and its tree still needs repair
-repair_design -case_ports
+kit_free_scan_enable {repair_design}
 repair_timing -setup -setup_margin $setup_margin
 if {$placement_hold_repair} {
   kit_hold_cells 1

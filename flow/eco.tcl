@@ -36,6 +36,15 @@ foreach corner $corners {
   }
 }
 
+# Slew misses on the extracted routes, with scan_en switching
+set slew_report [kit_free_scan_enable {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set text
+}]
+set slew_misses [regexp -all {VIOLATED} $slew_report]
+puts "eco: $misses timing misses and $slew_misses slew misses on extracted routes"
+incr misses $slew_misses
+
 # Cells as routed, to find those that the repair adds, resizes or moves
 set before {}
 foreach inst [$block getInsts] {
@@ -44,6 +53,7 @@ foreach inst [$block getInsts] {
 
 if {$misses} {
   global_route -start_incremental
+  kit_free_scan_enable {repair_design}
   repair_timing -setup -setup_margin $setup_margin
   kit_hold_cells 1
   repair_timing -hold -hold_margin $hold_margin

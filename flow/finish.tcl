@@ -59,7 +59,9 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_cou
   -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports.timing.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 \
   -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $reports.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+kit_free_scan_enable {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.rpt
+}
 report_cell_usage -verbose > $reports.cells.rpt
 stage_summary $reports.summary.txt final $corners
 

@@ -127,6 +127,23 @@ proc kit_hold_cells {allowed} {
   }
 }
 
+# The timer gives a net under case analysis the slew of a constant, while
+# sign-off reads scan_en's tree as switching: 35 of the transposer's SE
+# pins read 3 ps over the slew limit there with a tree that the repair took
+# for met. Slews are judged with scan_en free, and the functional mode's
+# case analysis is set again after.
+proc kit_free_scan_enable {body} {
+  set scan_enable [get_ports -quiet scan_en]
+  if {[llength $scan_enable]} {
+    unset_case_analysis $scan_enable
+  }
+  set result [uplevel 1 $body]
+  if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+  }
+  return $result
+}
+
 proc kit_timing_setup {} {
   kit_wire_values
   kit_dont_use

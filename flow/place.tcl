@@ -120,7 +120,7 @@ foreach channel $channels {
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, and still needs its tree
-repair_design -case_ports
+kit_free_scan_enable {repair_design}
 detailed_placement
 estimate_parasitics -placement
 

@@ -45,7 +45,7 @@ report_worst_slack -min -digits 1
 
 # Extracted wires gave the scan_en tree 4% more slew than global routes
 # did, so a tenth of each slew limit is kept in hand
-repair_design -case_ports -slew_margin 10
+kit_free_scan_enable {repair_design -slew_margin 10}
 if {$route_hold_repair} {
   repair_timing -setup -setup_margin $setup_margin
   kit_hold_cells 1
