@@ -19,16 +19,36 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. The views are those of release 1.1, run 013, the
-``make signoff`` of commit 9b16c81, which built every level, the views and
-the pin positions from one clean checkout and then ran the whole sign-off of
-each level on those layouts. Every level gave SIGNOFF PASS, and so did the
-release bars at each level. The project's own checks of that run (flat
-timing, read latency, bank table, targets, bump feed, summed drop,
-four-state reset and scan shift) passed. The routed DEF of every level in
-run 013 is the same, byte for byte, as in run 012 (commit 7cc727d), so the
-figures that these notes give from run 012 hold for run 013 as well, and
-sign-off gave the same timing, power and cell figures in both.
+``runs/runs.rst``. The views are those of run 015, the ``make signoff`` of
+the release 1.2 candidate with the layout flow of commit ee755ac, which
+built every level, the views and the pin positions from one clean checkout
+and then ran the whole sign-off of each level on those layouts. Against
+release 1.1 (run 013, commit 9b16c81) the clock trees, clock gates, hold
+buffers and repair buffers of every level changed. The outline, the pins,
+the power grid, the constraints and the budgets did not.
+
+The verdicts of run 015 are given in the following table, with the worst
+setup slack at SS and hold slack at FF of each level's own sign-off.
+
+==============  ============  ========  =======  ==================
+Level           Verdict       Setup     Hold     Checks failed
+==============  ============  ========  =======  ==================
+lzd_lane        SIGNOFF PASS  +48.3 ps  +4.4 ps  none
+lzd_transposer  SIGNOFF FAIL  +41.1 ps  +3.7 ps  electrical
+lzd_tile        SIGNOFF FAIL  +40.8 ps  +5.4 ps  electrical, levels
+==============  ============  ========  =======  ==================
+
+Both failures of the electrical check are slew on the buffer tree of
+``scan_en`` at SS, in both modes, against the limit of 320 ps. In the
+transposer 35 pins (scan-enable pins of clock gates and flip-flops and the
+inputs of three buffers) read up to 322.9 ps. In the top one net of the
+tree, an ``INVx1`` driving eight inverters, reads up to 400.3 ps at its 9
+pins. The tile's levels check fails because it reads the transposer's
+verdict. The other checks of the three levels passed. The release bars
+(``signoff run --release``) were not part of run 015. The project's own
+checks of run 015 (flat timing, read latency, bank table, targets, bump
+feed, summed drop, partition feed, four-state reset and scan shift)
+passed.
 
 2. Outline and keep-outs
 ------------------------
@@ -51,9 +71,10 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, but the floorplan inside has. Bank pairs 10 and 11 now stand
-between the transposer and lane 1, and the transposer stands on a strip of
-rows along the south edge that holds the port buffers of the output stream
+c091d89, and the routed DEF of run 015 has the corners above, but the
+floorplan inside has changed. Bank pairs 10 and 11 now stand between the
+transposer and lane 1, and the transposer stands on a strip of rows along
+the south edge that holds the port buffers of the output stream
 (doc/plan.rst, section 5). Lanes 0 and 1 moved about 4 um south with that
 change, and the pins of ``in0`` and ``in1``, whose spans follow the lanes,
 moved with them.
@@ -202,18 +223,23 @@ Clock         Functional mode      Shift mode         Contents
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
 Their insertion delays from the clock ports to the top's registers in run
-012, as the flow's final report gives them, are listed in the following
+015, as the flow's final report gives them, are listed in the following
 table. Each register's delay is taken midway between its early and late
 arrival, and the table gives the least, the mean and the greatest.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       610.1, 633.4, 659.6     421.5, 434.8, 448.8     304.7, 323.0, 332.1
-``ring_clk``  175.5, 177.4, 179.9     122.3, 124.9, 127.7     92.7, 95.5, 98.1
+``clk``       379.5, 399.4, 425.3     276.9, 290.8, 304.8     218.9, 229.4, 240.5
+``ring_clk``  144.1, 149.5, 151.6     101.4, 105.1, 108.4     78.3, 81.1, 84.9
 ============  ======================  ======================  ======================
 
-The clock check of the tile's sign-off in run 012 gives the figures of the
+The mean ``clk`` delay at SS was 633.4 ps in run 013. It fell by 234 ps
+with the rebuilt clock gates and trees of ``runs/014-area-recovery.rst``,
+so a chip that balanced its clock against release 1.1 must balance it
+again.
+
+The clock check of the tile's sign-off in run 015 gives the figures of the
 following table for the functional mode. The mean arrival is taken over the
 top's register clock pins, each midway between its early and late arrival.
 The port offset is the largest distance of a port register's clock from
@@ -223,16 +249,16 @@ that mean, which sign-off holds to 50 ps for ``clk`` and 250 ps for
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       634.8           436.5           325.0           12.8 ps
-``ring_clk``  179.0           125.9           96.2            2.9 ps
+``clk``       401.8           292.9           231.5           12.9 ps
+``ring_clk``  150.2           105.6           81.5            5.2 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 44.5 ps and a worst slew of 38.7 ps
+The same check reads a clock skew of 48.3 ps and a worst slew of 35.1 ps
 at TT over the 4,685 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 012 the ``clk`` pin presents 5.61 fF and the
-``ring_clk`` pin 5.58 fF.
+pins. In the SS model of run 015 the ``clk`` pin presents 7.76 fF and the
+``ring_clk`` pin 5.55 fF.
 
 5. Resets
 ---------
@@ -304,32 +330,32 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 012 the
-inputs present only 0.60 fF (``ring_in_data``) to 0.87 fF (lane 3's
+port has one buffer beside its pin, so in the SS model of run 015 the
+inputs present only 0.60 fF (``ring_in_data``) to 0.86 fF (lane 3's
 inputs).
 
-The worst slack at each interface in run 012 is given in the following
+The worst slack at each interface in run 015 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port. Sign-off reports the worst path at each
 endpoint, so its figure for an input interface can hide a port path behind
 a worse path from a register at the same endpoint. The two analyses pick
 different reference registers (for ``clk`` at SS, sign-off's is clocked at
-634.8 ps midway, the models' at 568.3 ps early and 656.0 ps late), which
+401.8 ps midway, the models' at 346.6 ps early and 405.7 ps late), which
 moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +45.1 ps    +31.3 ps    +18.7 ps    +21.7 ps
-``inN_tready``                 +224.4 ps   +298.4 ps   +43.3 ps    +75.0 ps
-output stream                  +117.3 ps   +176.8 ps   +47.4 ps    +72.5 ps
-``out_tready``                 +41.3 ps    +28.3 ps    +14.4 ps    +17.0 ps
-ring inputs                    +2087.3 ps  +2084.1 ps  +1.9 ps     +3.6 ps
-ring outputs                   +2530.4 ps  +2545.5 ps  +40.4 ps    +50.4 ps
-``scan_in``                    +106.3 ps   +93.1 ps    +9.2 ps     +9.9 ps
-``scan_out`` 0 to 11           +44.5 ps    +114.5 ps   +117.1 ps   +140.8 ps
+lane inputs                    +104.9 ps   +86.5 ps    +16.1 ps    +16.7 ps
+``inN_tready``                 +254.0 ps   +302.6 ps   +70.2 ps    +92.3 ps
+output stream                  +99.6 ps    +149.8 ps   +61.0 ps    +84.5 ps
+``out_tready``                 +51.0 ps    +40.8 ps    +13.1 ps    +14.7 ps
+ring inputs                    +2118.1 ps  +2110.4 ps  +3.6 ps     +5.4 ps
+ring outputs                   +2496.7 ps  +2517.8 ps  +44.8 ps    +52.3 ps
+``scan_in``                    +175.2 ps   +157.7 ps   +17.9 ps    +18.6 ps
+``scan_out`` 0 to 11           +107.7 ps   +150.8 ps   +115.3 ps   +134.8 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -349,22 +375,22 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of runs 012 and 013 name are given in the following table.
+files of run 015 name are given in the following table.
 
-=====  ======  ==========================================  =====================================
-Mode   Corner  ``clk``                                     ``ring_clk``
-=====  ======  ==========================================  =====================================
-func   SS      ``g_pair[5].u_pair.bank_write[1]$_DFF_P_``  ``u_ring_node.scratch[30]$_DFFE_PP_``
-func   TT      ``u_read_net.rd_data[817]$_DFFE_PP_``       ``u_ring_node.scratch[30]$_DFFE_PP_``
-func   FF      ``u_read_net.rd_data[180]$_DFFE_PP_``       ``u_ring_node.frame[25]$_DFFE_PP_``
-shift  SS      ``u_write_net.edge_row[3]$_DFFE_PP_``       ``u_ring_node.frame[43]$_DFFE_PP_``
-shift  TT      ``u_write_net.edge_data[101]$_DFFE_PP_``    ``u_ring_node.frame[43]$_DFFE_PP_``
-shift  FF      ``u_phase.pair_owner[39]$_DFF_P_``          ``u_ring_node.frame[43]$_DFFE_PP_``
-=====  ======  ==========================================  =====================================
+=====  ======  =============================================  ===================================================
+Mode   Corner  ``clk``                                        ``ring_clk``
+=====  ======  =============================================  ===================================================
+func   SS      ``g_pair[15].u_pair.pair_data[53]$_DFFE_PP_``  ``u_ring_node.frame[30]$_DFFE_PP_``
+func   TT      ``g_pair[1].u_pair.bank_data[23]$_DFFE_PP_``   ``u_ring_node.frame[26]$_DFFE_PP_``
+func   FF      ``u_read_net.rd_data[384]$_DFFE_PP_``          ``u_ring_node.frame[17]$_DFFE_PP_``
+shift  SS      ``u_write_net.edge_data[165]$_DFFE_PP_``       ``u_ring_node.sending$_DFF_P_``
+shift  TT      ``g_pair[1].u_pair.reset$_DFF_P_``             ``u_ring_node.request$_DFFE_PP_``
+shift  FF      ``u_write_net.edge_data[249]$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[0]$_DFF_P_``
+=====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 012 (for ``clk`` at SS in both modes,
-``g_pair[13].u_pair.pair_data[38]$_DFFE_PP_``). The hand-off files follow
+other registers in run 015 (for ``clk`` at SS in both modes,
+``g_pair[15].u_pair.bank_data[26]$_DFFE_PP_``). The hand-off files follow
 the SPEF that is handed off with them.
 
 ``make handoff`` checks every file. The tile is timed at the file's corner
@@ -377,27 +403,28 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of runs 012 and 013 are
-given in the following table. No endpoint differed in either run.
+``.tsv`` beside it. The figures of the hand-off of run 015 are given in the
+following table. No endpoint differed.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      27,936     +32.734         +13.003
-func   TT      27,936     +171.921        +6.671
-func   FF      27,936     +244.048        +2.988
-shift  SS      5,292      +651.653        +24.861
-shift  TT      5,292      +768.004        +17.488
-shift  FF      5,292      +828.307        +7.427
+func   SS      27,968     +41.367         +20.872
+func   TT      27,968     +182.775        +11.926
+func   FF      27,968     +255.460        +5.757
+shift  SS      5,438      +640.852        +40.470
+shift  TT      5,438      +759.372        +23.260
+shift  FF      5,438      +821.930        +13.977
 =====  ======  =========  ==============  =============
 
-These figures rest on the hand-off SPEF, so they differ by a few ps from
-those of sign-off's own extraction (hold +3.6 ps at FF). The files also
-read without a warning in a flat analysis of the hand-off netlist with the
-SPEF of every level, because they name only ports, clocks, library cells
-and clock pins of the top's own registers. Such an analysis of run 012's
-hand-off in the functional mode gave +24.6 ps of setup slack at SS and
-+3.0 ps of hold slack at FF.
+These figures rest on the hand-off SPEF, so they differ slightly from those
+of sign-off's own extraction (setup +40.8 ps at SS, hold +5.4 ps at FF).
+The files also read without a warning in a flat analysis of the hand-off
+netlist with the SPEF of every level, because they name only ports,
+clocks, library cells and clock pins of the top's own registers. Such an
+analysis of run 015's hand-off in the functional mode
+(``scripts/flat_timing.tcl`` with the hand-off SDC of each corner) gave
++39.0 ps of setup slack at SS and +5.2 ps of hold slack at FF.
 
 6.2 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -405,13 +432,13 @@ hand-off in the functional mode gave +24.6 ps of setup slack at SS and
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 012 is given in the following table, early and late.
+sessions of run 015 is given in the following table, early and late.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       568.3 to 656.0          392.6 to 451.5          292.6 to 336.4
-``ring_clk``  142.5 to 171.3          102.4 to 122.0          79.9 to 94.4
+``clk``       346.6 to 405.7          256.3 to 297.7          204.9 to 235.6
+``ring_clk``  118.5 to 143.0          85.4 to 102.1           67.5 to 79.4
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -419,10 +446,10 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 012 no model slack is more than 0.1 ps above
-the tile's, and none is more than 2.3 ps below it at SS, 1.7 ps at TT or
-1.4 ps at FF. The credit itself, up to 38.7 ps at SS, 26.3 ps at TT and
-19.2 ps at FF, is lost at the chip, so the models are pessimistic by it.
+at most 10 ps below it. In run 015 no model slack is more than 0.4 ps above
+the tile's, and none is more than 2.6 ps below it at SS, 1.4 ps at TT or
+1.0 ps at FF. The credit itself, up to 24.6 ps at SS, 16.6 ps at TT and
+11.9 ps at FF, is lost at the chip, so the models are pessimistic by it.
 The abstract and the tile's netlist passed their own checks against the
 routed tile in the same run.
 
@@ -474,12 +501,13 @@ ring outputs          24.7      24.6     16.8      16.6     12.0      11.9     0
 
 .. end model margin tables
 
-Without the credit the models lie within 2.3 ps of the tile. The largest
-figures are at the ring ports at SS, where ``ring_out_data[33]`` reads
-2.3 ps slow for hold and ``ring_in_valid`` 2.1 ps slow for setup. With the
-credit, every port that a register of the tile launches (``inN_tready``,
-the output stream, the ring outputs and ``scan_out``) reads up to 39.4 ps
-slow at SS, 27.3 ps at TT and 19.8 ps at FF. The chip recovers that margin by timing those ports
+Without the credit the models lie within 2.6 ps of the tile in run 015.
+The largest figures are at the ring ports at SS, where ``ring_in_valid``
+reads 2.6 ps slow for setup and ``ring_out_data[33]`` 1.7 ps slow for
+hold. With the credit, every port that a register of the tile launches
+(``inN_tready``, the output stream, the ring outputs and ``scan_out``)
+reads up to 24.7 ps slow at SS, 16.8 ps at TT and 12.0 ps at FF, the most
+at the ring outputs. The chip recovers that margin by timing those ports
 from the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
@@ -497,10 +525,11 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 012. The four VDD and three VSS straps west of x = 187 um
-run the full height of 372.60 um. The VSS strap at 187.78 um, 0.70 um west
-of the notch, ends at y = 186.455 um, and the four straps east of the notch
-end 1.0 um below it, at y = 185.30 um.
+abstract of run 015, which is the same, byte for byte, as the committed
+``views/lzd_tile.lef`` of runs 012 and 013. The four VDD and three VSS
+straps west of x = 187 um run the full height of 372.60 um. The VSS strap
+at 187.78 um, 0.70 um west of the notch, ends at y = 186.455 um, and the
+four straps east of the notch end 1.0 um below it, at y = 185.30 um.
 
 =====  ======================================================  ======
 Net    Strap left edges (um)                                   Straps
@@ -511,77 +540,106 @@ VSS    37.78, 87.78, 137.78, 187.78, 237.78, 287.78, 337.78    7
 =====  ======================================================  ======
 
 The chip's bumps must land on these straps, one bump of each rail every
-50 um along each of its straps. The tile's figure assumes that both rails'
-bumps stand on shared rows at y = 11.30 + 50 n um from the tile's south
+50 um along each of its straps. The tile's figure assumes that the bumps of
+both rails stand on common rows at y = 11.30 + 50 n um from the tile's south
 edge (n = 0 to 7, and 0 to 3 on the straps that end below the notch), and
 that each pad covers at least 16 um of its strap. The M8 straps below them
 are 2.0 um wide and horizontal and repeat every 12.5 um for each rail. The
-specification's static drop of 3% per rail is shared between the levels,
+specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
-(14.2 mV). The drops measured by sign-off are given in the following table.
-A partition is fed over its own supply pins. The top was fed over its whole
-M9 straps in run 012, and at the bumps above in run 013, whose layouts are
-those of run 012.
+(14.2 mV).
 
-==============  ===============  ========  ========  ==========  ==========================
-Level           Feed             VDD       VSS       Limit       Run
-==============  ===============  ========  ========  ==========  ==========================
-lane            M6 pins          0.21%     0.26%     0.75%       012
-transposer      M6 pins          0.47%     0.29%     0.75%       012
-tile top        whole M9 straps  1.35%     1.35%     2.25%       012
-tile top        bumps            1.55%     1.79%     2.25%       013
-==============  ===============  ========  ========  ==========  ==========================
+The drops measured in run 015 are given in the following table. The top is
+fed at the bumps above. A partition's own sign-off feeds it over its whole
+M6 supply pins, but in the tile those pins are fed only where the top's M7
+straps cross them, so ``make signoff`` also runs the partition's ir check
+at each of its five placements, fed at those vias alone. The feed points
+are committed in ``signoff/feed/`` and held to the routed tile in the same
+run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 
-The levels' drops add where a partition stands under the top's grid. Fed
-at the bumps, the worst partition and the top sum to 2.27% (the
-transposer's 0.47% and the top's 1.79%), against the specification's 3%.
-The top's worst VDD drop is 9.79 mV, beside the strap at 62.78 um between
-the bump rows at 161.3 um and 211.3 um, and its worst VSS drop 11.3 mV, at
-lane 1.
+==============  =============  ========  ========  ========  ====
+Level           Feed           VDD       VSS       Limit     Run
+==============  =============  ========  ========  ========  ====
+lane            own M6 pins    0.46%     0.32%     0.75%     015
+transposer      own M6 pins    0.18%     0.25%     0.75%     015
+tile top        bumps          1.59%     1.77%     2.25%     015
+lanes 0 and 1   top's M7 vias  0.58%     0.72%     0.75%     015
+lanes 2 and 3   top's M7 vias  0.57%     0.39%     0.75%     015
+transposer      top's M7 vias  0.22%     0.33%     0.75%     015
+==============  =============  ========  ========  ========  ====
+
+The drop from a bump to a cell or macro pin inside a partition is the
+top's drop plus that of the partition fed at the top's vias. The sums of
+the top and the worst placement of each partition are given in the
+following table for each rail, with the same measurement on the layouts of
+run 013.
+
+=====  ==================  ==========  =====  ====
+Rail   Worst lane          Transposer  Limit  Run
+=====  ==================  ==========  =====  ====
+VDD    2.17% (lanes 0, 1)  1.81%       3%     015
+VSS    2.49% (lanes 0, 1)  2.10%       3%     015
+VDD    2.14% (lanes 2, 3)  2.07%       3%     013
+VSS    2.51% (lanes 0, 1)  2.17%       3%     013
+=====  ==================  ==========  =====  ====
+
+The largest sum is 15.7 mV on VSS, over lanes 0 and 1. There the lane's
+worst point is its history macro 0 (4.52 mV), and the top's worst VSS drop
+of 11.2 mV lies on lane 1 as well. The top's worst VDD drop is 10.0 mV, at
+x = 85.0 um and y = 185.5 um, about midway between the VDD straps at
+62.78 um and 112.78 um and between the bump rows at 161.3 um and 211.3 um.
+Fed over its whole M6 pins, the worst partition sums with the top to 2.23%
+(the lane's 0.46% and the top's 1.77%).
 
 The tile's figure includes the drop along its M9 straps between the bumps,
-under the bump positions above. The chip may therefore take the drop from
-each bump pad to any cell or macro pin of the tile as at most 2.27% per
-rail, and must add only the drop in its own bumps, package and supply. Note
-that the drop along a partition's M6 straps between the top's M7 straps is
-in neither level's figure, since a partition is judged with its M6 pins as
-ideal sources. doc/plan.rst (section 6.2) estimates it at 1.65 mV (0.26%),
-which gives 2.53% in all. With
-the rows 25 um higher the top read 1.89% and 2.09%, worst at the strap ends
+under the bump positions above, and the placement runs include the drop
+along each partition's M6 straps between the top's M7 straps. The chip may
+therefore take the drop from each bump pad to any cell or macro pin of the
+tile as at most 2.17% on VDD and 2.49% on VSS, and must add only the drop
+in its own bumps, package and supply. With the rows 25 um higher the top
+read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
 below the notch, which is still within its share. No other bump positions
 were run.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 012 is given in the following table. The tile's sign-off
+18,780 ns in run 015 is given in the following table. The tile's sign-off
 counts each partition with the figure of its own run and the banks with
 their stated 1.5 mW and what their Liberty adds for each clock edge. The
-top level's row is the tile's figure less the five partitions.
+top level's row is the tile's figure less the five partitions, and it is
+split into the banks and the top's own standard cells by
+``scripts/power_parts.py`` from sign-off's instance table.
 
 =====================================  ==========  ====
 Part                                   Power (mW)  Run
 =====================================  ==========  ====
-top level with 32 banks                80.0        012
-lane, each of four                     16.3        012
-transposer                             4.6         012
-tile                                   149.7       012
+top level with 32 banks                78.3        015
+banks of the top level                 71.2        015
+standard cells of the top level        7.2         015
+lane, each of four                     16.1        015
+transposer                             4.3         015
+tile                                   147.0       015
 =====================================  ==========  ====
 
-Of the top level's 80.0 mW, the 32 banks take 71.2 mW (the tile's macro
-power of 140.8 mW less the partitions' 69.6 mW), 2.2 mW a bank, and the
-top's own cells 8.9 mW. A lane's 16.3 mW holds 11.6 mW of its eight history
-macros.
+The 32 banks take the tile's macro power of 139.8 mW less the partitions'
+68.7 mW, 2.2 mW a bank. A lane's 16.1 mW holds 11.6 mW of its eight history
+macros and 4.4 mW of standard cells. In run 013 the tile took 2.7 mW more,
+149.7 mW, with 8.9 mW in the top's own cells, 16.3 mW in each lane, 4.6 mW
+in the transposer and 71.2 mW in the banks, as now.
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the scan shift simulation of
-run 012 on the routed netlists. The simulation takes each chain's length
-and inversion from the layout's chain report and found a 256-bit pattern at
+run 015 on the routed netlists. Every level's chains hold the same flops as
+in run 013 and keep their lengths and inversions, but the flops are divided
+between the chains of a level and ordered anew, so that the flops behind one
+clock gate stand together. The simulation takes each chain's length and
+inversion from the layout's chain report and found a 256-bit pattern at
 every ``scan_out`` exactly that many edges after it entered, with that
-inversion. Every scan flip-flop is an ``SDFHx1``, whose only output
-inverts, so a chain with an odd count of inversions delivers its data
-inverted at ``scan_out``.
+inversion. Every scan flip-flop is an ``SDFHx1``, whose only output inverts,
+so a chain with an odd count of inversions delivers its data inverted at
+``scan_out``.
 
 ========  ============  ===========  ========  ===========
 Chains    Clock         Registers    Flops     Inverting
@@ -599,9 +657,11 @@ A full load of the longest chain takes 1917 shift cycles, 19.2 us at
 enable of every clock gate, so the gates pass the clock while it is high.
 The constraints hold ``scan_en`` constant in each mode, at 0 in the
 functional mode and at 1 in the shift mode, so no path from it is timed and
-the delay of its buffer tree has not been measured. The chip must therefore
-change ``scan_en`` only while both clocks are stopped, or a full shift
-period of 10 ns before the next edge of either clock.
+the delay of its buffer tree has not been measured. The chip must
+therefore change ``scan_en`` only while both clocks are stopped, or a full
+shift period of 10 ns before the next edge of either clock. Sign-off's
+electrical check does read the tree's slew, which is over its limit of
+320 ps at SS in run 015 (section 1).
 
 9. Routing left to the chip
 ---------------------------
@@ -619,7 +679,7 @@ outside its edge, on the pin's layer.
 The bank and history macros have typical views only. Their power in
 sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
 history macro) with what their Liberty adds for each clock edge. Every
-figure of run 012 that rests on them is therefore an estimate: the slack of
+figure of run 015 that rests on them is therefore an estimate: the slack of
 every path into or out of a macro (each bank's read-path slack in
 doc/bank_table.rst, and the history paths inside the lanes), the power of
 section 7, and the drops of section 7 at every level, which follow from
@@ -635,7 +695,7 @@ view, since no port path and no register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built,
-and in run 012 the committed abstract and models equalled them. The files
+and in run 015 the committed abstract and models equalled them. The files
 are given in the following table.
 
 ==========================================  =====================================================
