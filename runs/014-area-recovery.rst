@@ -11,9 +11,10 @@ synthesized to 31,630 routed, and the transposer grew from 19,397 to
 26,491. This record gives the causes in run 013's layouts, then the layout
 trials that judged each fix. The trials ran in folders of their own under
 ``build/exp`` from uncommitted states of the flow between commits 249780a
-and ee755ac. The last trial equals commit ee755ac's layout (the tile's
-routed DEF of a clean build of that flow is the same byte for byte), which
-release 1.2 then signed off (run 015).
+and 455e8ea. Trial 014g equals commit ee755ac's layout (the tile's routed
+DEF of a clean build of that flow is the same byte for byte), which failed
+sign-off's slew limit on the scan-enable trees in run 015, and trial 014h
+equals commit 455e8ea's, which release 1.2 signed off (run 016).
 
 1. Where the cells and the power went in run 013
 -------------------------------------------------
@@ -164,6 +165,8 @@ Trial   Change                                  Top     Trans.  Lane    Setup, p
                                                                         +38.5         +8.9
 014g    014f with the lane's hold repaired      20,597  22,738  16,641  +41.6, +39.4, +5.1, +4.3,
         on extracted routes (commit ee755ac)                            +39.0         +4.9
+014h    014g with slew judged and repaired      20,431  22,844  16,743  +55.7, +52.5, +5.7, +4.3,
+        with scan_en free (commit 455e8ea)                              +25.9         +10.7
 ======  ======================================  ======  ======  ======  ============  ===========
 
 Crosstalk cures. The place-and-route tool buffers resets, block inputs and
@@ -241,7 +244,10 @@ and handshake ports and 9 scan ports. None was removed.
 ---------------------------
 
 Trial 014g, built from scratch by ``make all`` with the flow of commit
-ee755ac, gives the following cells, against run 013.
+ee755ac, gives the following cells, against run 013. Trial 014h, whose
+scan-enable trees meet the slew limit as sign-off reads it
+(``runs/015-release-candidate.rst``), has 20,431, 22,844 and 16,743, and is
+the layout of release 1.2.
 
 ==============  ========  ========  ============  ==================
 Level           Run 013   014g      Target        Utilization
@@ -256,7 +262,7 @@ Both partitions keep the specification's utilization in their outlines,
 so no outline changed. The hand-off checks of ``make handoff`` passed on
 this build (abstract, netlist, three models, six SDCs), and so did
 ``ci-flow``, ``ci-floorplan``, ``ci-equiv`` and the lane's early sign-off.
-The release run of this flow is run 015.
+The first release run of this flow is run 015.
 
 4. Not done or open
 -------------------

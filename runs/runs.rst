@@ -47,6 +47,16 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 013    9b16c81   lzd_lane        sign-off   +19.2               +8.1                0   SIGNOFF PASS, release PASS
 013    9b16c81   lzd_transposer  sign-off   +20.0               +6.8                0   SIGNOFF PASS, release PASS
 013    9b16c81   lzd_tile        sign-off   +28.3               +3.6                0   SIGNOFF PASS, release PASS
+014a   249780a+  lzd_tile        eco        +42.5     0         +6.1                0   21,576 cells, no crosstalk cures
+014g   ee755ac   lzd_lane        final      +39.0     0         +4.9                0   16,641 cells
+014g   ee755ac   lzd_transposer  final      +39.4     0         +4.3                0   22,738 cells
+014g   ee755ac   lzd_tile        final      +41.6     0         +5.1                0   20,597 cells
+015    9ff6645   lzd_lane        sign-off   +48.3               +4.4                0   SIGNOFF PASS
+015    9ff6645   lzd_transposer  sign-off   +41.1               +3.7                0   FAIL: electrical (slew)
+015    9ff6645   lzd_tile        sign-off   +40.8               +5.4                0   FAIL: electrical, levels
+014h   455e8ea   lzd_lane        final      +25.9     0         +10.7               0   16,743 cells
+014h   455e8ea   lzd_transposer  final      +52.5     0         +4.3                0   22,844 cells
+014h   455e8ea   lzd_tile        final      +55.7     0         +5.7                0   20,431 cells
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -54,8 +64,12 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``005-lane-signoff.rst``, ``006-signoff.rst``,
 ``007-build-by-content.rst``, ``009-hold-budgets.rst``,
 ``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
-``012-closing-signoff.rst`` and ``013-release-1.1.rst``. The pictures
+``012-closing-signoff.rst``, ``013-release-1.1.rst``,
+``014-area-recovery.rst``, ``015-release-candidate.rst`` and
+``016-release-1.2.rst``. Trial 014a ran on uncommitted changes after
+commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed layouts of run 013 (commit 9b16c81), drawn by ``make
+routed layouts of run 016, drawn from the build of trial 014h, whose
+routed DEFs are the same byte for byte, by ``make
 picture-final-LEVEL`` and reduced to 480 pixels and 256 colours with
 ImageMagick's ``convert``.
