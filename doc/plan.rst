@@ -679,9 +679,10 @@ them directly. Macro clocks are gated per access, which keeps the Liberty
 energy per clock edge that signoff adds to the stated macro power small.
 The arithmetic of section 6.2 was made for the first strap sizes and is
 kept as the derivation of the split. The straps were then sized by
-sign-off's measurement over the whole M9 straps (run 012). On the same
-layout the top reads 1.79% fed at the bumps, and the partitions 0.26% and
-0.47%.
+sign-off's measurement over the whole M9 straps (run 012). In release
+1.2 (run 016) the top reads 1.56% VDD and 1.77% VSS fed at the bumps, and
+the partitions 0.30% and 0.25% fed at their M6 pins, or at most 0.72%
+fed only at the top's M7 vias.
 
 6.2 Drop
 ~~~~~~~~
