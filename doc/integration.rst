@@ -19,36 +19,36 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. The views are those of run 015, the ``make signoff`` of
-the release 1.2 candidate with the layout flow of commit ee755ac, which
-built every level, the views and the pin positions from one clean checkout
-and then ran the whole sign-off of each level on those layouts. Against
-release 1.1 (run 013, commit 9b16c81) the clock trees, clock gates, hold
-buffers and repair buffers of every level changed. The outline, the pins,
-the power grid, the constraints and the budgets did not.
+``runs/runs.rst``. Release 1.2 is run 016, the ``make signoff`` of the
+commit of run 016, which built every level, the views and the pin positions
+from one clean checkout and then ran the whole sign-off of each level on
+those layouts. Every level gave SIGNOFF PASS. The first candidate of the
+release, run 015, failed sign-off's slew check on the ``scan_en`` trees of
+the transposer and the top (``runs/015-release-candidate.rst``), and the
+flow now repairs those trees with the case analysis of ``scan_en`` taken
+off. Against release 1.1 (run 013, commit 9b16c81) the clock trees, clock
+gates, hold buffers and repair buffers of every level changed. The outline,
+the pins, the power grid, the constraints and the budgets did not.
 
-The verdicts of run 015 are given in the following table, with the worst
+The verdicts of run 016 are given in the following table, with the worst
 setup slack at SS and hold slack at FF of each level's own sign-off.
 
-==============  ============  ========  =======  ==================
-Level           Verdict       Setup     Hold     Checks failed
-==============  ============  ========  =======  ==================
-lzd_lane        SIGNOFF PASS  +48.3 ps  +4.4 ps  none
-lzd_transposer  SIGNOFF FAIL  +41.1 ps  +3.7 ps  electrical
-lzd_tile        SIGNOFF FAIL  +40.8 ps  +5.4 ps  electrical, levels
-==============  ============  ========  =======  ==================
+==============  ============  ========  ========  ==================
+Level           Verdict       Setup     Hold      Checks passed
+==============  ============  ========  ========  ==================
+lzd_lane        SIGNOFF PASS  +31.0 ps  +10.0 ps  27
+lzd_transposer  SIGNOFF PASS  +52.3 ps  +4.7 ps   26
+lzd_tile        SIGNOFF PASS  +57.3 ps  +10.0 ps  30
+==============  ============  ========  ========  ==================
 
-Both failures of the electrical check are slew on the buffer tree of
-``scan_en`` at SS, in both modes, against the limit of 320 ps. In the
-transposer 35 pins (scan-enable pins of clock gates and flip-flops and the
-inputs of three buffers) read up to 322.9 ps. In the top one net of the
-tree, an ``INVx1`` driving eight inverters, reads up to 400.3 ps at its 9
-pins. The tile's levels check fails because it reads the transposer's
-verdict. The other checks of the three levels passed. The release bars
-(``signoff run --release``) were not part of run 015. The project's own
-checks of run 015 (flat timing, read latency, bank table, targets, bump
-feed, summed drop, partition feed, four-state reset and scan shift)
-passed.
+The electrical check reads its worst slew at SS against the limit of
+320 ps. It is 258.8 ps in the lane, 209.2 ps in the transposer and
+261.1 ps in the top, where the worst pin is the scan-enable pin of a
+flip-flop. The tile's levels check read both partitions' verdicts as
+PASS. The release bars (``signoff run --release``) were not part of
+run 016. The project's own checks of run 016 (flat timing, read latency,
+bank table, targets, bump feed, summed drop, partition feed, four-state
+reset and scan shift) passed.
 
 2. Outline and keep-outs
 ------------------------
@@ -71,7 +71,7 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, and the routed DEF of run 015 has the corners above, but the
+c091d89, and the routed DEF of run 016 has the corners above, but the
 floorplan inside has changed. Bank pairs 10 and 11 now stand between the
 transposer and lane 1, and the transposer stands on a strip of rows along
 the south edge that holds the port buffers of the output stream
@@ -108,7 +108,7 @@ both.
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 015. Each edge gives its
+The tables were written from the routed tile of run 016. Each edge gives its
 pin groups in the order of the pin order file, and each row one port or a run
 of bits of a bus in the order written. The order counts the pins of a group
 from the first end of its span, and the positions are the pin centres along
@@ -223,23 +223,23 @@ Clock         Functional mode      Shift mode         Contents
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
 Their insertion delays from the clock ports to the top's registers in run
-015, as the flow's final report gives them, are listed in the following
+016, as the flow's final report gives them, are listed in the following
 table. Each register's delay is taken midway between its early and late
 arrival, and the table gives the least, the mean and the greatest.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       379.5, 399.4, 425.3     276.9, 290.8, 304.8     218.9, 229.4, 240.5
-``ring_clk``  144.1, 149.5, 151.6     101.4, 105.1, 108.4     78.3, 81.1, 84.9
+``clk``       401.2, 412.9, 428.9     297.5, 304.7, 314.3     238.0, 243.6, 251.2
+``ring_clk``  126.4, 130.4, 133.6     92.4, 94.4, 96.7        72.3, 74.5, 77.2
 ============  ======================  ======================  ======================
 
-The mean ``clk`` delay at SS was 633.4 ps in run 013. It fell by 234 ps
+The mean ``clk`` delay at SS was 633.4 ps in run 013. It fell by 221 ps
 with the rebuilt clock gates and trees of ``runs/014-area-recovery.rst``,
 so a chip that balanced its clock against release 1.1 must balance it
 again.
 
-The clock check of the tile's sign-off in run 015 gives the figures of the
+The clock check of the tile's sign-off in run 016 gives the figures of the
 following table for the functional mode. The mean arrival is taken over the
 top's register clock pins, each midway between its early and late arrival.
 The port offset is the largest distance of a port register's clock from
@@ -249,16 +249,16 @@ that mean, which sign-off holds to 50 ps for ``clk`` and 250 ps for
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       401.8           292.9           231.5           12.9 ps
-``ring_clk``  150.2           105.6           81.5            5.2 ps
+``clk``       415.8           307.4           246.3           8.2 ps
+``ring_clk``  130.2           94.3            74.4            2.9 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 48.3 ps and a worst slew of 35.1 ps
+The same check reads a clock skew of 28.7 ps and a worst slew of 34.6 ps
 at TT over the 4,685 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 015 the ``clk`` pin presents 7.76 fF and the
-``ring_clk`` pin 5.55 fF.
+pins. In the SS model of run 016 the ``clk`` pin presents 7.59 fF and the
+``ring_clk`` pin 4.51 fF.
 
 5. Resets
 ---------
@@ -330,32 +330,32 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 015 the
-inputs present only 0.60 fF (``ring_in_data``) to 0.86 fF (lane 3's
+port has one buffer beside its pin, so in the SS model of run 016 the
+inputs present only 0.60 fF (``ring_in_data``) to 0.95 fF (lane 3's
 inputs).
 
-The worst slack at each interface in run 015 is given in the following
+The worst slack at each interface in run 016 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port. Sign-off reports the worst path at each
 endpoint, so its figure for an input interface can hide a port path behind
 a worse path from a register at the same endpoint. The two analyses pick
 different reference registers (for ``clk`` at SS, sign-off's is clocked at
-401.8 ps midway, the models' at 346.6 ps early and 405.7 ps late), which
+415.8 ps midway, the models' at 361.1 ps early and 419.1 ps late), which
 moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +104.9 ps   +86.5 ps    +16.1 ps    +16.7 ps
-``inN_tready``                 +254.0 ps   +302.6 ps   +70.2 ps    +92.3 ps
-output stream                  +99.6 ps    +149.8 ps   +61.0 ps    +84.5 ps
-``out_tready``                 +51.0 ps    +40.8 ps    +13.1 ps    +14.7 ps
-ring inputs                    +2118.1 ps  +2110.4 ps  +3.6 ps     +5.4 ps
-ring outputs                   +2496.7 ps  +2517.8 ps  +44.8 ps    +52.3 ps
-``scan_in``                    +175.2 ps   +157.7 ps   +17.9 ps    +18.6 ps
-``scan_out`` 0 to 11           +107.7 ps   +150.8 ps   +115.3 ps   +134.8 ps
+lane inputs                    +68.5 ps    +57.3 ps    +15.7 ps    +17.9 ps
+``inN_tready``                 +275.2 ps   +313.5 ps   +59.6 ps    +86.2 ps
+output stream                  +112.7 ps   +150.2 ps   +57.7 ps    +84.0 ps
+``out_tready``                 +73.1 ps    +63.3 ps    +11.6 ps    +13.2 ps
+ring inputs                    +2093.8 ps  +2091.4 ps  +5.0 ps     +10.0 ps
+ring outputs                   +2453.2 ps  +2469.3 ps  +50.1 ps    +55.1 ps
+``scan_in``                    +150.4 ps   +134.6 ps   +14.8 ps    +15.4 ps
+``scan_out`` 0 to 11           +87.3 ps    +128.9 ps   +115.0 ps   +134.6 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -375,22 +375,22 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 015 name are given in the following table.
+files of run 016 name are given in the following table.
 
 =====  ======  =============================================  ===================================================
 Mode   Corner  ``clk``                                        ``ring_clk``
 =====  ======  =============================================  ===================================================
-func   SS      ``g_pair[15].u_pair.pair_data[53]$_DFFE_PP_``  ``u_ring_node.frame[30]$_DFFE_PP_``
-func   TT      ``g_pair[1].u_pair.bank_data[23]$_DFFE_PP_``   ``u_ring_node.frame[26]$_DFFE_PP_``
-func   FF      ``u_read_net.rd_data[384]$_DFFE_PP_``          ``u_ring_node.frame[17]$_DFFE_PP_``
-shift  SS      ``u_write_net.edge_data[165]$_DFFE_PP_``       ``u_ring_node.sending$_DFF_P_``
-shift  TT      ``g_pair[1].u_pair.reset$_DFF_P_``             ``u_ring_node.request$_DFFE_PP_``
-shift  FF      ``u_write_net.edge_data[249]$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[0]$_DFF_P_``
+func   SS      ``g_pair[5].u_pair.bank_data[6]$_DFFE_PP_``    ``u_ring_node.frame[16]$_DFFE_PP_``
+func   TT      ``g_pair[2].u_pair.pair_data[36]$_DFFE_PP_``   ``u_ring_node.frame[33]$_DFFE_PP_``
+func   FF      ``g_pair[15].u_pair.bank_data[61]$_DFFE_PP_``  ``u_ring_node.frame[33]$_DFFE_PP_``
+shift  SS      ``u_phase.pair_owner[41]$_DFF_P_``             ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
+shift  TT      ``u_write_net.edge_data[211]$_DFFE_PP_``       ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
+shift  FF      ``u_write_net.edge_data[130]$_DFFE_PP_``       ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
 =====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 015 (for ``clk`` at SS in both modes,
-``g_pair[15].u_pair.bank_data[26]$_DFFE_PP_``). The hand-off files follow
+other registers in run 016 (for ``clk`` at SS in both modes,
+``u_read_net.rd_data[493]$_DFFE_PP_``). The hand-off files follow
 the SPEF that is handed off with them.
 
 ``make handoff`` checks every file. The tile is timed at the file's corner
@@ -403,28 +403,28 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 015 are given in the
+``.tsv`` beside it. The figures of the hand-off of run 016 are given in the
 following table. No endpoint differed.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      27,968     +41.367         +20.872
-func   TT      27,968     +182.775        +11.926
-func   FF      27,968     +255.460        +5.757
-shift  SS      5,438      +640.852        +40.470
-shift  TT      5,438      +759.372        +23.260
-shift  FF      5,438      +821.930        +13.977
+func   SS      27,952     +57.158         +31.308
+func   TT      27,952     +188.015        +18.954
+func   FF      27,952     +257.721        +9.776
+shift  SS      5,422      +645.732        +41.180
+shift  TT      5,422      +762.031        +23.038
+shift  FF      5,422      +824.460        +13.047
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +40.8 ps at SS, hold +5.4 ps at FF).
+of sign-off's own extraction (setup +57.3 ps at SS, hold +10.0 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. Such an
-analysis of run 015's hand-off in the functional mode
+analysis of run 016's hand-off in the functional mode
 (``scripts/flat_timing.tcl`` with the hand-off SDC of each corner) gave
-+39.0 ps of setup slack at SS and +5.2 ps of hold slack at FF.
++25.9 ps of setup slack at SS and +4.3 ps of hold slack at FF.
 
 6.2 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -432,13 +432,13 @@ analysis of run 015's hand-off in the functional mode
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 015 is given in the following table, early and late.
+sessions of run 016 is given in the following table, early and late.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       346.6 to 405.7          256.3 to 297.7          204.9 to 235.6
-``ring_clk``  118.5 to 143.0          85.4 to 102.1           67.5 to 79.4
+``clk``       361.1 to 419.1          270.8 to 311.5          217.7 to 251.3
+``ring_clk``  105.1 to 123.3          78.1 to 91.0            62.7 to 72.7
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -446,10 +446,10 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 015 no model slack is more than 0.4 ps above
+at most 10 ps below it. In run 016 no model slack is more than 0.3 ps above
 the tile's, and none is more than 2.6 ps below it at SS, 1.4 ps at TT or
-1.0 ps at FF. The credit itself, up to 24.6 ps at SS, 16.6 ps at TT and
-11.9 ps at FF, is lost at the chip, so the models are pessimistic by it.
+1.0 ps at FF. The credit itself, up to 20.6 ps at SS, 15.4 ps at TT and
+12.3 ps at FF, is lost at the chip, so the models are pessimistic by it.
 The abstract and the tile's netlist passed their own checks against the
 routed tile in the same run.
 
@@ -472,14 +472,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      015
-``inN_tready``        0.6       0.3      0.6       0.3      0.5       0.2      015
-output stream         0.6       0.7      0.6       0.5      0.5       0.4      015
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      015
-ring inputs           2.6       0.1      1.4       0.0      0.7       0.0      015
-ring outputs          0.4       1.7      0.3       1.2      0.2       1.0      015
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      015
-``scan_out`` 0 to 11  1.4       0.4      1.0       0.1      0.8       0.1      015
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      016
+``inN_tready``        0.6       0.3      0.8       0.3      0.6       0.2      016
+output stream         0.6       0.7      0.6       0.5      0.5       0.4      016
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      016
+ring inputs           2.6       0.1      1.4       0.1      0.7       0.0      016
+ring outputs          0.3       1.7      0.2       1.3      0.3       1.0      016
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      016
+``scan_out`` 0 to 11  1.3       0.4      1.0       0.2      0.7       0.1      016
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -489,25 +489,25 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      015
-``inN_tready``        17.7      17.4     14.9      14.7     11.4      11.0     015
-output stream         10.7      10.8     8.5       8.4      6.9       6.8      015
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      015
-ring inputs           2.6       0.1      1.4       0.0      0.7       0.0      015
-ring outputs          24.7      24.6     16.8      16.6     12.0      11.9     015
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      015
-``scan_out`` 0 to 11  18.4      17.5     15.4      14.4     11.6      10.9     015
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      016
+``inN_tready``        17.9      17.6     15.9      15.6     12.8      12.4     016
+output stream         21.2      21.3     8.6       8.4      7.0       6.9      016
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      016
+ring inputs           2.6       0.1      1.4       0.1      0.7       0.0      016
+ring outputs          18.3      18.2     13.0      14.2     10.3      11.0     016
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      016
+``scan_out`` 0 to 11  21.7      20.7     16.2      15.6     13.0      12.4     016
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 2.6 ps of the tile in run 015.
+Without the credit the models lie within 2.6 ps of the tile in run 016.
 The largest figures are at the ring ports at SS, where ``ring_in_valid``
 reads 2.6 ps slow for setup and ``ring_out_data[33]`` 1.7 ps slow for
 hold. With the credit, every port that a register of the tile launches
 (``inN_tready``, the output stream, the ring outputs and ``scan_out``)
-reads up to 24.7 ps slow at SS, 16.8 ps at TT and 12.0 ps at FF, the most
-at the ring outputs. The chip recovers that margin by timing those ports
+reads up to 21.7 ps slow at SS, 16.2 ps at TT and 13.0 ps at FF, the most
+at ``scan_out``. The chip recovers that margin by timing those ports
 from the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
@@ -525,11 +525,12 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 015, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef`` of runs 012 and 013. The four VDD and three VSS
-straps west of x = 187 um run the full height of 372.60 um. The VSS strap
-at 187.78 um, 0.70 um west of the notch, ends at y = 186.455 um, and the
-four straps east of the notch end 1.0 um below it, at y = 185.30 um.
+abstract of run 016, which is the same, byte for byte, as that of run 015
+and the committed ``views/lzd_tile.lef`` of runs 012 and 013. The four VDD
+and three VSS straps west of x = 187 um run the full height of 372.60 um.
+The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
+y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
+at y = 185.30 um.
 
 =====  ======================================================  ======
 Net    Strap left edges (um)                                   Straps
@@ -549,7 +550,7 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 015 are given in the following table. The top is
+The drops measured in run 016 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
@@ -560,12 +561,12 @@ run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.46%     0.32%     0.75%     015
-transposer      own M6 pins    0.18%     0.25%     0.75%     015
-tile top        bumps          1.59%     1.77%     2.25%     015
-lanes 0 and 1   top's M7 vias  0.58%     0.72%     0.75%     015
-lanes 2 and 3   top's M7 vias  0.57%     0.39%     0.75%     015
-transposer      top's M7 vias  0.22%     0.33%     0.75%     015
+lane            own M6 pins    0.27%     0.30%     0.75%     016
+transposer      own M6 pins    0.25%     0.25%     0.75%     016
+tile top        bumps          1.56%     1.77%     2.25%     016
+lanes 0 and 1   top's M7 vias  0.38%     0.72%     0.75%     016
+lanes 2 and 3   top's M7 vias  0.61%     0.44%     0.75%     016
+transposer      top's M7 vias  0.29%     0.30%     0.75%     016
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
@@ -577,19 +578,18 @@ run 013.
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
-VDD    2.17% (lanes 0, 1)  1.81%       3%     015
-VSS    2.49% (lanes 0, 1)  2.10%       3%     015
+VDD    2.17% (lanes 2, 3)  1.85%       3%     016
+VSS    2.49% (lanes 0, 1)  2.07%       3%     016
 VDD    2.14% (lanes 2, 3)  2.07%       3%     013
 VSS    2.51% (lanes 0, 1)  2.17%       3%     013
 =====  ==================  ==========  =====  ====
 
-The largest sum is 15.7 mV on VSS, over lanes 0 and 1. There the lane's
+The largest sum is 15.6 mV on VSS, over lanes 0 and 1. There the lane's
 worst point is its history macro 0 (4.52 mV), and the top's worst VSS drop
-of 11.2 mV lies on lane 1 as well. The top's worst VDD drop is 10.0 mV, at
-x = 85.0 um and y = 185.5 um, about midway between the VDD straps at
-62.78 um and 112.78 um and between the bump rows at 161.3 um and 211.3 um.
-Fed over its whole M6 pins, the worst partition sums with the top to 2.23%
-(the lane's 0.46% and the top's 1.77%).
+of 11.1 mV lies on lane 1 as well. The top's worst VDD drop is 9.82 mV, at
+x = 105.7 um and y = 107.7 um, near the VDD strap at 112.78 um and the bump
+row at 111.3 um. Fed over its whole M6 pins, the worst partition sums with
+the top to 2.07% (the lane's 0.30% and the top's 1.77%).
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
@@ -602,7 +602,7 @@ below the notch, which is still within its share. No other bump positions
 were run.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 015 is given in the following table. The tile's sign-off
+18,780 ns in run 016 is given in the following table. The tile's sign-off
 counts each partition with the figure of its own run and the banks with
 their stated 1.5 mW and what their Liberty adds for each clock edge. The
 top level's row is the tile's figure less the five partitions, and it is
@@ -612,17 +612,17 @@ split into the banks and the top's own standard cells by
 =====================================  ==========  ====
 Part                                   Power (mW)  Run
 =====================================  ==========  ====
-top level with 32 banks                78.3        015
-banks of the top level                 71.2        015
-standard cells of the top level        7.2         015
-lane, each of four                     16.1        015
-transposer                             4.3         015
-tile                                   147.0       015
+top level with 32 banks                78.8        016
+banks of the top level                 71.2        016
+standard cells of the top level        7.6         016
+lane, each of four                     16.0        016
+transposer                             4.3         016
+tile                                   147.3       016
 =====================================  ==========  ====
 
-The 32 banks take the tile's macro power of 139.8 mW less the partitions'
-68.7 mW, 2.2 mW a bank. A lane's 16.1 mW holds 11.6 mW of its eight history
-macros and 4.4 mW of standard cells. In run 013 the tile took 2.7 mW more,
+The 32 banks take the tile's macro power of 139.7 mW less the partitions'
+68.5 mW, 2.2 mW a bank. A lane's 16.0 mW holds 11.6 mW of its eight history
+macros and 4.4 mW of standard cells. In run 013 the tile took 2.4 mW more,
 149.7 mW, with 8.9 mW in the top's own cells, 16.3 mW in each lane, 4.6 mW
 in the transposer and 71.2 mW in the banks, as now.
 
@@ -631,7 +631,7 @@ in the transposer and 71.2 mW in the banks, as now.
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the scan shift simulation of
-run 015 on the routed netlists. Every level's chains hold the same flops as
+run 016 on the routed netlists. Every level's chains hold the same flops as
 in run 013 and keep their lengths and inversions, but the flops are divided
 between the chains of a level and ordered anew, so that the flops behind one
 clock gate stand together. The simulation takes each chain's length and
@@ -660,8 +660,8 @@ functional mode and at 1 in the shift mode, so no path from it is timed and
 the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
-electrical check does read the tree's slew, which is over its limit of
-320 ps at SS in run 015 (section 1).
+electrical check does read the tree's slew, which stays within its limit
+of 320 ps in run 016, at most 261.1 ps at SS (section 1).
 
 9. Routing left to the chip
 ---------------------------
@@ -679,7 +679,7 @@ outside its edge, on the pin's layer.
 The bank and history macros have typical views only. Their power in
 sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
 history macro) with what their Liberty adds for each clock edge. Every
-figure of run 015 that rests on them is therefore an estimate: the slack of
+figure of run 016 that rests on them is therefore an estimate: the slack of
 every path into or out of a macro (each bank's read-path slack in
 doc/bank_table.rst, and the history paths inside the lanes), the power of
 section 7, and the drops of section 7 at every level, which follow from
@@ -694,8 +694,9 @@ view, since no port path and no register clock passes through a macro.
 ``make handoff`` writes the hand-off into ``build/handoff`` from the routed
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
-sign-off of the tile compares the committed views with the ones just built,
-and in run 015 the committed abstract and models equalled them. The files
+sign-off of the tile compares the committed views with the ones just built.
+The views in ``views/`` were written from the layout that run 016 rebuilt,
+and the rebuilt check of the tile's sign-off in run 016 passed. The files
 are given in the following table.
 
 ==========================================  =====================================================
