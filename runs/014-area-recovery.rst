@@ -146,28 +146,28 @@ following table with the flow's own figures (setup at SS and hold at FF on
 extracted routes, TT slew at the clock pins), as the top's own cells,
 the transposer's and the lane's.
 
-======  ======================================  ======  ======  ======  ============  ===========
-Trial   Change                                  Top     Trans.  Lane    Setup, ps     Hold, ps
-======  ======================================  ======  ======  ======  ============  ===========
-013     release 1.1                             31,630  26,491  17,591  +34.8 top     +2.5 top
-014a    no crosstalk cures (top only)           21,576  --      --      +42.5 top     +6.1 top
-014b    014a without the placer's early         21,226  --      --      +31.5 top     +2.5 top
+======  ======================================  ======  ======  ======  ==============  ==============
+Trial   Change                                  Top     Trans.  Lane    Setup, ps       Hold, ps
+======  ======================================  ======  ======  ======  ==============  ==============
+013     release 1.1                             31,630  26,491  17,591  +34.8 top       +2.5 top
+014a    no crosstalk cures (top only)           21,576  --      --      +42.5 top       +6.1 top
+014b    014a without the placer's early         21,226  --      --      +31.5 top       +2.5 top
         repair at the top
-014c    gates sized, trees on the clock         21,232  23,050  16,780  +76.2, +39.3, +12.9, +10.2,
-        roots, delay-cell read-data buffers,                            +37.5         +10.9
+014c    gates sized, trees on the clock         21,232  23,050  16,780  +76.2, +39.3,   +12.9, +10.2,
+        roots, delay-cell read-data buffers,                            +37.5           +10.9
         hold on extracted routes, scan
         chains by gate, no early repair in
         the transposer
-014d    014c with the SRAM lead set at FF       20,827  23,050  16,780  +82.4 top     +11.1 top
-014e    014d with a final split of gates        20,823  22,988  16,900  +52.0, +37.7  +5.6, +5.3
+014d    014c with the SRAM lead set at FF       20,827  23,050  16,780  +82.4 top       +11.1 top
+014e    014d with a final split of gates        20,823  22,988  16,900  +52.0, +37.7    +5.6, +5.3
         still over the slew target
-014f    gates placed among their registers      20,316  22,738  16,880  +38.6, +39.4, +8.3, +4.3,
-                                                                        +38.5         +8.9
-014g    014f with the lane's hold repaired      20,597  22,738  16,641  +41.6, +39.4, +5.1, +4.3,
-        on extracted routes (commit ee755ac)                            +39.0         +4.9
-014h    014g with slew judged and repaired      20,431  22,844  16,743  +55.7, +52.5, +5.7, +4.3,
-        with scan_en free (commit 455e8ea)                              +25.9         +10.7
-======  ======================================  ======  ======  ======  ============  ===========
+014f    gates placed among their registers      20,316  22,738  16,880  +38.6, +39.4,   +8.3, +4.3,
+                                                                        +38.5           +8.9
+014g    014f with the lane's hold repaired      20,597  22,738  16,641  +41.6, +39.4,   +5.1, +4.3,
+        on extracted routes (commit ee755ac)                            +39.0           +4.9
+014h    014g with slew judged and repaired      20,431  22,844  16,743  +55.7, +52.5,   +5.7, +4.3,
+        with scan_en free (commit 455e8ea)                              +25.9           +10.7
+======  ======================================  ======  ======  ======  ==============  ==============
 
 Crosstalk cures. The place-and-route tool buffers resets, block inputs and
 wires over hardened blocks against crosstalk by default, which no limit of

@@ -17,13 +17,13 @@ failed, and every own check passed.
 
 The verdicts are given in the following table, with sign-off's slack.
 
-==============  ===============================  ==========  =========
-Level           Verdict                          Setup SS    Hold FF
-==============  ===============================  ==========  =========
-lzd_lane        SIGNOFF PASS (27 checks)         +48.3 ps    +4.4 ps
-lzd_transposer  SIGNOFF FAIL: electrical         +41.1 ps    +3.7 ps
-lzd_tile        SIGNOFF FAIL: electrical, levels +40.8 ps    +5.4 ps
-==============  ===============================  ==========  =========
+==============  =================================  ==========  =========
+Level           Verdict                            Setup SS    Hold FF
+==============  =================================  ==========  =========
+lzd_lane        SIGNOFF PASS (27 checks)           +48.3 ps    +4.4 ps
+lzd_transposer  SIGNOFF FAIL: electrical           +41.1 ps    +3.7 ps
+lzd_tile        SIGNOFF FAIL: electrical, levels   +40.8 ps    +5.4 ps
+==============  =================================  ==========  =========
 
 The electrical check failed on slew at SS in both modes::
 
