@@ -249,14 +249,14 @@ scan-enable trees meet the slew limit as sign-off reads it
 (``runs/015-release-candidate.rst``), has 20,431, 22,844 and 16,743, and is
 the layout of release 1.2.
 
-==============  ========  ========  ============  ==================
-Level           Run 013   014g      Target        Utilization
-==============  ========  ========  ============  ==================
-top, own cells  31,630    20,597    27,000        none set
-transposer      26,491    22,738    23,500        50.7% (50% spec.)
-lane            17,591    16,641    none          54.7% (54% spec.)
+==============  ========  ========  ==============  ==================
+Level           Run 013   014g      Target          Utilization
+==============  ========  ========  ==============  ==================
+top, own cells  31,630    20,597    27,000          none set
+transposer      26,491    22,738    23,500          50.7% (50% spec.)
+lane            17,591    16,641    none            54.7% (54% spec.)
 tile            128,485   109,899   about 121,000
-==============  ========  ========  ============  ==================
+==============  ========  ========  ==============  ==================
 
 Both partitions keep the specification's utilization in their outlines,
 so no outline changed. The hand-off checks of ``make handoff`` passed on
