@@ -57,6 +57,9 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 014h   455e8ea   lzd_lane        final      +25.9     0         +10.7               0   16,743 cells
 014h   455e8ea   lzd_transposer  final      +52.5     0         +4.3                0   22,844 cells
 014h   455e8ea   lzd_tile        final      +55.7     0         +5.7                0   20,431 cells
+016    81bf0c2   lzd_lane        sign-off   +31.0               +10.0               0   SIGNOFF PASS, release PASS
+016    81bf0c2   lzd_transposer  sign-off   +52.3               +4.7                0   SIGNOFF PASS, release PASS
+016    81bf0c2   lzd_tile        sign-off   +57.3               +10.0               0   SIGNOFF PASS, release PASS
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
