@@ -86,8 +86,9 @@ from ``make power-parts`` on each sign-off.
 3. Not run or open
 ------------------
 
-- ``make ci`` in a clean clone of the release's last commit: see the
-  README's targets table.
+- ``.ci/run`` in a clean clone of commit 1b70419, which holds this record,
+  passed in 13 min 20 s with an empty home folder. It was not run on the
+  later commits, which change only documents.
 - The open items of run 014 (section 4) stand: the lane's SRAM lead,
   the first-order need of hold buffers, and no layer assignment of the
   bank field's buses.
