@@ -501,6 +501,13 @@ close $macro_report
 # Timing repair
 # ============================================================================
 
+# Spare flip-flops are kept from repair once the tree has reached them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # Port delays now count from the tree's mean arrival, so the constraints are
 # read again with the tree marked as built.
 set ::clock_tree_built 1

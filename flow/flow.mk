@@ -122,7 +122,7 @@ $(addprefix $(call flow_results,$(1))/1_floorplan.,odb def) &: $(call flow_stamp
 	$(call flow_env,$(1)) $(PNR) flow/floorplan.tcl >$$(@D)/1_floorplan.log 2>&1 \
 	  || (tail -40 $$(@D)/1_floorplan.log; exit 1)
 
-$(call flow_stage_stamp,$(1),2_place,flow/place.tcl flow/scan_stitch.tcl,$(call flow_results,$(1))/1_floorplan.odb)
+$(call flow_stage_stamp,$(1),2_place,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(call flow_results,$(1))/1_floorplan.odb)
 
 $(addprefix $(call flow_results,$(1))/,2_place.odb 2_place.def 2_place.v scan_chains.txt) &: \
     $(call flow_stamp,$(1),2_place)

@@ -268,6 +268,11 @@ set scan_chains {
 set scan_strip        5.4
 set scan_async_inputs {rst_n ring_rst_n}
 
+# Spare groups spread over the logic, and more round the ring node and
+# slot control, where late changes are likeliest. Derived in the plan.
+set spare_groups 10
+set spare_near   {u_ring_node.* 8 u_slot_ctrl.* 4}
+
 # ============================================================================
 # Clock tree and timing repair
 # ============================================================================

@@ -119,6 +119,10 @@ set scan_chains {
 set scan_strip        5.4
 set scan_async_inputs {}
 
+# Spare groups spread over the logic, derived in the plan
+set spare_groups 8
+set spare_near   {}
+
 # ============================================================================
 # Clock tree and timing repair
 # ============================================================================

@@ -57,6 +57,9 @@ if {[info exists channel_density]} {
 # A first placement by wire length alone gives the flops' places for the
 # chain order, and is then replaced by the timing-driven one.
 global_placement -density $place_density
+if {[info exists spare_groups]} {
+  source $flow_dir/spares.tcl
+}
 source $flow_dir/scan_stitch.tcl
 
 # ============================================================================
@@ -102,6 +105,14 @@ foreach buffer $port_buffers name $port_names {
   set_dont_touch [get_nets -of_objects [get_ports $name]]
 }
 puts "place: [llength $port_buffers] port buffers"
+
+# Spares stay where they were legalized, among the logic of the first
+# placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ============================================================================
 # Placement
