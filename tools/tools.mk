@@ -87,7 +87,8 @@ $(EQUIV_LANE)/eqcheck.pass: $(SYNTH_DIR)/stamps/equiv-lzd_lane
 # The placed lane, with its scan chains, against the synthesized netlist,
 # register by register; with equiv-lzd_lane (synthesized netlist against
 # the RTL) this proves the placed netlist equal to the RTL. Both copies
-# leave out scan_out, and the placed one drops its tap cells.
+# leave out scan_out, and the placed one drops its tap cells and its spare
+# cells, which drive nothing but the next flop's scan input.
 EQUIV_DIR    ?= build/equiv
 EQUIV_PLACED := $(FLOW_ROOT)/lzd_lane/2_place.v
 
@@ -105,7 +106,7 @@ $(EQUIV_DIR)/lzd_lane/eqcheck.pass: $(EQUIV_DIR)/stamps/lzd_lane
 	python3 scripts/strip_netlist.py $(EQUIV_LANE)/lzd_lane.v $(EQUIV_DIR)/lzd_lane/synth.v \
 	  --remove-port scan_out
 	python3 scripts/strip_netlist.py $(EQUIV_PLACED) $(EQUIV_DIR)/lzd_lane/place.v \
-	  --remove-port scan_out --drop-cells TAPCELL
+	  --remove-port scan_out --drop-cells TAPCELL --drop-instances spare_
 	sed 's#$${FLOW_HOME}#$(FLOW_HOME)#g' tools/eqcheck_lane_place.yaml > $(EQUIV_DIR)/eqcheck_lane_place.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) eqcheck_lane_place.yaml > lzd_lane/eqcheck.out 2>&1; \
 	  status=$$?; tail -1 lzd_lane/eqcheck.out; exit $$status
