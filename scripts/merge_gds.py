@@ -66,5 +66,8 @@ for cell in [cell for cell in layout.top_cells() if cell.name != top_name]:
 if len(layout.top_cells()) != 1:
     fail("the layout has more than one top cell")
 
-layout.write(settings["out"])
+# No timestamps, so that a rebuild from the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(settings["out"], options)
 print(f"merge_gds: {settings['out']}, top {top_name}, {len(placed)} placed cells")
