@@ -178,3 +178,30 @@ ir-sum:
 	python3 scripts/ir_sum.py \
 	  $(foreach level,$(CHECKS_LEVELS),--report $(level)=$(SIGNOFF_ROOT)/$(level)/report.json) \
 	  | tee $(CHECKS_DIR)/ir_sum.txt
+
+# ============================================================================
+# Base layers
+# ============================================================================
+
+# Every level's cells, places, orientations and fill as released in 1.3,
+# and each partition's GDS and views byte for byte, since a metal-only
+# change must start from that base. make base-record writes the records
+# once, at the release.
+BASE_TITLE    := base layers of release 1.3
+base_record   = signoff/base/$(1).base.txt
+base_files_of = $(if $(filter $(CHECKS_PARTITIONS),$(1)),$(addprefix $(CHECKS_LAYOUTS)/$(1)/,\
+                  6_final.gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib)))
+base_check    = python3 scripts/base_fingerprint.py --def $(2) \
+                  $(foreach file,$(call base_files_of,$(1)),--file $(file))
+
+.PHONY: check-base base-record $(addprefix check-base-,$(CHECKS_LEVELS))
+
+check-base: $(addprefix check-base-,$(CHECKS_LEVELS))
+
+$(addprefix check-base-,$(CHECKS_LEVELS)): check-base-%:
+	$(call base_check,$*,$(CHECKS_LAYOUTS)/$*/6_final.def) --check $(call base_record,$*)
+
+base-record:
+	mkdir -p signoff/base
+	$(foreach level,$(CHECKS_LEVELS),$(call base_check,$(level),$(CHECKS_LAYOUTS)/$(level)/6_final.def) \
+	  --write $(call base_record,$(level)) --title "$(level): $(BASE_TITLE)" &&) true
