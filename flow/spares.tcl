@@ -16,18 +16,19 @@
 # flip-flops, simple gates of every polarity, complex gates that also
 # make a multiplexer with an inverter (the library has no MUX2), a
 # buffer and a hold delay cell. Every input is tied low by the group's
-# own tie cell.
+# own tie cell, so an AO22 with one pair left tied is an AND2, and with
+# its pairs joined an OR2.
 set spare_mix {
   SDFHx1_ASAP7_75t_R   2
   INVx1_ASAP7_75t_R    2
   NAND2xp5_ASAP7_75t_R 2
-  NOR2xp33_ASAP7_75t_R 2
+  NOR2xp33_ASAP7_75t_R 3
   NAND3xp33_ASAP7_75t_R 1
   NOR3xp33_ASAP7_75t_R 1
   AOI21xp5_ASAP7_75t_R 1
   OAI21xp5_ASAP7_75t_R 1
   AOI22xp5_ASAP7_75t_R 1
-  AO22x1_ASAP7_75t_R   1
+  AO22x1_ASAP7_75t_R   2
   BUFx2_ASAP7_75t_R    1
   HB1xp67_ASAP7_75t_R  1
 }
