@@ -206,7 +206,9 @@ dict for {key slack} $reference {
   set other [dict get $measured $key]
   incr compared
   set largest [expr {max($largest, abs($other - $slack))}]
-  if {$other ne $slack} {
+  # Both slacks are printed to 1 fs, and two sessions can round the last
+  # digit apart
+  if {abs($other - $slack) > 0.0015} {
     if {[incr listed] <= 20} {
       lappend faults "$pin ($delay, $clock): hand-off $other ps, sign-off $slack ps"
     }
