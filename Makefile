@@ -40,6 +40,19 @@ sdc_inputs = $(1) $(shell sed -n 's/^ *source  *\([^ ;]*\).*/\1/p' $(1) 2>/dev/n
 .PHONY: FORCE
 FORCE:
 
+# ============================================================================
+# Tile release
+# ============================================================================
+
+# With TILE_ECO set, the tile is finished by that change in eco/ on its
+# routed base, in metal alone, and judged by its own configuration. The
+# base is built as before.
+TILE_ECO    ?=
+TILE_STAGE  := $(if $(TILE_ECO),7_eco,6_final)
+TILE_CONFIG := $(if $(TILE_ECO),lzd_tile_eco,lzd_tile)
+final_stage  = $(if $(filter lzd_tile,$(1)),$(TILE_STAGE),6_final)
+signoff_run  = $(if $(filter lzd_tile,$(1)),$(TILE_CONFIG),$(1))
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
@@ -48,13 +61,14 @@ include tests/tests.mk
 include scripts/checks.mk
 include scripts/causes.mk
 include scripts/feed.mk
+include eco/eco.mk
 
 .PHONY: all place
 
 # Every level's GDS, the partitions' LEF, Liberty, netlist and SPEF, and
 # the tile's netlist and SPEF. make handoff adds the tile's views and its
 # SDCs with every value resolved.
-all: final-lzd_tile views-lzd_lane views-lzd_transposer
+all: final-lzd_tile views-lzd_lane views-lzd_transposer $(if $(TILE_ECO),eco-lzd_tile eco-synth)
 
 place: $(addprefix place-,$(LEVELS))
 
@@ -73,7 +87,7 @@ SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table
 
 .PHONY: signoff
 signoff: all handoff
-	scripts/signoff.sh "$(LEVELS)" $(SIGNOFF_CHECKS)
+	scripts/signoff.sh "$(PARTITIONS) $(TILE_CONFIG)" $(SIGNOFF_CHECKS)
 
 # ============================================================================
 # Continuous integration

@@ -136,6 +136,32 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Clock tree, routing and finish
 # ============================================================================
 
+# Standard cells take their layouts from the kit, partitions from their own
+# final GDS, and the SRAMs, which the kit ships without layout, stay black
+# boxes. A partition's GDS is streamed again only when its own inputs
+# change, since the top's sign-off compares it with the one that the
+# partition's run judged. $(call flow_gds,LEVEL,STAGE) streams STAGE.def
+# with the partitions' final GDS.
+define flow_gds
+$(call flow_stamp,$(1),$(2).gds): FORCE | $(call flow_results,$(1))/$(2).def $(MACRO_LEFS) \
+    $(foreach block,$(call flow_blocks,$(1)),$(call flow_results,$(block))/6_final.gds $(call flow_block_lef,$(block)))
+	$$(call stamp,scripts/merge_gds.py $(call flow_results,$(1))/$(2).def $(MACRO_LEFS) $$(KIT_LEFS) \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  $(foreach block,$(call flow_blocks,$(1)),$(call flow_results,$(block))/6_final.gds $(call flow_block_lef,$(block))),,GDS_MERGE)
+
+$(call flow_results,$(1))/$(2).gds: $(call flow_stamp,$(1),$(2).gds)
+	$(GDS_MERGE) -rd def=$(call flow_results,$(1))/$(2).def -rd out=$$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fakeram.*|fakeregfile.*" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(abspath $(MACRO_LEFS)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    $(foreach block,$(call flow_blocks,$(1)),$(abspath $(call flow_block_lef,$(block))))" \
+	  -rd gds="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    $(foreach block,$(call flow_blocks,$(1)),$(abspath $(call flow_results,$(block))/6_final.gds))" \
+	  >$$(@D)/$(2).gds.log 2>&1 || (tail -20 $$(@D)/$(2).gds.log; exit 1)
+	tail -1 $$(@D)/$(2).gds.log
+endef
+
 # Each stage reads the database of the one before it and writes its own,
 # so a changed script or setting restarts the flow at its stage.
 define flow_back_end
@@ -172,28 +198,7 @@ $(addprefix $(call flow_results,$(1))/6_final.,odb def v spef) &: $(call flow_st
 	  || (tail -40 $$(@D)/6_final.log; exit 1)
 	cat $$(@D)/6_final.summary.txt
 
-# Standard cells take their layouts from the kit, partitions from their own
-# final GDS, and the SRAMs, which the kit ships without layout, stay black
-# boxes. A partition's GDS is streamed again only when its own inputs
-# change, since the top's sign-off compares it with the one that the
-# partition's run judged.
-$(call flow_stamp,$(1),6_final.gds): FORCE | $(call flow_results,$(1))/6_final.def $(MACRO_LEFS) \
-    $(foreach block,$(call flow_blocks,$(1)),$(call flow_results,$(block))/6_final.gds $(call flow_block_lef,$(block)))
-	$$(call stamp,scripts/merge_gds.py $(call flow_results,$(1))/6_final.def $(MACRO_LEFS) $$(KIT_LEFS) \
-	  $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  $(foreach block,$(call flow_blocks,$(1)),$(call flow_results,$(block))/6_final.gds $(call flow_block_lef,$(block))),,GDS_MERGE)
-
-$(call flow_results,$(1))/6_final.gds: $(call flow_stamp,$(1),6_final.gds)
-	$(GDS_MERGE) -rd def=$(call flow_results,$(1))/6_final.def -rd out=$$@ \
-	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="fakeram.*|fakeregfile.*" \
-	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	    $(abspath $(MACRO_LEFS)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	    $(foreach block,$(call flow_blocks,$(1)),$(abspath $(call flow_block_lef,$(block))))" \
-	  -rd gds="$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	    $(foreach block,$(call flow_blocks,$(1)),$(abspath $(call flow_results,$(block))/6_final.gds))" \
-	  >$$(@D)/6_final.gds.log 2>&1 || (tail -20 $$(@D)/6_final.gds.log; exit 1)
-	tail -1 $$(@D)/6_final.gds.log
+$(call flow_gds,$(1),6_final)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_back_end,$(level))))

@@ -49,11 +49,11 @@ handoff-views: handoff
 # slow session also writes the abstract, which is read back and held to
 # the routed tile.
 define handoff_model
-$(call handoff_stamp,model_$(1)): FORCE | $(addprefix $(call handoff_results)/6_final.,odb spef) $(MACRO_LEFS) \
+$(call handoff_stamp,model_$(1)): FORCE | $(addprefix $(call handoff_results)/$(TILE_STAGE).,odb spef) $(MACRO_LEFS) \
     $(call flow_views_of,$(HANDOFF_LEVEL))
 	$$(call stamp,flow/handoff.tcl flow/handoff_lef.tcl flow/handoff_model.tcl flow/handoff_check.tcl \
 	  $$(call flow_kit_of,$(HANDOFF_LEVEL)) $$(call flow_settings,$(HANDOFF_LEVEL)) \
-	  $$(call sdc_inputs,$(call flow_sdc,$(HANDOFF_LEVEL))) $(addprefix $(call handoff_results)/6_final.,odb spef),FLOW_THREADS,PNR STA)
+	  $$(call sdc_inputs,$(call flow_sdc,$(HANDOFF_LEVEL))) $(addprefix $(call handoff_results)/$(TILE_STAGE).,odb spef),FLOW_THREADS,PNR STA)
 
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(1).lib $(if $(filter SS,$(1)),$(HANDOFF_DIR)/$(HANDOFF_LEVEL).lef) &: \
     $(call handoff_stamp,model_$(1))
@@ -77,21 +77,21 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
 # The final GDS already holds both partitions' layouts and the banks, which
 # the kit gives no layout, as empty cells
-$(call handoff_stamp,$(HANDOFF_LEVEL).gds): FORCE | $(call handoff_results)/6_final.gds
-	$(call stamp,$(call handoff_results)/6_final.gds)
+$(call handoff_stamp,$(HANDOFF_LEVEL).gds): FORCE | $(call handoff_results)/$(TILE_STAGE).gds
+	$(call stamp,$(call handoff_results)/$(TILE_STAGE).gds)
 
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds: $(call handoff_stamp,$(HANDOFF_LEVEL).gds)
-	cp $(call handoff_results)/6_final.gds $@
+	cp $(call handoff_results)/$(TILE_STAGE).gds $@
 
 # The tile's netlist with one module for each partition, linked whole
-HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVEL) $(FLOW_PARTITIONS),$(call flow_results,$(level))/6_final.v)
+HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVEL) $(FLOW_PARTITIONS),$(call flow_results,$(level))/$(call final_stage,$(level)).v)
 
 $(call handoff_stamp,$(HANDOFF_LEVEL).v): FORCE | $(HANDOFF_NETLISTS) $(MACRO_LEFS) $(call flow_views_of,$(HANDOFF_LEVEL))
 	$(call stamp,flow/handoff_netlist.tcl $(call flow_kit_of,$(HANDOFF_LEVEL)) $(HANDOFF_NETLISTS),,PNR)
 
 $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v: $(call handoff_stamp,$(HANDOFF_LEVEL).v)
 	mkdir -p $(HANDOFF_WORK)
-	cat $(call handoff_results)/6_final.v \
+	cat $(call handoff_results)/$(TILE_STAGE).v \
 	  $(foreach block,$(FLOW_PARTITIONS),$(call flow_results,$(block))/6_final.v) > $@.part
 	mv $@.part $@
 	$(handoff_env) $(PNR) flow/handoff_netlist.tcl > $(HANDOFF_WORK)/netlist_check.log 2>&1 \
@@ -100,12 +100,12 @@ $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v: $(call handoff_stamp,$(HANDOFF_LEVEL).v)
 # The kit's extraction rules hold one process corner, so each level's one
 # extraction serves SS, TT and FF alike
 define handoff_spef
-$(call handoff_stamp,$(1)_$(2).spef): FORCE | $(call flow_results,$(1))/6_final.spef
-	$$(call stamp,$(call flow_results,$(1))/6_final.spef)
+$(call handoff_stamp,$(1)_$(2).spef): FORCE | $(call flow_results,$(1))/$(call final_stage,$(1)).spef
+	$$(call stamp,$(call flow_results,$(1))/$(call final_stage,$(1)).spef)
 
 $(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call handoff_stamp,$(1)_$(2).spef)
 	mkdir -p $$(@D)
-	cp $(call flow_results,$(1))/6_final.spef $$@
+	cp $(call flow_results,$(1))/$(call final_stage,$(1)).spef $$@
 
 endef
 
@@ -128,11 +128,11 @@ handoff_sdc_env    = $(handoff_env) FLOW_CORNER=$(2) HANDOFF_MODE=$(1) \
                      HANDOFF_SOURCE_SDC=$(abspath $(call handoff_sdc_source,$(1)))
 
 define handoff_sdc
-$(call handoff_stamp,sdc_$(1)_$(2)): FORCE | $(addprefix $(call handoff_results)/6_final.,v spef) $(MACRO_LEFS) \
+$(call handoff_stamp,sdc_$(1)_$(2)): FORCE | $(addprefix $(call handoff_results)/$(TILE_STAGE).,v spef) $(MACRO_LEFS) \
     $(call flow_views_of,$(HANDOFF_LEVEL))
 	$$(call stamp,flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl $$(call flow_kit_of,$(HANDOFF_LEVEL)) \
 	  $$(call sdc_inputs,$(call handoff_sdc_source,$(1))) $(HANDOFF_NETLISTS) \
-	  $(addprefix $(call handoff_results)/6_final.,v spef),FLOW_THREADS,TIMER)
+	  $(addprefix $(call handoff_results)/$(TILE_STAGE).,v spef),FLOW_THREADS,TIMER)
 
 $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(2).$(1).sdc: $(call handoff_stamp,sdc_$(1)_$(2)) \
     | $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v $(HANDOFF_DIR)/spef/$(HANDOFF_LEVEL)_$(2).spef
@@ -172,7 +172,7 @@ model-margin-table: $(HANDOFF_MODELS)
 
 # The pin tables of the integration notes, in the section that holds them,
 # from the routed tile. PIN_SOURCE names the run that routed it.
-PIN_SOURCE  ?= the routed tile in $(call handoff_results)/6_final.def
+PIN_SOURCE  ?= the routed tile in $(call handoff_results)/$(TILE_STAGE).def
 PIN_SECTION ?= 3
 
 # The document is written again only when the routed tile, the pin order
@@ -182,11 +182,11 @@ PIN_SECTION ?= 3
 
 pin-table: doc/integration.rst
 
-$(call handoff_stamp,pin-table): FORCE | $(call handoff_results)/6_final.def
+$(call handoff_stamp,pin-table): FORCE | $(call handoff_results)/$(TILE_STAGE).def
 	$(call stamp,scripts/pin_table.py flow/$(HANDOFF_LEVEL).tcl flow/$(HANDOFF_LEVEL).pins \
-	  $(call handoff_results)/6_final.def,PIN_SOURCE PIN_SECTION)
+	  $(call handoff_results)/$(TILE_STAGE).def,PIN_SOURCE PIN_SECTION)
 
 doc/integration.rst: $(call handoff_stamp,pin-table)
-	python3 scripts/pin_table.py --def $(call handoff_results)/6_final.def \
+	python3 scripts/pin_table.py --def $(call handoff_results)/$(TILE_STAGE).def \
 	  --settings flow/$(HANDOFF_LEVEL).tcl --pins flow/$(HANDOFF_LEVEL).pins \
 	  --source "$(PIN_SOURCE)" --section $(PIN_SECTION) --rst doc/integration.rst

@@ -34,16 +34,16 @@ checks_lef     = $(firstword $(wildcard $(CHECKS_LAYOUTS)/$(1)/$(1).place.lef) \
 checks_clocks  = ideal
 checks_source  = placed databases, with wire estimates from placement and ideal clocks
 else ifeq ($(CHECKS_STAGE),final)
-checks_netlist = $(CHECKS_LAYOUTS)/$(1)/6_final.v
-checks_spef    = $(CHECKS_LAYOUTS)/$(1)/6_final.spef
-checks_def     = $(CHECKS_LAYOUTS)/$(1)/6_final.def
+checks_netlist = $(CHECKS_LAYOUTS)/$(1)/$(call final_stage,$(1)).v
+checks_spef    = $(CHECKS_LAYOUTS)/$(1)/$(call final_stage,$(1)).spef
+checks_def     = $(CHECKS_LAYOUTS)/$(1)/$(call final_stage,$(1)).def
 checks_lef     = $(CHECKS_LAYOUTS)/$(1)/$(1).lef
 checks_clocks  = propagated
 checks_source  = final layouts, with the parasitics that the flow extracted
 else ifeq ($(CHECKS_STAGE),signoff)
-checks_netlist = $(SIGNOFF_ROOT)/$(1)/layout/final.v
-checks_spef    = $(SIGNOFF_ROOT)/$(1)/parasitics/$(2).spef
-checks_def     = $(CHECKS_LAYOUTS)/$(1)/6_final.def
+checks_netlist = $(SIGNOFF_ROOT)/$(call signoff_run,$(1))/layout/final.v
+checks_spef    = $(SIGNOFF_ROOT)/$(call signoff_run,$(1))/parasitics/$(2).spef
+checks_def     = $(CHECKS_LAYOUTS)/$(1)/$(call final_stage,$(1)).def
 checks_lef     = $(CHECKS_LAYOUTS)/$(1)/$(1).lef
 checks_clocks  = propagated
 checks_source  = final layouts, with the netlists and parasitics of each level's sign-off run
@@ -168,7 +168,7 @@ check-targets:
 # must still match the straps of the routed tile
 check-bumps:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/bump_sources.py --def $(CHECKS_LAYOUTS)/$(CHECKS_TOP)/6_final.def \
+	python3 scripts/bump_sources.py --def $(CHECKS_LAYOUTS)/$(CHECKS_TOP)/$(TILE_STAGE).def \
 	  --out $(CHECKS_DIR)/$(CHECKS_TOP).bumps.toml
 	diff signoff/$(CHECKS_TOP).bumps.toml $(CHECKS_DIR)/$(CHECKS_TOP).bumps.toml \
 	  && echo "bump feed: PASS" || { echo "bump feed: FAIL, signoff/$(CHECKS_TOP).bumps.toml is stale"; exit 1; }
@@ -176,7 +176,7 @@ check-bumps:
 ir-sum:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/ir_sum.py \
-	  $(foreach level,$(CHECKS_LEVELS),--report $(level)=$(SIGNOFF_ROOT)/$(level)/report.json) \
+	  $(foreach level,$(CHECKS_LEVELS),--report $(level)=$(SIGNOFF_ROOT)/$(call signoff_run,$(level))/report.json) \
 	  | tee $(CHECKS_DIR)/ir_sum.txt
 
 # ============================================================================

@@ -64,6 +64,6 @@ $(foreach placement,$(FEED_PLACEMENTS),$(eval $(call feed_placement,$(placement)
 
 ir-feed-sum:
 	mkdir -p $(FEED_DIR)
-	python3 scripts/ir_sum.py --report $(FEED_TOP)=$(SIGNOFF_ROOT)/$(FEED_TOP)/report.json \
+	python3 scripts/ir_sum.py --report $(FEED_TOP)=$(SIGNOFF_ROOT)/$(call signoff_run,$(FEED_TOP))/report.json \
 	  $(foreach placement,$(FEED_PLACEMENTS),--placement $(placement)=$(FEED_DIR)/signoff/$(placement)/report.json) \
 	  | tee $(FEED_DIR)/ir_feed_sum.txt

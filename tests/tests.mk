@@ -14,7 +14,7 @@ RESET_MODES  := core ring both
 # (build/synth/lzd_tile/lzd_tile.v), with the partitions' placed netlists.
 TEST_NETLIST_lzd_lane       ?= $(FLOW_ROOT)/lzd_lane/$(TEST_STAGE).v
 TEST_NETLIST_lzd_transposer ?= $(FLOW_ROOT)/lzd_transposer/$(TEST_STAGE).v
-TEST_NETLIST_lzd_tile       ?= $(FLOW_ROOT)/lzd_tile/$(TEST_STAGE).v
+TEST_NETLIST_lzd_tile       ?= $(FLOW_ROOT)/lzd_tile/$(if $(filter 6_final,$(TEST_STAGE)),$(TILE_STAGE),$(TEST_STAGE)).v
 TILE_NETLISTS = $(TEST_NETLIST_lzd_tile) $(TEST_NETLIST_lzd_lane) $(TEST_NETLIST_lzd_transposer)
 
 .PHONY: check-latency-rtl check-latency-netlist check-reset-x check-tests-broken \
