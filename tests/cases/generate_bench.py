@@ -229,10 +229,65 @@ def held_packets(rng, lane):
     return packets
 
 
+# ============================================================================
+# Paused inputs
+# ============================================================================
+
+PAUSE_BEATS = 2
+
+# Element sizes of the three packets of each lane, and the commands of the
+# third packet that arrive before its input pauses
+PAUSED_LANES = [((2, 1, 2), 2), ((4, 2, 4), 3), ((1, 4, 1), 2), ((4, 1, 4), 3)]
+
+
+def sequences_to_block(rng, produced):
+    """Random literals and matches from produced bytes up to exactly one block."""
+    parts = []
+    while BLOCK - produced > 64:
+        literals = int(rng.integers(0, 24))
+        offset = int(rng.integers(1, min(produced + literals, 2000) + 1))
+        length = int(rng.integers(4, min(80, BLOCK - produced - literals - 24) + 1))
+        parts.append(sequence(random_bytes(rng, literals), offset, length))
+        produced += literals + length
+    parts.append(sequence(random_bytes(rng, BLOCK - produced)))
+    return b"".join(parts)
+
+
+def paused_block(rng, commands):
+    """A block whose first 12 output words come from its first two or three
+    copy commands, all within the first two beats. The next token asks for
+    more bytes than the rest of the second beat holds, so the lane has no
+    further command while its input pauses there."""
+    if commands == 2:
+        head = sequence(random_bytes(rng, 8), 8, 88)
+    else:
+        head = sequence(random_bytes(rng, 8), 8, 8) + sequence(b"", 8, 80)
+
+    # A token of 12 literals is parsed once it and 8 literals have arrived
+    visible = 8 * PAUSE_BEATS - len(head)
+    if not 0 < visible < 9:
+        raise ValueError(f"{visible} bytes of the sequence after the head arrive before the pause")
+    head += sequence(random_bytes(rng, 12), 12, 40)
+    return head + sequences_to_block(rng, 96 + 12 + 40)
+
+
+def paused_packets(rng, lane):
+    sizes, commands = PAUSED_LANES[lane]
+    blocks = [sequence(random_bytes(rng, 16), 16, 16) + sequences_to_block(rng, 32) for _ in range(2)]
+    blocks.append(paused_block(rng, commands))
+    packets = [(block, model.CODE_OF_SIZE[size]) for block, size in zip(blocks, sizes)]
+    for packet, size_code in packets:
+        if model.malformed_reason(packet, size_code) is not None:
+            raise ValueError(f"lane {lane}: a paused block is malformed")
+    return packets
+
+
 def main():
     rng = np.random.default_rng(5100)
     write_case("ends", [lane_packets(rng, lane) for lane in range(LANES)])
     write_case("held", [held_packets(rng, lane) for lane in range(LANES)])
+    paused = np.random.default_rng(5300)
+    write_case("paused", [paused_packets(paused, lane) for lane in range(LANES)])
     return 0
 
 
