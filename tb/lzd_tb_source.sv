@@ -18,6 +18,7 @@ module lzd_tb_source #(
   input  logic        tready,
   input  logic        running,
   input  int          packet_limit,
+  input  int          beat_limit,
   input  int          gap_percent,
   input  logic        garble,
   output longint      beats_sent,
@@ -79,6 +80,10 @@ module lzd_tb_source #(
 
   function automatic int packets();
     return packet_start.size();
+  endfunction
+
+  function automatic int first_beat(input int number);
+    return packet_start[number];
   endfunction
 
   function automatic int packet_beats(input int number);
@@ -197,7 +202,7 @@ module lzd_tb_source #(
   endfunction
 
   function automatic bit has_beat(input int index);
-    return running && index < count && packet < packet_limit;
+    return running && index < count && packet < packet_limit && index < beat_limit;
   endfunction
 
   function automatic logic [79:0] garbled(input logic [79:0] line, input bit first);

@@ -100,6 +100,7 @@ module lzd_tile_tb;
 
   logic   lane_running [LANES];
   int     lane_limit   [LANES];
+  int     lane_pause   [LANES];
   int     lane_gap     [LANES];
   logic   lane_garble  [LANES];
   longint lane_beats   [LANES];
@@ -125,6 +126,7 @@ module lzd_tile_tb;
       .tready         (in_tready[n]),
       .running        (lane_running[n]),
       .packet_limit   (lane_limit[n]),
+      .beat_limit     (lane_pause[n]),
       .gap_percent    (lane_gap[n]),
       .garble         (lane_garble[n]),
       .beats_sent     (lane_beats[n]),
@@ -202,6 +204,15 @@ module lzd_tile_tb;
                        n, far_source.size(), far_source[0], far_packet - 1));
       end
       $display("NOTE  lane %0d: %0d far chunks read", n, far_reads);
+    endfunction
+
+    // Input pause before a given beat of a packet
+    function automatic void pause_at(input int packet, input int beat);
+      lane_pause[n] = lane[n].source.first_beat(packet) + beat;
+    endfunction
+
+    function automatic bit paused();
+      return lane[n].source.pointer >= lane_pause[n] && !in_tvalid[n];
     endfunction
 
     // Reads reach the models at the rising edge and are collected at the
@@ -289,6 +300,7 @@ module lzd_tile_tb;
   int     lane_packet_count = 0;
 
   localparam longint WATCHDOG_CYCLES = 40_000;
+  localparam int     NO_PAUSE        = 32'h7FFF_FFFF;
 
   // Expected counters since the last core reset or clear
   int     count_from_block = 0;
@@ -796,6 +808,88 @@ module lzd_tile_tb;
     $display("NOTE  out_tready was low for %0d cycles", sink.ready_low);
     wait_cycles(100);
     expect_counters(0, sink.blocks(), "backpressure");
+
+    test_paused();
+  endtask
+
+  task automatic wait_inputs_paused();
+    int waited;
+
+    waited = 0;
+    while (!(lane[0].paused() && lane[1].paused() && lane[2].paused() && lane[3].paused())
+           && waited < 20_000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20_000) begin
+      fail("the lane inputs did not all reach their pause");
+    end
+  endtask
+
+  // The third packet of every lane has another element size than the
+  // second and meets a busy slot. Its input pauses after the commands of
+  // its first 12 words, so that the copy unit holds the last of them with
+  // no command queued while the write window is full. The inputs resume
+  // only after the slots are free and those words are written.
+  task automatic test_paused();
+    localparam int PAUSE_BEATS = 2;
+
+    logic [31:0] stalls_first [LANES];
+    logic [31:0] stalls_last  [LANES];
+    longint      first_start;
+    longint      first_end;
+    longint      last_start;
+    longint      last_end;
+    longint      held;
+    int          first_packet;
+    int          first_block;
+
+    first_packet = lane_packet_count;
+    first_block  = sink.blocks();
+    load_case("paused");
+    sink.ready_mode    = 1;
+    sink.ready_percent = 100;
+    lane[0].pause_at(first_packet + 2, PAUSE_BEATS);
+    lane[1].pause_at(first_packet + 2, PAUSE_BEATS);
+    lane[2].pause_at(first_packet + 2, PAUSE_BEATS);
+    lane[3].pause_at(first_packet + 2, PAUSE_BEATS);
+    start_lanes(lane_packet_count, 0);
+    wait_inputs_paused();
+    wait_cycles(300);
+
+    // Every lane holds a word for its busy slot in every cycle
+    first_start = cycle;
+    read_stalls(stalls_first);
+    first_end = cycle;
+    wait_cycles(300);
+    last_start = cycle;
+    read_stalls(stalls_last);
+    last_end = cycle;
+    if (sink.pointer != first_block * BLOCK_BEATS) begin
+      fail("the output moved before the paused lanes were read");
+    end
+    for (int n = 0; n < LANES; n++) begin
+      held = longint'(stalls_last[n] - stalls_first[n]);
+      if (held < last_start - first_end || held > last_end - first_start) begin
+        fail($sformatf("STALLS_%0d rose by %0d while the paused lane waited for %0d to %0d cycles",
+                       n, held, last_start - first_end, last_end - first_start));
+      end
+    end
+    $display("NOTE  paused lanes: STALLS rose by %0d %0d %0d %0d in %0d to %0d cycles",
+             stalls_last[0] - stalls_first[0], stalls_last[1] - stalls_first[1],
+             stalls_last[2] - stalls_first[2], stalls_last[3] - stalls_first[3],
+             last_start - first_end, last_end - first_start);
+
+    // Both earlier blocks of every lane leave with the inputs still paused
+    sink.ready_percent = 30;
+    wait_output((first_block + 2 * LANES) * BLOCK_BEATS);
+    wait_cycles(100);
+    for (int n = 0; n < LANES; n++) begin
+      lane_pause[n] = NO_PAUSE;
+    end
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(0, sink.blocks(), "paused");
   endtask
 
   task automatic test_order();
@@ -1537,6 +1631,7 @@ module lzd_tile_tb;
     for (int n = 0; n < LANES; n++) begin
       lane_running[n] = 1'b0;
       lane_limit[n]   = 0;
+      lane_pause[n]   = NO_PAUSE;
       lane_gap[n]     = 0;
       lane_garble[n]  = 1'b0;
     end
