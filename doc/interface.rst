@@ -284,9 +284,11 @@ counted.
 =========  ==============  ======  ===========  ==========================================
 Address    Name            Access  Reset        Function
 =========  ==============  ======  ===========  ==========================================
-0x00       ``ID``          RO      0x4C5A4431   identification
+0x00       ``ID``          RO      0x4C5A4432   identification, revision 2
 0x01       ``SCRATCH``     RW      0            ring test register, in the ring domain
 0x02       ``CONTROL``     RW      0x1          bit 0 count enable, bit 1 clear (reads 0)
+0x03       ``ERR_STATUS``  RW1C    0            bit N set by a malformed block of lane N
+                                                (section 6.4)
 0x10+N     ``BLOCKS_N``    RO      0            blocks lane N has finished
 0x14+N     ``ERRORS_N``    RO      0            malformed blocks of lane N
 0x18+N     ``STALLS_N``    RO      0            cycles lane N held output for the write window
@@ -299,8 +301,18 @@ Addresses that are not listed are answered in the ring domain at once.
 
 ``ID`` and ``SCRATCH`` are in the ring domain and answer during a core
 reset. The other registers are in the core domain, which the node reaches
-through a handshake between the two clocks. ``CONTROL`` is reset by the
-core reset, ``SCRATCH`` by the ring reset.
+through a handshake between the two clocks. ``CONTROL`` and
+``ERR_STATUS`` are reset by the core reset, ``SCRATCH`` by the ring reset.
+
+The tile has had two revisions, which ``ID`` tells apart as the following
+table gives. Revision 2 was made as a metal-only change in release 1.4.
+
+========  ==============  ==============  ======================================
+Revision  Releases        ``ID``          Address 0x03
+========  ==============  ==============  ======================================
+1         up to 1.3       0x4C5A4431      not listed, reads 0 and ignores writes
+2         1.4             0x4C5A4432      ``ERR_STATUS``
+========  ==============  ==============  ======================================
 
 6.3 Core registers during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,7 +352,44 @@ from the rise to 7 cycles after it                   served or refused
 7 cycles or more after the rise                      served
 ===================================================  ==================
 
-Every access gets exactly one response in each case.
+Every access gets exactly one response in each case. ``ERR_STATUS``
+follows these rules as every other core register does. Its bits are 0 from
+the edge at which the core reset reaches them until a lane has finished a
+malformed block after the reset, at least 1024 cycles later, so a refused
+write to it cannot be told from one that was made. A refused write leaves
+nothing that acts after the reset.
+
+6.4 Error status
+~~~~~~~~~~~~~~~~
+
+``ERR_STATUS`` holds one bit per lane in bits 3:0. Bit N is set at the core
+edge of the event that ``ERRORS_N`` counts, the end of a malformed block of
+lane N (section 4.3). The bit is set whether or not counting is enabled,
+and also when ``ERRORS_N`` is saturated or cleared at that edge. It stays set until the
+ring writes 1 to it. A write of 0 to a bit leaves it as it is, and a write
+of 1 to ``CONTROL[1]`` does not clear it. Bits 31:4 read 0 and ignore
+writes.
+
+A served access takes effect at the core edge that serves it, and a read
+returns the value that the register held before that edge. For a request
+accepted 2 ring cycles or more after the response of the previous
+core-register access has left the node, the serving edge depends only on
+the ring edge that accepted the request and on the phase between the
+clocks, apart from the cycle that a synchronizer may add (plan section
+2.4). It does not depend on the address, so a write to ``ERR_STATUS`` and
+a write to ``CONTROL`` accepted at the same ring edge take effect at the
+same core edge. The outcome of a malformed block of lane N at core edge E
+and a write served at core edge S is given in the following table, for a
+write of 1 to bit N of ``ERR_STATUS`` and for a write of 0x0 to
+``CONTROL`` while counting is enabled.
+
+===============  ==============================  ===============================
+Order of edges   Bit N after the clear           ``ERRORS_N`` after the write
+===============  ==============================  ===============================
+E before S       0                               counted
+E equal to S     1, the set wins                 counted
+E after S        1                               not counted
+===============  ==============================  ===============================
 
 7. Resets
 ---------
@@ -352,11 +401,11 @@ table shows.
 ==============  ===========================================================
 Reset           Effect
 ==============  ===========================================================
-``rst_n``       lanes, block buffer control, transposer, counters and
-                ``CONTROL`` return to their reset state. Slots become free,
-                the output order restarts at lane 0, an output packet in
-                progress is abandoned, ``inN_tready`` and ``out_tvalid``
-                are low. Ring frames keep passing, and accesses to core
+``rst_n``       lanes, block buffer control, transposer, counters,
+                ``CONTROL`` and ``ERR_STATUS`` return to their reset
+                state. Slots become free, the output order restarts at
+                lane 0, an output packet in progress is abandoned,
+                ``inN_tready`` and ``out_tvalid`` are low. Ring frames keep passing, and accesses to core
                 registers are refused (section 6.3).
 ``ring_rst_n``  the ring node drops the frame it holds, ``SCRATCH`` returns
                 to 0, and ``ring_in_ready`` and ``ring_out_valid`` are low.

@@ -262,3 +262,88 @@ def compression_ratio(blocks, size):
     raw = sum(len(block) for block in blocks)
     packed = sum(len(compress_block(block, size)) for block in blocks)
     return raw / packed
+
+
+# ============================================================================
+# Register ring: identification and error status
+# ============================================================================
+
+ID_VALUE = 0x4C5A4432
+ID_REVISION_1 = 0x4C5A4431
+ADDR_ERR_STATUS = 0x03
+ERR_STATUS_MASK = (1 << LANES) - 1
+STATUS_SERVED = 0
+STATUS_REFUSED = 1
+
+
+class ErrorStatus:
+    """ERR_STATUS, one core edge at a time."""
+
+    def __init__(self):
+        self.value = 0
+
+    def edge(self, events=0, access=None, core_reset=False):
+        """Apply one core edge and return the response of an access served
+        at it, as (status, data), or None.
+
+        events has bit N set for a malformed block of lane N at this edge.
+        access is ("read", 0) or ("write", data) for an access served here.
+        """
+        response = None
+        clear = 0
+        if access is not None:
+            kind, data = access
+            if core_reset:
+                response = (STATUS_REFUSED, data if kind == "write" else 0)
+            elif kind == "read":
+                response = (STATUS_SERVED, self.value)
+            else:
+                response = (STATUS_SERVED, data)
+                clear = data
+        if core_reset:
+            self.value = 0
+        else:
+            self.value = (events | (self.value & ~clear)) & ERR_STATUS_MASK
+        return response
+
+
+def race_outcome(event_edge, serve_edge):
+    """Bit 0 after a write of 1 to it served at serve_edge, and whether
+    ERRORS_0 counts the event when the write is one of 0x0 to CONTROL
+    instead, for a malformed block of lane 0 at event_edge."""
+    status = ErrorStatus()
+    enable = True
+    counted = False
+    for edge in range(max(event_edge, serve_edge) + 2):
+        event = edge == event_edge
+        access = ("write", 1) if edge == serve_edge else None
+        status.edge(events=int(event), access=access)
+
+        # The count enable in force at an edge is the one from before it
+        if event and enable:
+            counted = True
+        if edge == serve_edge:
+            enable = False
+    return bool(status.value & 1), counted
+
+
+def sweep_violations(outcomes):
+    """Rules that a sweep of clear writes breaks.
+
+    outcomes lists (bit set after the clear, event counted after a
+    CONTROL write of 0x0) for serve edges that rise along the list.
+    """
+    found = []
+    for index, (bit, counted) in enumerate(outcomes):
+        if not bit and not counted:
+            found.append(f"write {index}: a clear lost an event that came after it")
+        if index > 0:
+            last_bit, last_counted = outcomes[index - 1]
+            if bit and not last_bit:
+                found.append(f"write {index}: set again after a cleared outcome")
+            if last_counted and not counted:
+                found.append(f"write {index}: not counted after a counted outcome")
+    same_edge = sum(1 for bit, counted in outcomes if bit and counted)
+    if same_edge > 1:
+        found.append(f"{same_edge} writes met the event at its own edge")
+    return found
