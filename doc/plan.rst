@@ -100,18 +100,24 @@ acknowledge low.
 
 The core half serves every request that it receives, also during a core
 reset. At the serving edge it samples the node's core reset register, which
-``CONTROL`` also sees and which changes at the same edge as the counters'
-own copies. When that register is asserted the access is refused (status
-1, read data 0, write not made), and otherwise the response carries the
-value read. The two response
-registers (``read_hold`` and ``refused_hold``) have no reset and load only
-at a serving edge, so the value of an access served just before the reset
-survives until the ring side takes it. The ring side refuses a core-register
+``CONTROL`` and ``ERR_STATUS`` also see and which changes at the same edge
+as the counters' own copies. When that register is asserted the access is
+refused (status 1, read data 0, write not made), and otherwise the response
+carries the value read. The two response registers (``read_hold`` and
+``refused_hold``) have no reset and load only at a serving edge, so the
+value of an access served just before the reset survives until the ring
+side takes it. The ring side refuses a core-register
 access at once when its own view of the core reset is asserted at the edge
 that accepts the request. That view is the node's core reset register
 synchronized into ``ring_clk`` by a 3-flop ``lzd_sync`` without a reset. A
 ring reset alone therefore leaves it deasserted while ``rst_n`` is high, and
 its three stages have settled by the end of a ring reset of minimum length.
+
+``ERR_STATUS`` is set from the registered lane events that the error
+counters count, so a bit and its counter see an event at the same edge. A
+write to it clears at the serving edge, the edge at which a ``CONTROL``
+write loads the count enable, and the event is ORed in after the clear so
+that a set at that edge wins.
 
 2.3 What each reset does
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,6 +593,84 @@ node and its counters) take 1,707 um2, and the repair buffers of its long
 wires about 1,500 um2. The top's cells stand in the pair tiles' logic
 columns, the return channels beside the transposer and the strips along
 the edges.
+
+5.5 Spare cells
+~~~~~~~~~~~~~~~
+
+Every level carries groups of spare cells in its base layers, so that a
+late change of function can be made in the metal layers alone. A group
+is sized for a register-and-control change of a few dozen gates, such as
+a status register of a few bits with a write-one-to-clear, whose address
+decode, next state and read path take about five gates a bit and ten
+shared ones. One group contains the cells in the following table, 19
+cells and 1.92 um2.
+
+=====================  =====  ==============================================
+Cell                   Count  Use in a change
+=====================  =====  ==============================================
+``SDFHx1``             2      register bits, the scan flip-flop of the design
+``INVx1``              2      polarity
+``NAND2xp5``           2      decode and gating
+``NOR2xp33``           3      decode and gating
+``NAND3xp33``          1      wide decode
+``NOR3xp33``           1      wide decode
+``AOI21xp5``           1      next state with a reset
+``OAI21xp5``           1      next state with a set
+``AOI22xp5``           1      inverting two-way select (multiplexer)
+``AO22x1``             2      two-way select, AND2 or OR2 (see below)
+``BUFx2``              1      drive of a long net
+``HB1xp67``            1      hold delay
+``TIELOx1``            1      the group's tie
+=====================  =====  ==============================================
+
+The library has no two-input multiplexer, so the AO22 and AOI22 cells
+stand in for it. Every input of a group is tied low by the group's own
+tie cell, so an AO22 with only A1 and A2 rewired is an AND2, and one with
+A1 and A2 on one net and B1 and B2 on another is an OR2. A tied input sits
+at a rail, so no spare draws more than its leakage. Outputs are left
+unconnected.
+
+The groups are given in the following table. Late changes are likeliest
+in the top's control, so the top has eight groups round the ring node and
+four round the slot control on top of its spread ones.
+
+============  ======  ======================================  =====  ========
+Level         Groups  Placement                               Cells  Area um2
+============  ======  ======================================  =====  ========
+lane          6       spread over its logic                   114    11.5
+transposer    8       spread over its logic                   152    15.4
+top           22      8 by the ring node, 4 by the slot       418    42.3
+                      control, 10 spread over its logic
+============  ======  ======================================  =====  ========
+
+The groups are placed after the first global placement. The core is cut
+into bins of 10 um, and a bin holding at least a quarter of the mean cell
+count of the occupied bins is where logic is. A group near a unit takes
+the free bin nearest to the centroid of the unit's registers, and each
+spread group the bin farthest from every group placed so far. The cells
+are then legalized and fixed, so no later step moves them.
+
+The spare flip-flops take the level's functional clock on the root of its
+tree and ``scan_en``, and stand in the scan chains like every other
+flip-flop. A change then rewires only their D pins and the loads of QN.
+A flip-flop with a tied clock would need a new branch of the clock tree in
+metal, which moves the skew of its neighbours and is not timed until the
+change, and one off the chains would leave the new register untested by
+scan. The cost is the clock power of two flip-flops a group and one more
+hold path in a chain.
+
+Spares carry names that start with ``spare_``, and their gates, ties and
+tie nets are kept from repair (dont_touch) from the moment they are
+placed. The flip-flops are kept once the clock tree has reached them,
+since the tree builder stops at a flip-flop that it may not touch.
+Sign-off needs no ``[[allow]]`` entry for them: its structure check
+passed at every level with the spares in place (run 017), since an
+unconnected output and an input tied to a tie cell are neither constant
+outputs of the design nor undriven nets, and the equivalence checks
+compare only what reaches a register or an output. The placed lane's own
+equivalence run in CI drops the spare cells from the placed netlist and
+bypasses each spare flip-flop in its chain, since those flip-flops have
+no partner in the synthesized netlist.
 
 6. Power grid
 -------------
