@@ -47,7 +47,7 @@ FORCE:
 # With TILE_ECO set, the tile is finished by that change in eco/ on its
 # routed base, in metal alone, and judged by its own configuration. The
 # base is built as before.
-TILE_ECO    ?=
+TILE_ECO    ?= err_status
 TILE_STAGE  := $(if $(TILE_ECO),7_eco,6_final)
 TILE_CONFIG := $(if $(TILE_ECO),lzd_tile_eco,lzd_tile)
 final_stage  = $(if $(filter lzd_tile,$(1)),$(TILE_STAGE),6_final)
@@ -101,8 +101,9 @@ CI_JOBS     ?= 8
 CI_CORES    ?= 4
 CI_LOGS     := $(CI_OUT)/logs
 CI_CHECKS   := lock,design,bench,coverage,mutants
-CI_SIGNOFF  := $(addprefix ci-signoff-,$(LEVELS))
-CI_EARLY    := $(addprefix ci-early-,$(LEVELS))
+CI_LEVELS   := $(PARTITIONS) $(TILE_CONFIG)
+CI_SIGNOFF  := $(addprefix ci-signoff-,$(CI_LEVELS))
+CI_EARLY    := $(addprefix ci-early-,$(CI_LEVELS))
 
 ci_job = mkdir -p $(CI_LOGS); \
   ( set -e; $(1) ) > $(CI_LOGS)/$@.log 2>&1; status=$$?; \
@@ -126,6 +127,9 @@ ci-model:
 # Lock, design, testbench, coverage and mutants at each level
 ci-signoff: $(CI_SIGNOFF)
 
+# The changed tile's configuration reads the patched copy of the sources
+ci-signoff-lzd_tile_eco: | eco-source
+
 $(CI_SIGNOFF): ci-signoff-%:
 	$(call ci_job,signoff run signoff/$*.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_OUT)/signoff/$*)
 
@@ -142,12 +146,13 @@ ci-early: $(CI_EARLY)
 CI_EARLY_INPUT_lzd_lane       := $(FLOW_ROOT)/lzd_lane/2_place.def
 CI_EARLY_INPUT_lzd_transposer := $(SYNTH_DIR)/lzd_transposer/lzd_transposer.v
 CI_EARLY_INPUT_lzd_tile       := $(SYNTH_DIR)/lzd_tile/lzd_tile.v
+CI_EARLY_INPUT_lzd_tile_eco   := $(ECO_SYNTH)/lzd_tile/lzd_tile.v
 
 define ci_early
 ci-early-$(1): $(CI_EARLY_INPUT_$(1))
 	$$(call ci_job,signoff run signoff/$(1).toml -j $(CI_CORES) --early $(CI_EARLY_INPUT_$(1)) \
 	  --out $(CI_OUT)/early/$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call ci_early,$(level))))
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_early,$(level))))
 
 ci-floorplan: check-floorplan-lzd_lane
