@@ -60,6 +60,12 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 016    81bf0c2   lzd_lane        sign-off   +31.0               +10.0               0   SIGNOFF PASS, release PASS
 016    81bf0c2   lzd_transposer  sign-off   +52.3               +4.7                0   SIGNOFF PASS, release PASS
 016    81bf0c2   lzd_tile        sign-off   +57.3               +10.0               0   SIGNOFF PASS, release PASS
+017    1634304   lzd_lane        sign-off   +38.4               +7.9                0   SIGNOFF PASS, release PASS,
+                                                                                        16,650 cells, 114 spares
+017    1634304   lzd_transposer  sign-off   +50.4               +6.9                0   SIGNOFF PASS, release PASS,
+                                                                                        23,372 cells, 152 spares
+017    1634304   lzd_tile        sign-off   +62.4               +8.6                0   SIGNOFF PASS, release PASS,
+                                                                                        21,209 cells, 418 spares
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -69,10 +75,10 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
 ``014-area-recovery.rst``, ``015-release-candidate.rst`` and
-``016-release-1.2.rst``. Trial 014a ran on uncommitted changes after
-commit 249780a. The pictures
+``016-release-1.2.rst`` and ``017-release-1.3.rst``. Trial 014a ran on
+uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed layouts of run 016, drawn from the build of trial 014h, whose
-routed DEFs are the same byte for byte, by ``make
-picture-final-LEVEL`` and reduced to 480 pixels and 256 colours with
-ImageMagick's ``convert``.
+routed base layouts of run 017, drawn from a working build whose base
+layers the fingerprints of ``signoff/base/`` show to be the same, by
+``make picture-final-LEVEL`` and reduced to 480 pixels and 256 colours
+with ImageMagick's ``convert``.
