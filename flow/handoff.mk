@@ -15,7 +15,8 @@ HANDOFF_WORK    := $(HANDOFF_DIR)/work
 STA             ?= sta -no_init -no_splash -exit
 
 handoff_results = $(call flow_results,$(HANDOFF_LEVEL))
-handoff_env     = $(call flow_env,$(HANDOFF_LEVEL)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+handoff_env     = $(call flow_env,$(HANDOFF_LEVEL)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+                  FLOW_FINAL=$(TILE_STAGE)
 handoff_stamp   = $(HANDOFF_DIR)/stamps/$(1)
 
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_LEVEL)_$(corner).lib)

@@ -5,6 +5,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set level    $::env(FLOW_LEVEL)
 set results  $::env(FLOW_RESULTS)
+
+# The tile's final database: its metal-only change where the release has one
+set final 6_final
+if {[info exists ::env(FLOW_FINAL)]} {
+  set final $::env(FLOW_FINAL)
+}
 set corner   $::env(FLOW_CORNER)
 set handoff  $::env(HANDOFF_DIR)
 source $flow_dir/kit.tcl
@@ -13,7 +19,7 @@ source $flow_dir/kit.tcl
 # output and the fast one does not hide hold misses at the chip
 kit_read_lefs
 kit_read_libs $corner
-read_db $results/6_final.odb
+read_db $results/$final.odb
 
 # ============================================================================
 # Constraints and parasitics
@@ -34,7 +40,7 @@ close $constraints
 # The parasitics come first, so that the reference registers of the port
 # budgets are chosen on extracted timing
 kit_wire_values
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 set ::clock_tree_built 1
 read_sdc $handoff/work/model_$corner.sdc
 set_propagated_clock [all_clocks]

@@ -5,6 +5,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set level    $::env(FLOW_LEVEL)
 set results  $::env(FLOW_RESULTS)
+
+# The tile's final database: its metal-only change where the release has one
+set final 6_final
+if {[info exists ::env(FLOW_FINAL)]} {
+  set final $::env(FLOW_FINAL)
+}
 set handoff  $::env(HANDOFF_DIR)
 set abstract [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : "$handoff/$level.lef"}]
 set report   $handoff/work/lef_check.txt
@@ -12,7 +18,7 @@ source $flow_dir/kit.tcl
 source $flow_dir/$level.tcl
 
 kit_read_lefs
-read_db $results/6_final.odb
+read_db $results/$final.odb
 read_lef $abstract
 
 set faults {}

@@ -5,6 +5,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set level    $::env(FLOW_LEVEL)
 set results  $::env(FLOW_RESULTS)
+
+# The tile's final database: its metal-only change where the release has one
+set final 6_final
+if {[info exists ::env(FLOW_FINAL)]} {
+  set final $::env(FLOW_FINAL)
+}
 set corner   $::env(FLOW_CORNER)
 set mode     $::env(HANDOFF_MODE)
 set handoff  $::env(HANDOFF_DIR)
@@ -15,9 +21,9 @@ source $flow_dir/kit.tcl
 suppress_message STA 1212
 kit_read_lefs
 kit_read_libs $corner
-read_verilog $results/6_final.v
+read_verilog $results/$final.v
 link_design $level
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 # The reference registers are those that the sign-off SDC picks on this
 # tile at this corner, so the clock tree counts as built before it is read

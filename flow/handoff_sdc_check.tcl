@@ -5,6 +5,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set level    $::env(FLOW_LEVEL)
 set results  $::env(FLOW_RESULTS)
+
+# The tile's final database: its metal-only change where the release has one
+set final 6_final
+if {[info exists ::env(FLOW_FINAL)]} {
+  set final $::env(FLOW_FINAL)
+}
 set corner   $::env(FLOW_CORNER)
 set mode     $::env(HANDOFF_MODE)
 set handoff  $::env(HANDOFF_DIR)
@@ -96,9 +102,9 @@ set failed [catch {
   kit_read_lefs
   kit_read_libs $corner
   if {$side eq "signoff"} {
-    read_verilog $results/6_final.v
+    read_verilog $results/$final.v
     link_design $level
-    read_spef $results/6_final.spef
+    read_spef $results/$final.spef
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SOURCE_SDC)
   } else {
