@@ -67,7 +67,7 @@ index ad23cb5..d0196f6 100644
    always_ff @(posedge clk) begin
      if (core_reset) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index c960208..4d45ab0 100644
+index c960208..77eff6e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -79,7 +79,15 @@ Run               Cases               Checks
@@ -83,11 +83,11 @@ index c960208..4d45ab0 100644
 +                                      three, and after each round ``ERR_STATUS`` must hold the bits left
 +                                      from before and those of the round's malformed blocks, and
 +                                      ``ERRORS_N`` count only those sent with counting on. Last, the race
-+                                      sweep of section 9 and the rest of ``ends`` counted from a clear
++                                      sweep of section 9.2 and the rest of ``ends`` counted from a clear
  ``replicate``     replicate           matches of offsets 1 to 7 after 0 to 8 literals, 40% input gaps
  ``random``        random              15% input gaps, ``out_tready`` low in 30% of cycles
  ``backpressure``  held, workload16,   ``out_tready`` low for the first 6000 cycles, then low for 100 to 3000
-@@ -113,7 +121,16 @@ Run               Cases               Checks
+@@ -113,7 +121,18 @@ Run               Cases               Checks
                                        with the outcome that interface section 6.3 gives for the time it was
                                        taken, a served read returns the count from before the reset, the
                                        queued frame leaves within the latency behind a served access, and
@@ -97,15 +97,17 @@ index c960208..4d45ab0 100644
 +                                      ``ERR_STATUS`` read is refused with status 1 and data 0 and writes
 +                                      are refused with their written data, each within the latency of an
 +                                      ``ID`` read, and a frame queued behind passes as behind a served
-+                                      access. The register reads 0 after the reset, and the next
-+                                      malformed round sets every bit again. ``ERR_STATUS`` reads taken at
++                                      access. A read presented in the first ring cycle after the reset
++                                      may be served or refused and reads 0 if served. The register
++                                      reads 0 after the reset, and the next malformed round sets every
++                                      bit again. ``ERR_STATUS`` reads taken at
 +                                      each ring edge from 2 before to 8 after the fall of 200-cycle
 +                                      resets, each after a malformed round, get the outcome of interface
 +                                      section 6.3, a served one with the bits from before the reset
  ``reset_ring``    workload16          ``ring_rst_n`` alone with counting off: a 40-cycle reset, and 8-cycle
                                        resets falling in each cycle of an access to a core register, a
                                        ``SCRATCH`` write and a passed frame, and while a response waits for
-@@ -129,7 +146,12 @@ Run               Cases               Checks
+@@ -129,7 +148,12 @@ Run               Cases               Checks
                                        (hops 1 to 15) and responses passed on, frames presented back to back,
                                        a response held by ``ring_out_ready``, counters with counting off, on and
                                        after a clear, and accesses under traffic with ``ring_out_ready`` low in
@@ -119,7 +121,7 @@ index c960208..4d45ab0 100644
  ``order``         workload16          lane 0 starts 8000 cycles late: no output before it, and lanes 1 to 3
                                        take at most two packets and stall. Lane 2 is then held for 5000 cycles
                                        in mid packet, and the output keeps lane order
-@@ -367,3 +389,157 @@ four blocks fail on their data. No run fills the write window while the read
+@@ -367,3 +391,174 @@ four blocks fail on their data. No run fills the write window while the read
  stage holds a block's end chunk, where the next block's size would show
  instead.
  
@@ -257,7 +259,24 @@ index c960208..4d45ab0 100644
 +one edge tells them from the design. Each of them left every lane's
 +outcome at the ring edge of the race as S- or c+, never S+.
 +
-+9.5 Weaknesses
++9.5 Mutants
++~~~~~~~~~~~
++
++The tile's draw (``signoff run signoff/lzd_tile.toml --only mutants``)
++catches 29 of 30 mutants over all modules (bar 85%) and 17 of 20 in
++control logic (bar 70%). It drew no mutant from the lines of
++``ERR_STATUS``, and neither did the draws of ``--seed`` 1 to 8, whose bars
++held as well. The draw of seed 5 took the counter range of ``in_core``
++stuck at 0 (mutant 109), which ``sizes`` caught. The faults of section 9.4
++stand in for mutants of the new lines. On the tree before ``ERR_STATUS``
++the same draw left mutant 20 alive, the last stage of the ring side's
++core reset synchronizer stuck at 0. ``reset_core`` now catches it,
++because a refused ``ERR_STATUS`` read took 6 ring cycles where an ``ID``
++read takes 1. Its other survivors (10, 98, 101 and 110, in the slot
++controller, a lane's input buffer and the transposer's output) are those
++of that tree.
++
++9.6 Weaknesses
 +~~~~~~~~~~~~~~
 +
 +The race at one edge is asserted only through the rule that a write to
@@ -306,10 +325,10 @@ index 086e382..a98e95d 100644
  
    // ==========================================================================
 diff --git a/tb/lzd_tile_tb.sv b/tb/lzd_tile_tb.sv
-index 3524d3c..75ecec4 100644
+index 3524d3c..8a7f885 100644
 --- a/tb/lzd_tile_tb.sv
 +++ b/tb/lzd_tile_tb.sv
-@@ -1622,6 +1622,682 @@ module lzd_tile_tb;
+@@ -1622,6 +1622,695 @@ module lzd_tile_tb;
      expect_counters(2 * quarter * LANES, sink.blocks(), "after clear");
    endtask
  
@@ -912,6 +931,19 @@ index 3524d3c..75ecec4 100644
 +        end
 +        answered = rst_n === 1'b0;
 +      end
++      begin
++        logic [31:0] first_value;
++        record_t     entry;
++
++        // A read presented in the first ring cycle after the release
++        @(posedge rst_n);
++        ring.queue(frame(READ_REQUEST, 4'd0, ADDR_ERR_STATUS, 32'h0));
++        ring.wait_taken();
++        ring.finish_access(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, first_value, entry, MAY_REFUSE);
++        if (!ring.refused && first_value !== 32'h0) begin
++          fail($sformatf("ERR_STATUS read as a core reset ends gives 0x%08h, want 0", first_value));
++        end
++      end
 +    join
 +    if (!answered) begin
 +      fail("the ERR_STATUS accesses during the core reset did not finish before it ended");
@@ -992,7 +1024,7 @@ index 3524d3c..75ecec4 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1660,14 +2336,23 @@ module lzd_tile_tb;
+@@ -1660,14 +2349,23 @@ module lzd_tile_tb;
      case (test)
        "workload":     test_workload();
        "sizes":        run_stream("sizes", 30, 1, 10);
