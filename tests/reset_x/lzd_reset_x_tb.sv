@@ -333,6 +333,7 @@ module lzd_reset_x_tb;
       .tready         (ready_seen[n]),
       .running        (core_traffic),
       .packet_limit   (1000),
+      .beat_limit     (32'h7FFF_FFFF),
       .gap_percent    (10),
       .garble         (1'b0),
       .beats_sent     (sent),
