@@ -19,36 +19,41 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. Release 1.2 is run 016, the ``make signoff`` of the
-commit of run 016, which built every level, the views and the pin positions
-from one clean checkout and then ran the whole sign-off of each level on
-those layouts. Every level gave SIGNOFF PASS. The first candidate of the
-release, run 015, failed sign-off's slew check on the ``scan_en`` trees of
-the transposer and the top (``runs/015-release-candidate.rst``), and the
-flow now repairs those trees with the case analysis of ``scan_en`` taken
-off. Against release 1.1 (run 013, commit 9b16c81) the clock trees, clock
-gates, hold buffers and repair buffers of every level changed. The outline,
-the pins, the power grid, the constraints and the budgets did not.
+``runs/runs.rst``. Release 1.4 is run 018, the ``make signoff`` of commit
+b8a7b9d, which built every level's base from one clean checkout, showed it
+to be the base of release 1.3 (section 12.1), made revision 2 of the tile
+in metal alone on it (section 12.2), wrote the views and the pin positions
+and then ran the whole sign-off of each level on those layouts. Every level
+gave SIGNOFF PASS, and ``signoff run --release`` on the same files gave
+SIGNOFF PASS at every level as well. Release 1.3 (run 017, commit 1634304)
+placed the spare cells, and against release 1.2 (run 016, commit 81bf0c2)
+its placements, clock trees and repair buffers changed. The outline, the
+pins, the power grid, the constraints and the budgets did not change in
+either release.
 
-The verdicts of run 016 are given in the following table, with the worst
+The verdicts of run 018 are given in the following table, with the worst
 setup slack at SS and hold slack at FF of each level's own sign-off.
 
 ==============  ============  ========  ========  ==================
 Level           Verdict       Setup     Hold      Checks passed
 ==============  ============  ========  ========  ==================
-lzd_lane        SIGNOFF PASS  +31.0 ps  +10.0 ps  27
-lzd_transposer  SIGNOFF PASS  +52.3 ps  +4.7 ps   26
-lzd_tile        SIGNOFF PASS  +57.3 ps  +10.0 ps  30
+lzd_lane        SIGNOFF PASS  +38.4 ps  +7.9 ps   27
+lzd_transposer  SIGNOFF PASS  +50.4 ps  +6.9 ps   26
+lzd_tile        SIGNOFF PASS  +61.1 ps  +9.5 ps   31
 ==============  ============  ========  ========  ==================
 
-The electrical check reads its worst slew at SS against the limit of
-320 ps. It is 258.8 ps in the lane, 209.2 ps in the transposer and
-261.1 ps in the top, where the worst pin is the scan-enable pin of a
-flip-flop. The tile's levels check read both partitions' verdicts as
-PASS. The release bars (``signoff run --release``) were not part of
-run 016. The project's own checks of run 016 (flat timing, read latency,
-bank table, targets, bump feed, summed drop, partition feed, four-state
-reset and scan shift) passed.
+The tile's row is that of its changed layout (``signoff/lzd_tile_eco.toml``).
+The tile's levels check read both partitions' verdicts as PASS. The
+project's own checks of run 018 (flat timing, read latency, bank table,
+targets, bump feed, summed drop, partition feed, four-state reset, scan
+shift and the base fingerprint) passed, the bump feed and the four-state
+reset when run again on the run's files after fixes of their own inputs
+(``runs/018-release-1.4.rst``, section 3). The figures of sections 4 and 6
+(clock insertion, port margins and timing models) are those of run 016
+and were not measured again for releases 1.3 and 1.4. The pins and the
+constraints did not change, and the tile's LEF and timing models of run
+018 are the same, byte for byte, as those of run 017. The drops and power
+of section 7 and the chains of section 8 are those of run 018.
 
 2. Outline and keep-outs
 ------------------------
@@ -271,10 +276,10 @@ given in the following table.
 ==============  ===========================================================
 Reset           Effect
 ==============  ===========================================================
-``rst_n``       lanes, block buffer control, transposer, counters and
-                ``CONTROL``. Slots become free, the output order restarts
-                at lane 0 and an output packet in progress is abandoned.
-                Ring frames keep passing.
+``rst_n``       lanes, block buffer control, transposer, counters,
+                ``CONTROL`` and ``ERR_STATUS``. Slots become free, the
+                output order restarts at lane 0 and an output packet in
+                progress is abandoned. Ring frames keep passing.
 ``ring_rst_n``  the ring node drops the frame that it holds and ``SCRATCH``
                 returns to 0. Decoding goes on.
 ==============  ===========================================================
@@ -550,109 +555,112 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 016 are given in the following table. The top is
+The drops measured in run 018 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
 at each of its five placements, fed at those vias alone. The feed points
 are committed in ``signoff/feed/`` and held to the routed tile in the same
-run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
+run. Lanes 0 and 1 read the same, and so do lanes 2 and 3. The partitions
+are those of run 017, and the change of run 018 left the top's grid and
+its cells where they were.
 
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.27%     0.30%     0.75%     016
-transposer      own M6 pins    0.25%     0.25%     0.75%     016
-tile top        bumps          1.56%     1.77%     2.25%     016
-lanes 0 and 1   top's M7 vias  0.38%     0.72%     0.75%     016
-lanes 2 and 3   top's M7 vias  0.61%     0.44%     0.75%     016
-transposer      top's M7 vias  0.29%     0.30%     0.75%     016
+lane            own M6 pins    0.40%     0.27%     0.75%     018
+transposer      own M6 pins    0.30%     0.28%     0.75%     018
+tile top        bumps          1.67%     1.85%     2.25%     018
+lanes 0 and 1   top's M7 vias  0.52%     0.72%     0.75%     018
+lanes 2 and 3   top's M7 vias  0.64%     0.40%     0.75%     018
+transposer      top's M7 vias  0.36%     0.34%     0.75%     018
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
 top's drop plus that of the partition fed at the top's vias. The sums of
 the top and the worst placement of each partition are given in the
-following table for each rail, with the same measurement on the layouts of
-run 013.
+following table for each rail, with those of release 1.2.
 
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
+VDD    2.31% (lanes 2, 3)  2.03%       3%     018
+VSS    2.56% (lanes 0, 1)  2.18%       3%     018
 VDD    2.17% (lanes 2, 3)  1.85%       3%     016
 VSS    2.49% (lanes 0, 1)  2.07%       3%     016
-VDD    2.14% (lanes 2, 3)  2.07%       3%     013
-VSS    2.51% (lanes 0, 1)  2.17%       3%     013
 =====  ==================  ==========  =====  ====
 
-The largest sum is 15.6 mV on VSS, over lanes 0 and 1. There the lane's
-worst point is its history macro 0 (4.52 mV), and the top's worst VSS drop
-of 11.1 mV lies on lane 1 as well. The top's worst VDD drop is 9.82 mV, at
-x = 105.7 um and y = 107.7 um, near the VDD strap at 112.78 um and the bump
-row at 111.3 um. Fed over its whole M6 pins, the worst partition sums with
-the top to 2.07% (the lane's 0.30% and the top's 1.77%).
+The largest sum is 16.1 mV on VSS, over lanes 0 and 1. There the lane's
+worst point is its history macro 0 (4.51 mV), and the top's worst VSS drop
+is 11.6 mV. The top's worst VDD drop is 10.5 mV, at a clock buffer at
+x = 75.4 um and y = 185.5 um. Fed over its whole M6 pins, the worst
+partition's worst rail and the top's worst rail add to 2.25% (the lane's
+0.40% on VDD and the top's 1.85% on VSS), a bound for both rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
 along each partition's M6 straps between the top's M7 straps. The chip may
 therefore take the drop from each bump pad to any cell or macro pin of the
-tile as at most 2.17% on VDD and 2.49% on VSS, and must add only the drop
+tile as at most 2.31% on VDD and 2.56% on VSS, and must add only the drop
 in its own bumps, package and supply. With the rows 25 um higher the top
 read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
 below the notch, which is still within its share. No other bump positions
 were run.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 016 is given in the following table. The tile's sign-off
+18,780 ns in run 018 is given in the following table. The tile's sign-off
 counts each partition with the figure of its own run and the banks with
 their stated 1.5 mW and what their Liberty adds for each clock edge. The
-top level's row is the tile's figure less the five partitions, and it is
-split into the banks and the top's own standard cells by
-``scripts/power_parts.py`` from sign-off's instance table.
+top level's row is the tile's figure less the five partitions. Its split
+into the banks and the top's own standard cells is that of run 016, by
+``scripts/power_parts.py`` from sign-off's instance table, and was not made
+again.
 
 =====================================  ==========  ====
 Part                                   Power (mW)  Run
 =====================================  ==========  ====
-top level with 32 banks                78.8        016
+top level with 32 banks                78.8        018
 banks of the top level                 71.2        016
 standard cells of the top level        7.6         016
-lane, each of four                     16.0        016
-transposer                             4.3         016
-tile                                   147.3       016
+lane, each of four                     16.1        018
+transposer                             4.6         018
+tile                                   147.8       018
 =====================================  ==========  ====
 
-The 32 banks take the tile's macro power of 139.7 mW less the partitions'
-68.5 mW, 2.2 mW a bank. A lane's 16.0 mW holds 11.6 mW of its eight history
-macros and 4.4 mW of standard cells. In run 013 the tile took 2.4 mW more,
-149.7 mW, with 8.9 mW in the top's own cells, 16.3 mW in each lane, 4.6 mW
-in the transposer and 71.2 mW in the banks, as now.
+The tile took 147.3 mW in run 016 and 147.8 mW in runs 017 and 018. The
+spares add little, since their inputs are tied and only their
+flip-flops are clocked, and the change of run 018 moved the tile's power
+by less than 0.01 mW.
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the scan shift simulation of
-run 016 on the routed netlists. Every level's chains hold the same flops as
-in run 013 and keep their lengths and inversions, but the flops are divided
-between the chains of a level and ordered anew, so that the flops behind one
-clock gate stand together. The simulation takes each chain's length and
-inversion from the layout's chain report and found a 256-bit pattern at
-every ``scan_out`` exactly that many edges after it entered, with that
-inversion. Every scan flip-flop is an ``SDFHx1``, whose only output inverts,
-so a chain with an odd count of inversions delivers its data inverted at
-``scan_out``.
+run 018 on the routed netlists, the tile's with its metal-only change.
+Since release 1.3 every level's chains also hold its spare flip-flops (2 a
+group), which made each lane's chains 6 flip-flops longer, the
+transposer's 4 and the top's core chains 14 or 15. The change of release
+1.4 moved no flip-flop between chains. The simulation takes each chain's
+length and inversion from the layout's chain report and found a 256-bit
+pattern at every ``scan_out`` exactly that many edges after it entered,
+with that inversion. Every scan flip-flop is an ``SDFHx1``, whose only
+output inverts, so a chain with an odd count of inversions delivers its
+data inverted at ``scan_out``.
 
 ========  ============  ===========  ========  ===========
 Chains    Clock         Registers    Flops     Inverting
 ========  ============  ===========  ========  ===========
-2N        ``clk``       lane N       1836      no
-2N+1      ``clk``       lane N       1837      yes
-8 to 10   ``clk``       transposer   1916      no
-11        ``clk``       transposer   1917      yes
-12 to 14  ``clk``       top, core    1531      yes
+2N        ``clk``       lane N       1842      no
+2N+1      ``clk``       lane N       1843      yes
+8 to 10   ``clk``       transposer   1920      no
+11        ``clk``       transposer   1921      yes
+12        ``clk``       top, core    1545      yes
+13, 14    ``clk``       top, core    1546      no
 15        ``ring_clk``  ring node    92        no
 ========  ============  ===========  ========  ===========
 
-A full load of the longest chain takes 1917 shift cycles, 19.2 us at
+A full load of the longest chain takes 1921 shift cycles, 19.2 us at
 100 MHz. ``scan_en`` drives every scan flip-flop's enable and the test
 enable of every clock gate, so the gates pass the clock while it is high.
 The constraints hold ``scan_en`` constant in each mode, at 0 in the
@@ -661,7 +669,7 @@ the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
 electrical check does read the tree's slew, which stays within its limit
-of 320 ps in run 016, at most 261.1 ps at SS (section 1).
+of 320 ps in run 018, at most 252.6 ps at SS.
 
 9. Routing left to the chip
 ---------------------------
@@ -695,9 +703,9 @@ view, since no port path and no register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
-The views in ``views/`` were written from the layout that run 016 rebuilt,
-and the rebuilt check of the tile's sign-off in run 016 passed. The files
-are given in the following table.
+The views in ``views/`` were written from the tile with its metal-only
+change, and the rebuilt check of the tile's sign-off in run 018 passed. The
+files are given in the following table.
 
 ==========================================  =====================================================
 File                                        Contents
@@ -720,3 +728,90 @@ Liberty views alone. The constraints need nothing beyond the chip's own
 timing tool, since they name the reference registers that sign-off's
 procedure picks at each corner.
 ``make pin-table`` rewrites the tables of section 3 from the routed tile.
+
+12. Spare cells and metal-only changes
+--------------------------------------
+
+Every level carries spare cells in its base layers from release 1.3 on
+(doc/plan.rst, section 5.5): 6 groups in each lane, 8 in the transposer and
+22 in the top, 12 of them round the ring node and the slot control. A
+group holds two scan flip-flops on the functional clock and in the scan
+chains, 15 gates, a buffer and a delay cell, with every input tied low by
+the group's tie cell and every output open. A late change of function can
+then be made in the metal layers alone, on a base whose masks are reused.
+
+12.1 Base fingerprint
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/base/LEVEL.base.txt`` records the base layers of release 1.3 at
+each level: the SHA-256 of every component's name, master, place and
+orientation, fill and tap cells included, and for each partition the
+SHA-256 of its GDS, LEF and three timing models. ``make check-base``
+compares a build with them and runs in every ``make signoff``. The change
+of section 12.2 starts only from a base that passes.
+
+12.2 Release 1.4: ERR_STATUS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 2 of the tile adds the ``ERR_STATUS`` register at ring address
+0x03 and reads ``ID`` as 0x4C5A4432 (doc/interface.rst, section 6.2). It is
+made in metal alone on the routed base of release 1.3. The frozen RTL and
+scripts build that base, ``eco/err_status.patch`` changes a copy of the
+sources, and ``eco/err_status.tcl`` rewires spares on the tile's routed
+database, with no cell added, removed, moved or resized. ``make`` runs
+both when ``TILE_ECO`` names the change, as it does from release 1.4 on.
+The partitions are not touched, and their GDS and views are those of
+release 1.3 byte for byte.
+
+The change uses 51 spares of the eight groups by the ring node: the four
+flip-flops ``spare_04_sdfhx1_1``, ``spare_02_sdfhx1_1``,
+``spare_04_sdfhx1_0`` and ``spare_02_sdfhx1_0`` hold ``ERR_STATUS[3:0]``,
+and 15 NOR2, 12 AO22, 5 NAND3, 5 NOR3, 4 AOI21, 3 INV and 3 NAND2 make
+the decode, next state and read path. Each spare's place is listed in
+``build/pnr/lzd_tile/7_eco.spares.txt`` and in run 018's record. The
+wiring that changed is given in the following table. Only the 103 nets
+whose pins changed were routed again, and nets that only gained loads
+kept their wires.
+
+=====  ====  ===========  ==========
+Layer  Nets  Before (um)  After (um)
+=====  ====  ===========  ==========
+M1     102   0.0          0.0
+M2     102   83.8         152.9
+M3     98    304.9        480.1
+M4     68    103.8        592.2
+M5     46    458.3        685.7
+M6     9     19.2         153.7
+M7     4     39.2         81.5
+=====  ====  ===========  ==========
+
+The vias changed on V1 to V6. M8, M9, V7 and V8 are unchanged, and the
+frozen check of the tile's sign-off holds them with the base layers,
+placement, ports, pins, pin order, outline and clock tree. The worst
+changed paths in the flow's report on extracted routes have +141.6 ps of
+setup at SS (the frame register to ``read_hold``, a crossing with a
+maximum delay of 1 ns) and +31.4 ps of hold at FF (into an
+``ERR_STATUS`` flip-flop). No flip-flop left or joined a scan chain: the
+four that hold ``ERR_STATUS`` stay in chain 14 (section 8).
+
+The spares left for the next change are given in the following table, by
+region.
+
+============  =========  ============  ======
+Cell          Ring node  Slot control  Spread
+============  =========  ============  ======
+SDFHx1        12         8             20
+INVx1         13         8             20
+NAND2xp5      13         8             20
+NOR2xp33      9          12            30
+NAND3xp33     3          4             10
+NOR3xp33      3          4             10
+AOI21xp5      4          4             10
+OAI21xp5      8          4             10
+AOI22xp5      8          4             10
+AO22x1        4          8             20
+BUFx2         8          4             10
+HB1xp67       8          4             10
+============  =========  ============  ======
+
+Each lane keeps its 114 spares and the transposer its 152.

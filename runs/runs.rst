@@ -66,6 +66,10 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
                                                                                         23,372 cells, 152 spares
 017    1634304   lzd_tile        sign-off   +62.4               +8.6                0   SIGNOFF PASS, release PASS,
                                                                                         21,209 cells, 418 spares
+018    b8a7b9d   lzd_lane        sign-off   +38.4               +7.9                0   SIGNOFF PASS, release PASS
+018    b8a7b9d   lzd_transposer  sign-off   +50.4               +6.9                0   SIGNOFF PASS, release PASS
+018    b8a7b9d   lzd_tile        sign-off   +61.1               +9.5                0   SIGNOFF PASS, release PASS, metal-only change,
+                                                                                        51 spares used, 103 nets
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -75,7 +79,8 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
 ``014-area-recovery.rst``, ``015-release-candidate.rst`` and
-``016-release-1.2.rst`` and ``017-release-1.3.rst``. Trial 014a ran on
+``016-release-1.2.rst``, ``017-release-1.3.rst`` and
+``018-release-1.4.rst``. Trial 014a ran on
 uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
 routed base layouts of run 017, drawn from a working build whose base

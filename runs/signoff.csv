@@ -26,6 +26,20 @@ lzd_tile,setup_slack_ns,0.062353
 lzd_tile,synth_cells,15945
 lzd_tile,timed_endpoints,28064
 lzd_tile,wire_length_um,428793
+lzd_tile_eco,bench_sustained_bytes_per_cycle,31.148
+lzd_tile_eco,cell_area_um2,3231.61
+lzd_tile_eco,core_area_um2,140026
+lzd_tile_eco,die_area_um2,141648
+lzd_tile_eco,excepted_endpoints,356
+lzd_tile_eco,exceptions,14
+lzd_tile_eco,hold_slack_ns,0.009482
+lzd_tile_eco,max_delays_ns,1
+lzd_tile_eco,period_ns,1
+lzd_tile_eco,power_mw,147.804
+lzd_tile_eco,setup_slack_ns,0.06114
+lzd_tile_eco,synth_cells,16005
+lzd_tile_eco,timed_endpoints,28072
+lzd_tile_eco,wire_length_um,429930
 lzd_transposer,bench_sustained_bytes_per_cycle,31.148
 lzd_transposer,cell_area_um2,4664.56
 lzd_transposer,core_area_um2,9095.12
