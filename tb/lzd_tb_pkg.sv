@@ -13,12 +13,13 @@ package lzd_tb_pkg;
   localparam logic [7:0]  ADDR_ID         = 8'h00;
   localparam logic [7:0]  ADDR_SCRATCH    = 8'h01;
   localparam logic [7:0]  ADDR_CONTROL    = 8'h02;
+  localparam logic [7:0]  ADDR_ERR_STATUS = 8'h03;
   localparam logic [7:0]  ADDR_BLOCKS     = 8'h10;
   localparam logic [7:0]  ADDR_ERRORS     = 8'h14;
   localparam logic [7:0]  ADDR_STALLS     = 8'h18;
   localparam logic [7:0]  ADDR_OUT_BLOCKS = 8'h1C;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4C5A_4431;
+  localparam logic [31:0] ID_VALUE        = 32'h4C5A_4432;
   localparam logic [31:0] CONTROL_RESET   = 32'h0000_0001;
 
   localparam logic [1:0]  READ_REQUEST    = 2'd0;
@@ -37,7 +38,7 @@ package lzd_tb_pkg;
   } refusal_t;
 
   function automatic bit core_register(input logic [7:0] addr);
-    return addr == ADDR_CONTROL || (addr >= ADDR_BLOCKS && addr <= ADDR_OUT_BLOCKS);
+    return addr == ADDR_CONTROL || addr == ADDR_ERR_STATUS || (addr >= ADDR_BLOCKS && addr <= ADDR_OUT_BLOCKS);
   endfunction
 
   // ==========================================================================

@@ -1623,6 +1623,695 @@ module lzd_tile_tb;
   endtask
 
   // ==========================================================================
+  // Error status
+  // ==========================================================================
+
+  // Rounds 0 to 8 of the malformed run's packets are the malformed case,
+  // which mixes malformed and good blocks over the lanes. Round 9 is the
+  // first of ends, with one short malformed packet on every lane.
+  localparam int STATUS_ROUNDS = 9;
+  localparam int SWEEP_ROUND   = 9;
+
+  // The grid of 40 clk cycles is 8 ring cycles and 5 turns of the bank
+  // schedule, so the tile meets every trial of one phase in the same state
+  localparam int GRID_CYCLES   = 40;
+  localparam int SWEEP_PHASES  = 5;
+  localparam int SWEEP_SPAN    = 24;
+
+  function automatic logic [3:0] round_errors(input int round);
+    logic [3:0] bits;
+    logic [4:0] tuser;
+
+    for (int n = 0; n < LANES; n++) begin
+      tuser   = sink.block_tuser(round * LANES + n);
+      bits[n] = tuser[2];
+    end
+    return bits;
+  endfunction
+
+  // Sends one round of packets again on every lane
+  task automatic replay_round(input int round);
+    restart_lanes(round);
+    sink.restart(round * LANES * BLOCK_BEATS);
+    start_lanes(round + 1, 0);
+  endtask
+
+  task automatic expect_status(input logic [3:0] bits, input string what);
+    ring.expect_read(ADDR_ERR_STATUS, 32'(bits), {"ERR_STATUS ", what});
+  endtask
+
+  task automatic read_errors(output logic [31:0] errs [LANES]);
+    for (int n = 0; n < LANES; n++) begin
+      ring.read(ADDR_ERRORS + 8'(n), errs[n]);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access rules with bits set
+  // --------------------------------------------------------------------------
+
+  task automatic status_rules();
+    logic [3:0] bits;
+
+    expect_status(4'hF, "after malformed blocks on every lane");
+    ring.write(ADDR_ERR_STATUS, 32'h0);
+    expect_status(4'hF, "after a write of 0");
+    ring.write(ADDR_ERR_STATUS, 32'hFFFF_FFF0);
+    expect_status(4'hF, "after a write of bits 31:4");
+    ring.write(ADDR_CONTROL, 32'h3);
+    expect_status(4'hF, "after a counter clear");
+    ring.write(ADDR_CONTROL, 32'h2);
+    expect_status(4'hF, "after a counter clear with counting off");
+    ring.write(ADDR_CONTROL, 32'h1);
+    expect_counters(0, 0, "after the counter clears");
+
+    bits = 4'hF;
+    for (int n = 0; n < LANES; n++) begin
+      ring.write(ADDR_ERR_STATUS, ((n % 2 == 1) ? 32'hFFFF_FFF0 : 32'h0) | (32'h1 << n));
+      bits[n] = 1'b0;
+      expect_status(bits, $sformatf("after a write of 1 to bit %0d", n));
+    end
+    ring.write(ADDR_ERR_STATUS, 32'hF);
+    expect_status(4'h0, "after a write of 1 to cleared bits");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Set, hold and clear over rounds of packets
+  // --------------------------------------------------------------------------
+
+  // Before each round some bits are cleared and counting is switched. Every
+  // bit is set once with counting off, held through good blocks of its
+  // lane, and left clear by a good block after a clear.
+  task automatic status_rounds();
+    logic [31:0] clears [STATUS_ROUNDS];
+    bit          enables [STATUS_ROUNDS];
+    logic [3:0]  bits;
+    logic [3:0]  events;
+    logic [31:0] errs [LANES];
+    int          counted [LANES];
+
+    clears  = '{32'h0, 32'hD, 32'hFFFF_FFF2, 32'hF, 32'h0, 32'h9, 32'h2, 32'h1, 32'hFFFF_FFFF};
+    enables = '{1, 0, 0, 1, 1, 0, 1, 1, 1};
+
+    bits = 4'h0;
+    for (int n = 0; n < LANES; n++) begin
+      counted[n] = 0;
+    end
+    for (int round = 0; round < STATUS_ROUNDS; round++) begin
+      ring.write(ADDR_CONTROL, 32'(enables[round]));
+      ring.write(ADDR_ERR_STATUS, clears[round]);
+      bits &= ~clears[round][3:0];
+      expect_status(bits, $sformatf("after the clear before round %0d", round));
+
+      replay_round(round);
+      wait_output((round + 1) * LANES * BLOCK_BEATS);
+      events = round_errors(round);
+      bits  |= events;
+      for (int n = 0; n < LANES; n++) begin
+        if (enables[round] && events[n]) begin
+          counted[n]++;
+        end
+      end
+      expect_status(bits, $sformatf("after round %0d, malformed lanes %04b, count enable %0d",
+                                    round, events, enables[round]));
+    end
+
+    read_errors(errs);
+    for (int n = 0; n < LANES; n++) begin
+      if (errs[n] !== 32'(counted[n])) begin
+        fail($sformatf("ERRORS_%0d reads %0d after the rounds, want %0d counted with counting on",
+                       n, errs[n], counted[n]));
+      end
+    end
+    ring.write(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Race of a clear and a set
+  // --------------------------------------------------------------------------
+
+  // Lets the last sweep round's blocks leave before the round is sent again
+  task automatic sweep_drain();
+    if (sink.pointer > SWEEP_ROUND * LANES * BLOCK_BEATS) begin
+      wait_output((SWEEP_ROUND + 1) * LANES * BLOCK_BEATS);
+    end
+  endtask
+
+  // One trial: the sweep round starts PHASE cycles after a grid cycle, and a
+  // write is taken at ring edge OFFSET after that cycle. ERR_STATUS and
+  // ERRORS_N are read once the round's blocks have left.
+  task automatic sweep_trial(input logic [7:0] addr, input logic [31:0] data, input int phase,
+                             input int offset, output logic [3:0] bits, output logic [31:0] errs [LANES]);
+    logic [31:0] value;
+    longint      start;
+
+    sweep_drain();
+    do begin
+      @(negedge clk);
+    end while (cycle % GRID_CYCLES != 0);
+    start = ring.cycle;
+    fork
+      begin
+        repeat (phase) @(negedge clk);
+        replay_round(SWEEP_ROUND);
+      end
+      begin
+        while (ring.cycle < start + longint'(offset) - 2) begin
+          @(negedge ring_clk);
+        end
+        ring.write(addr, data);
+        if (ring.accept_cycle != start + longint'(offset)) begin
+          fail($sformatf("sweep write taken at ring edge %0d, want %0d", ring.accept_cycle - start, offset));
+        end
+      end
+    join
+
+    // Lane 3's block leaves last, so every event is past once it starts.
+    // The next trial waits for the rest of it.
+    wait_output((SWEEP_ROUND * LANES + 3) * BLOCK_BEATS + 1);
+    ring.read(ADDR_ERR_STATUS, value);
+    if (value[31:4] !== 28'h0) begin
+      fail($sformatf("ERR_STATUS reads 0x%08h", value));
+    end
+    bits = value[3:0];
+    read_errors(errs);
+  endtask
+
+  // Polls ERR_STATUS through one sweep round from ring edge DELAY after the
+  // grid cycle. Narrows each lane's event to the ring edges between the
+  // last poll that saw its bit clear and the first that saw it set.
+  task automatic sweep_poll(input int delay, inout int cleared_at [LANES], inout int set_at [LANES]);
+    logic [31:0] value;
+    logic [3:0]  seen;
+    longint      start;
+    int          latency;
+    int          polls;
+    int          offset;
+
+    ring.write(ADDR_ERR_STATUS, 32'hF);
+    sweep_drain();
+    do begin
+      @(negedge clk);
+    end while (cycle % GRID_CYCLES != 0);
+    start = ring.cycle;
+    seen  = 4'h0;
+    polls = 0;
+    replay_round(SWEEP_ROUND);
+    while (ring.cycle < start + longint'(delay)) begin
+      @(negedge ring_clk);
+    end
+
+    // Each poll is taken 2 ring cycles after the response before it left
+    do begin
+      ring.read(ADDR_ERR_STATUS, value);
+      offset = int'(ring.accept_cycle - start);
+      if (polls == 0) begin
+        latency = int'(ring.latency);
+      end else if (int'(ring.latency) != latency) begin
+        fail($sformatf("ERR_STATUS poll %0d took %0d ring cycles, the first %0d", polls, ring.latency, latency));
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (value[n]) begin
+          if (set_at[n] < 0 || offset < set_at[n]) begin
+            set_at[n] = offset;
+          end
+        end else if (seen[n]) begin
+          fail($sformatf("ERR_STATUS bit %0d cleared itself at poll %0d", n, polls));
+        end else if (offset > cleared_at[n]) begin
+          cleared_at[n] = offset;
+        end
+      end
+      seen |= value[3:0];
+      polls++;
+    end while (seen != 4'hF && polls < 200);
+    $display("NOTE  %0d ERR_STATUS polls from ring edge %0d, %0d ring cycles each", polls, delay, latency);
+  endtask
+
+  // Two poll series half a poll apart bound the sweep
+  task automatic sweep_calibrate(output int first, output int last);
+    int cleared_at [LANES];
+    int set_at [LANES];
+
+    for (int n = 0; n < LANES; n++) begin
+      cleared_at[n] = -1;
+      set_at[n]     = -1;
+    end
+    sweep_poll(0, cleared_at, set_at);
+    sweep_poll(4, cleared_at, set_at);
+
+    first = 1 << 30;
+    last  = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (cleared_at[n] < 0 || set_at[n] < 0 || set_at[n] <= cleared_at[n]) begin
+        fail($sformatf("ERR_STATUS bit %0d was not seen clear and then set while polled", n));
+        first = 0;
+        last  = 0;
+        return;
+      end
+      first = (cleared_at[n] < first) ? cleared_at[n] : first;
+      last  = (set_at[n] > last) ? set_at[n] : last;
+      $display("NOTE  lane %0d error event between polls taken at ring edges %0d and %0d", n, cleared_at[n],
+               set_at[n]);
+    end
+
+    // One ring cycle more covers the later events of the later phases
+    last++;
+    if (last - first + 1 > SWEEP_SPAN) begin
+      fail($sformatf("error events spread over ring edges %0d to %0d", first, last));
+      last = first + SWEEP_SPAN - 1;
+    end
+    $display("NOTE  sweep over ring edges %0d to %0d", first, last);
+  endtask
+
+  // A clear and a CONTROL write of 0x0 taken at the same ring edge are
+  // served at the same core edge, so the pair gives the order of that edge
+  // and the event. A bit left set with its event counted is a race at one
+  // edge, which only one ring edge of a phase can meet.
+  task automatic status_sweep();
+    int          first;
+    int          last;
+    int          span;
+    int          bit_set [LANES][SWEEP_PHASES][SWEEP_SPAN];
+    int          counted [LANES][SWEEP_PHASES][SWEEP_SPAN];
+    int          scanned [SWEEP_PHASES];
+    int          boundary [LANES];
+    int          same_edge [LANES];
+    int          trials;
+    bit          wanted [SWEEP_SPAN];
+    logic [3:0]  bits;
+    logic [31:0] errs [LANES];
+    logic [31:0] errs_before [LANES];
+
+    sink.ready_mode = 0;
+    trials = 0;
+    sweep_calibrate(first, last);
+    span = last - first + 1;
+    for (int n = 0; n < LANES; n++) begin
+      same_edge[n] = 0;
+      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+        for (int index = 0; index < SWEEP_SPAN; index++) begin
+          bit_set[n][phase][index] = -1;
+          counted[n][phase][index] = -1;
+        end
+      end
+    end
+    read_errors(errs_before);
+
+    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      logic [3:0] cleared;
+
+      // ERR_STATUS clears at rising offsets, with counting on throughout,
+      // until every bit has once been left clear
+      cleared        = 4'h0;
+      scanned[phase] = 0;
+      for (int index = 0; index < span && cleared != 4'hF; index++) begin
+        ring.write(ADDR_ERR_STATUS, 32'hF);
+        sweep_trial(ADDR_ERR_STATUS, 32'hF, phase, first + index, bits, errs);
+        trials++;
+        scanned[phase]++;
+        cleared |= ~bits;
+        for (int n = 0; n < LANES; n++) begin
+          bit_set[n][phase][index] = int'(bits[n]);
+          if (errs[n] != errs_before[n] + 1) begin
+            fail($sformatf("ERRORS_%0d rose by %0d in a sweep round with counting on", n,
+                           errs[n] - errs_before[n]));
+          end
+        end
+        errs_before = errs;
+      end
+
+      // CONTROL writes at each lane's last set outcome and the write after
+      for (int index = 0; index < SWEEP_SPAN; index++) begin
+        wanted[index] = 0;
+      end
+      for (int n = 0; n < LANES; n++) begin
+        boundary[n] = -1;
+        for (int index = 0; index < scanned[phase]; index++) begin
+          if (bit_set[n][phase][index] == 1) begin
+            boundary[n] = index;
+          end
+        end
+        if (boundary[n] >= 0) begin
+          wanted[boundary[n]] = 1;
+        end
+        if (boundary[n] + 1 < scanned[phase]) begin
+          wanted[boundary[n] + 1] = 1;
+        end
+      end
+      for (int index = 0; index < scanned[phase]; index++) begin
+        if (!wanted[index]) begin
+          continue;
+        end
+        ring.write(ADDR_ERR_STATUS, 32'hF);
+        sweep_trial(ADDR_CONTROL, 32'h0, phase, first + index, bits, errs);
+        ring.write(ADDR_CONTROL, 32'h1);
+        trials++;
+        for (int n = 0; n < LANES; n++) begin
+          if (!bits[n]) begin
+            fail($sformatf("ERR_STATUS bit %0d not set by a malformed block that met a CONTROL write of 0x0 at ring edge %0d",
+                           n, first + index));
+          end
+          if (errs[n] != errs_before[n] && errs[n] != errs_before[n] + 1) begin
+            fail($sformatf("ERRORS_%0d rose by %0d in a sweep round", n, errs[n] - errs_before[n]));
+          end
+          counted[n][phase][index] = int'(errs[n] != errs_before[n]);
+        end
+        errs_before = errs;
+      end
+
+      // Counter clears at the same offsets leave every bit set
+      if (phase == 0) begin
+        for (int index = 0; index < scanned[phase]; index++) begin
+          if (!wanted[index]) begin
+            continue;
+          end
+          ring.write(ADDR_ERR_STATUS, 32'hF);
+          sweep_trial(ADDR_CONTROL, 32'h3, phase, first + index, bits, errs);
+          trials++;
+          if (bits != 4'hF) begin
+            fail($sformatf("ERR_STATUS reads %04b after a counter clear at ring edge %0d of a malformed round",
+                           bits, first + index));
+          end
+          for (int n = 0; n < LANES; n++) begin
+            if (errs[n] > 1) begin
+              fail($sformatf("ERRORS_%0d reads %0d after a counter clear and one malformed block", n, errs[n]));
+            end
+          end
+          errs_before = errs;
+        end
+      end
+    end
+
+    // Scoreboard
+    for (int n = 0; n < LANES; n++) begin
+      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+        int    phase_same;
+        int    last_counted;
+        bit    any_set;
+        bit    any_cleared;
+        string outcomes;
+
+        phase_same   = 0;
+        last_counted = -1;
+        any_set      = 0;
+        any_cleared  = 0;
+        outcomes     = "";
+        for (int index = 0; index < scanned[phase]; index++) begin
+          int    set_now;
+          int    counted_now;
+          string mark;
+
+          set_now     = bit_set[n][phase][index];
+          counted_now = counted[n][phase][index];
+          any_set     |= set_now == 1;
+          any_cleared |= set_now == 0;
+
+          // S set or c cleared, then + counted, - not counted or . no CONTROL write
+          mark = (set_now == 1) ? "S" : "c";
+          if (counted_now == 1) begin
+            mark = {mark, "+"};
+          end else if (counted_now == 0) begin
+            mark = {mark, "-"};
+          end else begin
+            mark = {mark, "."};
+          end
+          outcomes = {outcomes, mark, " "};
+          if (index > 0 && set_now == 1 && bit_set[n][phase][index - 1] == 0) begin
+            fail($sformatf("lane %0d phase %0d: ERR_STATUS set again after a clear at ring edge %0d",
+                           n, phase, first + index));
+          end
+          if (counted_now >= 0) begin
+            if (last_counted == 1 && counted_now == 0) begin
+              fail($sformatf("lane %0d phase %0d: event not counted after a CONTROL write at ring edge %0d, but counted after an earlier one",
+                             n, phase, first + index));
+            end
+            last_counted = counted_now;
+            if (set_now == 0 && counted_now == 0) begin
+              fail($sformatf("lane %0d phase %0d: a clear at ring edge %0d lost an event that came after it",
+                             n, phase, first + index));
+            end
+            if (set_now == 1 && counted_now == 1) begin
+              phase_same++;
+            end
+          end
+        end
+        if (!any_set || !any_cleared) begin
+          fail($sformatf("lane %0d phase %0d: the sweep gave only one outcome (%s)", n, phase, outcomes));
+        end
+        if (phase_same > 1) begin
+          fail($sformatf("lane %0d phase %0d: %0d writes met the event at its own edge", n, phase, phase_same));
+        end
+        same_edge[n] += phase_same;
+        $display("NOTE  lane %0d phase %0d from ring edge %0d: %s", n, phase, first, outcomes);
+      end
+      if (same_edge[n] == 0) begin
+        fail($sformatf("lane %0d: no clear met the error event at its own edge with the bit left set", n));
+      end
+    end
+    $display("NOTE  error status sweep: %0d trials, same-edge races met %0d %0d %0d %0d", trials,
+             same_edge[0], same_edge[1], same_edge[2], same_edge[3]);
+  endtask
+
+  task automatic test_error_status();
+    status_rules();
+    status_rounds();
+    status_sweep();
+
+    // The rest of ends, counted from a clear
+    ring.write(ADDR_CONTROL, 32'h3);
+    ring.write(ADDR_ERR_STATUS, 32'hF);
+    restart_lanes(SWEEP_ROUND + 1);
+    sink.restart((SWEEP_ROUND + 1) * LANES * BLOCK_BEATS);
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    wait_cycles(200);
+    expect_counters((SWEEP_ROUND + 1) * LANES, sink.blocks(), "after the error status checks");
+    expect_status(4'hF, "after the rest of ends");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset
+  // --------------------------------------------------------------------------
+
+  // One ERR_STATUS read taken at a chosen ring edge around the fall of a
+  // core reset, with every bit set before it
+  task automatic status_window(input int ring_edge, input int packet);
+    localparam int STATUS_WINDOW_CYCLES = 200;
+
+    logic [31:0] value;
+    record_t     entry;
+    realtime     taken_time;
+    realtime     fall_time;
+    real         taken;
+    bit          was_refused;
+    string       what;
+
+    what = $sformatf("ERR_STATUS read at ring edge %0d of a %0d-cycle core reset", ring_edge, STATUS_WINDOW_CYCLES);
+    @(negedge ring_clk);
+    fork
+      begin
+        repeat (ring_edge + 2) @(negedge ring_clk);
+        ring.queue(frame(READ_REQUEST, 4'd0, ADDR_ERR_STATUS, 32'h0));
+        ring.wait_taken();
+        taken_time = ring.accept_time;
+        ring.finish_access(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, value, entry, MAY_REFUSE);
+        was_refused = ring.refused;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        @(negedge clk);
+        rst_n     = 1'b0;
+        fall_time = $realtime;
+        core_reset_hold(STATUS_WINDOW_CYCLES, packet);
+      end
+    join
+
+    taken = (taken_time - fall_time) / ring_period_ns;
+    if (taken <= real'(ring_edge - 1) || taken >= real'(ring_edge)) begin
+      fail($sformatf("%s: taken %0.2f ring cycles from the fall", what, taken));
+    end
+    if (was_refused && taken <= -2.0) begin
+      fail($sformatf("%s: refused, but taken %0.2f ring cycles before the fall", what, -taken));
+    end
+    if (!was_refused && taken >= 7.0) begin
+      fail($sformatf("%s: served, but taken %0.2f ring cycles after the fall", what, taken));
+    end
+    if (!was_refused && value !== 32'hF) begin
+      fail($sformatf("%s: served with 0x%08h, the value before the reset is 0x0000000f", what, value));
+    end
+    if (was_refused) begin
+      $display("NOTE  %s: refused", what);
+    end else begin
+      $display("NOTE  %s: served", what);
+    end
+
+    repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+    if (!ring.quiet()) begin
+      fail($sformatf("%s: stray frames on ring_out after the reset", what));
+      ring.flush();
+    end
+    expect_status(4'h0, $sformatf("after the reset of the %s", what));
+  endtask
+
+  // Polls ERR_STATUS until every lane has set its bit
+  task automatic wait_status(input logic [3:0] bits, input string what);
+    logic [31:0] value;
+    int          polls;
+
+    polls = 0;
+    do begin
+      ring.read(ADDR_ERR_STATUS, value);
+      polls++;
+    end while (value[3:0] != bits && polls < 400);
+    if (value !== 32'(bits)) begin
+      fail($sformatf("ERR_STATUS %s reads 0x%08h, want 0x%08h", what, value, 32'(bits)));
+    end
+  endtask
+
+  task automatic reset_core_status();
+    localparam int STATUS_RESET_CYCLES = 1200;
+
+    logic [31:0] value;
+    longint      id_latency;
+    longint      normal_pair;
+    longint      normal_pass;
+    longint      pair;
+    longint      pass;
+    int          first;
+    int          packet;
+    bit          answered;
+
+    // Every lane's first packet of ends is malformed
+    first = lane_packet_count;
+    load_case("ends");
+    start_lanes(first + 1, 0);
+    wait_output((first + 1) * LANES * BLOCK_BEATS);
+    wait_cycles(100);
+    expect_status(4'hF, "after a malformed block on every lane");
+    ring.read(ADDR_ID, value);
+    id_latency = ring.latency;
+    access_then_pass(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, MUST_SERVE, value, normal_pair, normal_pass);
+    if (value !== 32'hF) begin
+      fail($sformatf("ERR_STATUS read before a core reset gives 0x%08h, want 0x0000000f", value));
+    end
+
+    // Refused at once during a long reset, with the frame behind passing
+    answered = 0;
+    fork
+      core_reset(STATUS_RESET_CYCLES, first + 1);
+      begin
+        repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+        ring.expect_read(ADDR_ERR_STATUS, 32'h0, "ERR_STATUS during a core reset", MUST_REFUSE);
+        if (ring.latency > id_latency) begin
+          fail($sformatf("refused ERR_STATUS read took %0d ring cycles, an ID read %0d", ring.latency, id_latency));
+        end
+        ring.write(ADDR_ERR_STATUS, 32'h0000_000F, MUST_REFUSE);
+        if (ring.latency > id_latency) begin
+          fail($sformatf("refused ERR_STATUS write took %0d ring cycles, an ID read %0d", ring.latency, id_latency));
+        end
+        access_then_pass(WRITE_REQUEST, ADDR_ERR_STATUS, 32'hFFFF_FFFF, MUST_REFUSE, value, pair, pass);
+        if (pair > normal_pair || pass > normal_pass) begin
+          fail($sformatf("refused ERR_STATUS write and a passed frame took %0d ring cycles (%0d passing), want at most %0d (%0d)",
+                         pair, pass, normal_pair, normal_pass));
+        end
+        access_then_pass(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, MUST_REFUSE, value, pair, pass);
+        if (pair > normal_pair || pass > normal_pass) begin
+          fail($sformatf("refused ERR_STATUS read and a passed frame took %0d ring cycles (%0d passing), want at most %0d (%0d)",
+                         pair, pass, normal_pair, normal_pass));
+        end
+        answered = rst_n === 1'b0;
+      end
+      begin
+        logic [31:0] first_value;
+        record_t     entry;
+
+        // A read presented in the first ring cycle after the release
+        @(posedge rst_n);
+        ring.queue(frame(READ_REQUEST, 4'd0, ADDR_ERR_STATUS, 32'h0));
+        ring.wait_taken();
+        ring.finish_access(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, first_value, entry, MAY_REFUSE);
+        if (!ring.refused && first_value !== 32'h0) begin
+          fail($sformatf("ERR_STATUS read as a core reset ends gives 0x%08h, want 0", first_value));
+        end
+      end
+    join
+    if (!answered) begin
+      fail("the ERR_STATUS accesses during the core reset did not finish before it ended");
+    end
+    repeat (CORE_VIEW_CYCLES) @(negedge ring_clk);
+    expect_status(4'h0, "after a core reset with refused writes");
+
+    // Nothing of the refused writes acts once the bits are set again
+    start_lanes(first + 2, 0);
+    wait_output((first + 2) * LANES * BLOCK_BEATS);
+    wait_cycles(100);
+    expect_status(4'hF, "set again after a core reset with refused writes");
+
+    // Reads around the fall of a reset, each after a malformed round
+    packet = first + 2;
+    for (int ring_edge = -2; ring_edge <= 8; ring_edge++) begin
+      status_window(ring_edge, packet);
+      start_lanes(packet + 1, 0);
+      wait_status(4'hF, $sformatf("after the malformed round following the reset at ring edge %0d", ring_edge));
+      packet++;
+    end
+
+    // The last round is well formed
+    core_reset(CORE_RESET_CYCLES, lane_packet_count - 1);
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_status(4'h0, "after the last round");
+    expect_counters(count_from_block, sink.blocks(), "after the ERR_STATUS resets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring access rules
+  // --------------------------------------------------------------------------
+
+  // The random case has no malformed block, so no write may set a bit
+  task automatic ring_status();
+    logic [31:0] value;
+    logic [31:0] patterns [5];
+    longint      core_latency;
+    longint      status_latency;
+    longint      id_latency;
+
+    patterns = '{32'hFFFF_FFFF, 32'hFFFF_FFF0, 32'h0000_000F, 32'hA5A5_A5A5, 32'h0000_0000};
+
+    expect_status(4'h0, "with no malformed block");
+    foreach (patterns[i]) begin
+      ring.write(ADDR_ERR_STATUS, patterns[i]);
+      expect_status(4'h0, $sformatf("after a write of 0x%08h", patterns[i]));
+    end
+
+    // ERR_STATUS of other nodes
+    for (int hops = 1; hops < 16; hops++) begin
+      ring.pass(frame(WRITE_REQUEST, 4'(hops), ADDR_ERR_STATUS, 32'h0000_000F));
+      ring.pass(frame(READ_REQUEST, 4'(hops), ADDR_ERR_STATUS, 32'h0));
+    end
+
+    // Served through the crossing as every core register, not at once
+    ring.read(ADDR_BLOCKS, value);
+    core_latency = ring.latency;
+    ring.read(ADDR_ERR_STATUS, value);
+    status_latency = ring.latency;
+    ring.read(ADDR_ID, value);
+    id_latency = ring.latency;
+    if (status_latency != core_latency || status_latency <= id_latency) begin
+      fail($sformatf("ERR_STATUS read took %0d ring cycles, BLOCKS_0 %0d and ID %0d", status_latency, core_latency,
+                     id_latency));
+    end
+
+    // CONTROL and ERR_STATUS leave each other alone
+    ring.write(ADDR_CONTROL, 32'h3);
+    expect_status(4'h0, "after a counter clear");
+    ring.write(ADDR_ERR_STATUS, 32'h3);
+    ring.expect_read(ADDR_CONTROL, 32'h1, "CONTROL after an ERR_STATUS write");
+    ring.expect_read(ADDR_ID, 32'h4C5A_4432, "ID of revision 2");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1660,14 +2349,23 @@ module lzd_tile_tb;
     case (test)
       "workload":     test_workload();
       "sizes":        run_stream("sizes", 30, 1, 10);
-      "malformed":    run_stream("malformed", 0, 1, 25, "ends");
+      "malformed": begin
+        run_stream("malformed", 0, 1, 25, "ends");
+        test_error_status();
+      end
       "replicate":    run_stream("replicate", 40, 0, 0);
       "random":       run_stream("random", 15, 1, 30);
       "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        reset_core_status();
+      end
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
-      "ring":         test_ring();
+      "ring": begin
+        test_ring();
+        ring_status();
+      end
       "order":        test_order();
       "sideband":     test_sideband();
       default:        fail($sformatf("unknown test '%s'", test));

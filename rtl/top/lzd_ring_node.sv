@@ -27,12 +27,13 @@ module lzd_ring_node (
   localparam logic [7:0]  ADDR_ID          = 8'h00;
   localparam logic [7:0]  ADDR_SCRATCH     = 8'h01;
   localparam logic [7:0]  ADDR_CONTROL     = 8'h02;
+  localparam logic [7:0]  ADDR_ERR_STATUS  = 8'h03;
   localparam logic [7:0]  ADDR_BLOCKS      = 8'h10;
   localparam logic [7:0]  ADDR_OUT_BLOCKS  = 8'h1C;
 
   localparam logic [3:0]  STATUS_REFUSED   = 4'd1;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4C5A_4431;
+  localparam logic [31:0] ID_VALUE         = 32'h4C5A_4432;
   localparam int          COUNTERS         = 13;
 
   // --------------------------------------------------------------------------
@@ -74,7 +75,8 @@ module lzd_ring_node (
   assign in_data    = ring_in_data[31:0];
   assign in_request = ~in_kind[1];
   assign in_local   = in_request & (in_hops == 4'd0);
-  assign in_core    = in_local & ((in_addr == ADDR_CONTROL) | ((in_addr >= ADDR_BLOCKS) & (in_addr <= ADDR_OUT_BLOCKS)));
+  assign in_core    = in_local & ((in_addr == ADDR_CONTROL) | (in_addr == ADDR_ERR_STATUS) |
+                                 ((in_addr >= ADDR_BLOCKS) & (in_addr <= ADDR_OUT_BLOCKS)));
   assign in_refused = in_core & core_reset_seen;
   assign accept     = ring_in_ready & ring_in_valid;
 
@@ -207,6 +209,8 @@ module lzd_ring_node (
   logic                    clear_write;
   logic                    count_enable;
   logic [31:0]             core_read;
+  logic [3:0]              error_clear;
+  logic [3:0]              err_status;
   logic [COUNTERS-1:0]     events;
   logic [COUNTERS-1:0][31:0] counters;
 
@@ -249,6 +253,9 @@ module lzd_ring_node (
     if (core_addr == ADDR_CONTROL) begin
       core_read[0] = count_enable;
     end
+    if (core_addr == ADDR_ERR_STATUS) begin
+      core_read[3:0] = err_status;
+    end
     for (int index = 0; index < COUNTERS; index++) begin
       if (core_addr == ADDR_BLOCKS + 8'(index)) begin
         core_read = counters[index];
@@ -265,6 +272,19 @@ module lzd_ring_node (
       count_enable <= 1'b1;
     end else if (access && core_write && core_addr == ADDR_CONTROL) begin
       count_enable <= core_control[0];
+    end
+  end
+
+  // Error status. A bit is set by the event that its error counter counts,
+  // whether counting is enabled or not, and a set wins over a clear at the
+  // same edge.
+  assign error_clear = (access & core_write & (core_addr == ADDR_ERR_STATUS)) ? frame[3:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      err_status <= 4'd0;
+    end else begin
+      err_status <= events[7:4] | (err_status & ~error_clear);
     end
   end
 
