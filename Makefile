@@ -46,8 +46,9 @@ FORCE:
 
 # With TILE_ECO set, the tile is finished by that change in eco/ on its
 # routed base, in metal alone, and judged by its own configuration. The
-# base is built as before.
-TILE_ECO    ?= err_status
+# base is built as before. No change is selected on the base of release
+# 1.5.
+TILE_ECO    ?=
 TILE_STAGE  := $(if $(TILE_ECO),7_eco,6_final)
 TILE_CONFIG := $(if $(TILE_ECO),lzd_tile_eco,lzd_tile)
 final_stage  = $(if $(filter lzd_tile,$(1)),$(TILE_STAGE),6_final)

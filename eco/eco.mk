@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco.mk: metal-only change of the tile on the base of release 1.3
+# eco.mk: metal-only change of the tile on its routed base
 # ----------------------------------------------------------------------------
 
 # TILE_ECO names the change in eco/ that the tile's release carries, or is
 # empty. The frozen sources stay as they are and build the base; the
-# change's patch is applied to a copy, which synthesis and sign-off read,
-# and its script rewires spares on the tile's routed base.
+# change's patch (eco/NAME.patch) is applied to a copy, which synthesis and
+# sign-off read, and its script (eco/NAME.tcl) rewires spares on the
+# tile's routed base.
 ECO_DIR     ?= build/eco
 ECO_SOURCE  := $(ECO_DIR)/src
 ECO_SYNTH   := $(ECO_DIR)/synth
@@ -18,6 +19,8 @@ ECO_FILES   := $(shell git ls-files 2>/dev/null)
 ECO_LAYERS  := M1,M2,M3,M4,M5,M6,M7
 
 .PHONY: eco-source eco-synth eco-lzd_tile
+
+ifneq ($(TILE_ECO),)
 
 eco-source: $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH)/lzd_tile/lzd_tile.v
@@ -46,7 +49,7 @@ $(ECO_SYNTH)/lzd_tile/lzd_tile.v: $(ECO_DIR)/design.json FORCE
 # Change on the routed base
 # ============================================================================
 
-# The stage starts only from the base of release 1.3, which every level's
+# The stage starts only from the released base, which every level's
 # fingerprint must show
 $(eval $(call flow_stage_stamp,lzd_tile,7_eco,eco/$(TILE_ECO).tcl flow/report.tcl flow/routing.tcl,$(ECO_RESULTS)/6_final.odb))
 
@@ -61,3 +64,5 @@ $(addprefix $(ECO_RESULTS)/7_eco.,odb def v spef) &: $(call flow_stamp,lzd_tile,
 	  --allowed $(ECO_LAYERS) | tee $(ECO_RESULTS)/7_eco.layers.txt
 
 $(eval $(call flow_gds,lzd_tile,7_eco))
+
+endif

@@ -184,11 +184,11 @@ ir-sum:
 # Base layers
 # ============================================================================
 
-# Every level's cells, places, orientations and fill as released in 1.3,
+# Every level's cells, places, orientations and fill as released,
 # and each partition's GDS and views byte for byte, since a metal-only
 # change must start from that base. make base-record writes the records
 # once, at the release.
-BASE_TITLE    := base layers of release 1.3
+BASE_TITLE    := base layers of release 1.5
 base_record   = signoff/base/$(1).base.txt
 base_files_of = $(if $(filter $(CHECKS_PARTITIONS),$(1)),$(addprefix $(CHECKS_LAYOUTS)/$(1)/,\
                   6_final.gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib)))

@@ -70,7 +70,8 @@ reason = "read data held in the core domain from the acknowledge until the reque
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.frame"]
-to     = ["u_ring_node.count_enable", "u_ring_node.g_counter[*].clear", "u_ring_node.read_hold"]
+to     = ["u_ring_node.count_enable", "u_ring_node.err_status", "u_ring_node.g_counter[*].clear",
+          "u_ring_node.read_hold"]
 reason = "address, kind and write data held in the ring domain while the request is up, used once the synchronized request is seen"
 
 [[crossing]]

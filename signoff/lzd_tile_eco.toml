@@ -70,9 +70,9 @@ reason = "read data held in the core domain from the acknowledge until the reque
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.frame"]
-to     = ["u_ring_node.count_enable", "u_ring_node.g_counter[*].clear", "u_ring_node.read_hold",
-          "spare_02_sdfhx1_0", "spare_02_sdfhx1_1", "spare_04_sdfhx1_0", "spare_04_sdfhx1_1"]
-reason = "address, kind and write data held in the ring domain while the request is up, used once the synchronized request is seen; the ERR_STATUS bits are the spare flip-flops that the change took"
+to     = ["u_ring_node.count_enable", "u_ring_node.err_status", "u_ring_node.g_counter[*].clear",
+          "u_ring_node.read_hold"]
+reason = "address, kind and write data held in the ring domain while the request is up, used once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,12 +86,12 @@ to     = ["u_ring_node.frame"]
 reason = "refusal of a core access held in the core domain from the acknowledge until the request falls, taken with the read data once the synchronized acknowledge is seen"
 
 
-# The change is made in metal alone on the routed base of release 1.3
+# A change is made in metal alone on the routed base of the release
 [frozen]
 start  = "build/pnr/lzd_tile/6_final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spare cells are rewired on the base layers of release 1.3, and only the nets whose pins changed are routed again"
+reason = "a metal-only change: spare cells are rewired on the base layers of the release, and only the nets whose pins changed are routed again"
 
 [[rebuilt]]
 committed = "views/lzd_tile.lef"
