@@ -776,7 +776,6 @@ kept their wires.
 =====  ====  ===========  ==========
 Layer  Nets  Before (um)  After (um)
 =====  ====  ===========  ==========
-M1     102   0.0          0.0
 M2     102   83.8         152.9
 M3     98    304.9        480.1
 M4     68    103.8        592.2
@@ -785,8 +784,12 @@ M6     9     19.2         153.7
 M7     4     39.2         81.5
 =====  ====  ===========  ==========
 
-The vias changed on V1 to V6. M8, M9, V7 and V8 are unchanged, and the
-frozen check of the tile's sign-off holds them with the base layers,
+The vias changed on V1 to V6. No M1 shape changed. The router drew no
+M1 wire and reached every pin by a V1 via that lands inside the cell's M1
+pin, and the flattened M1 layers of the two GDS files are the same. The
+masks of release 1.4 that differ from release 1.3 are therefore M2 to M7
+and V1 to V6. M8, M9, V7 and V8 are unchanged, and the frozen check of
+the tile's sign-off holds them with the base layers,
 placement, ports, pins, pin order, outline and clock tree. The worst
 changed paths in the flow's report on extracted routes have +141.6 ps of
 setup at SS (the frame register to ``read_hold``, a crossing with a

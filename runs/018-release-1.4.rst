@@ -94,7 +94,6 @@ following table.
 =====  ====  ===============  ===============
 Layer  Nets  Before (um)      After (um)
 =====  ====  ===============  ===============
-M1     102   0.0              0.0
 M2     102   83.8             152.9
 M3     98    304.9            480.1
 M4     68    103.8            592.2
@@ -103,17 +102,42 @@ M6     9     19.2             153.7
 M7     4     39.2             81.5
 =====  ====  ===============  ===============
 
-The vias changed on V1 to V6 (301, 225, 164, 125, 17 and 9). M8, M9, V7
-and V8 are unchanged, and the frozen check holds them. Three ways to keep
-M6 and M7 out were tried on the working build and not taken. A top
-routing layer of M5 for the router routed anew all 4,432 nets that had
-wire above it. A global-route layer range of M2 to M5 before the
+Three ways to keep M6 and M7 out were tried on the working build and not
+taken. A top routing layer of M5 for the router routed anew all 4,432 nets
+that had wire above it. A global-route layer range of M2 to M5 before the
 incremental route left 9 nets on M6 and 4 on M7, the figure above: the
-four error events' nets, which run 40 to 80 um from the event registers
-to the ring node, and address bit 44's net, already on M7. The router's
-own option to route the changed nets first and without timing put 29
-nets on M6. Holding every other net as special wiring in a scratch
-session from the DEF, and splicing the result back, was not tried.
+four error events' nets, which run 40 to 80 um from the event registers to
+the ring node, and address bit 44's net, already on M7. The router's own
+option to route the changed nets first and without timing put 29 nets on
+M6. Holding every other net as special wiring in a scratch session from
+the DEF, and splicing the result back, was not tried.
+
+No M1 shape changed. The router drew no wire or patch on M1 and reached
+every pin by a V1 via from M2, whose M1 landing lies inside the cell's M1
+pin, so the flattened M1 layers of the two GDS files are the same (an
+empty XOR). The first count of ``eco/wire_layers.py`` had listed M1 with
+102 nets and no length, since it filed each via under the layer of its
+route statement, and those vias stand in the DEF as statements on M1.
+Commit 604128a counts vias on their cut layers. The vias that changed are
+given in the following table, which counts cuts placed and removed, the
+same in the DEF and in the GDS.
+
+=====  ====  ======  =======
+Layer  Nets  Placed  Removed
+=====  ====  ======  =======
+V1     102   182     135
+V2     98    245     90
+V3     67    182     18
+V4     46    127     2
+V5     9     17      0
+V6     4     9       0
+=====  ====  ======  =======
+
+On V1, 125 spare inputs had the tie's via removed and a new one placed
+elsewhere on the pin, 50 more kept their via on the net that replaced the
+tie, and the 47 spare gates' outputs gained one. The other 10 moved along
+their pins (three tie cells, a flip-flop's QN and six pins of the base's
+logic). M8, M9, V7 and V8 are unchanged, and the frozen check holds them.
 
 3. Verdicts
 -----------
@@ -238,3 +262,7 @@ The lanes keep all 114 spares each and the transposer all 152.
   Nine faults planted by hand in the new logic each failed a run of the
   patched bench (tb/README.rst of the patched copy, section 9).
 - M6 and M7 changed (section 2).
+- The M1 and via figures of section 2 come from the DEF and GDS files of
+  run 018, compared after the run with the corrected count and a
+  layer-by-layer XOR of the flattened GDS. The run was not repeated, so its
+  ``build/pnr/lzd_tile/7_eco.layers.txt`` still holds the first count.
