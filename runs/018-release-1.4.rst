@@ -85,8 +85,9 @@ the tile's timing views were written again from it (commit b8a7b9d).
 2. Routing
 ----------
 
-Only nets whose pins changed were routed again: 103 nets, of which 51 are
-new, and nets that only gained loads kept their wires, to which the
+Only nets whose pins changed were routed again: 103 nets in the frozen
+check's count and 102 in the change's own summary, of which 47 are new
+(the outputs of the 47 rewired gates), and nets that only gained loads kept their wires, to which the
 router added branches. The wiring changed by layer, from
 ``eco/wire_layers.py`` on the base and the changed DEF, is given in the
 following table.
