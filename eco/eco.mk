@@ -14,8 +14,8 @@ ECO_PATCH    = eco/$(TILE_ECO).patch
 ECO_RESULTS := $(FLOW_ROOT)/lzd_tile
 ECO_FILES   := $(shell git ls-files 2>/dev/null)
 
-# Metal and cut layers that a change may alter, none below the pins' vias; the others are held by the
-# frozen check of sign-off as well
+# Metal and cut layers that a change may alter, from the vias onto the
+# cells' M1 pins up; the others are held by the frozen check of sign-off
 ECO_LAYERS  := M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
 
 .PHONY: eco-source eco-synth eco-lzd_tile
