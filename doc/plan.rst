@@ -672,6 +672,32 @@ equivalence run in CI drops the spare cells from the placed netlist and
 bypasses each spare flip-flop in its chain, since those flip-flops have
 no partner in the synthesized netlist.
 
+5.6 Metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+A late change of function is made on the tile's routed base by rewiring
+its spares, with no cell added, removed, moved or resized. Every signal
+pin of the spare cells is on M1, and the router draws no M1 wire but
+reaches each pin by a V1 via that lands inside it. Connecting a net to a
+spare pin therefore takes a V1 via and M2 metal, and removing a tie takes
+away its V1 via or cuts its M2 or M3. M2 runs along the rows and M3
+across them, so any net that leaves its row needs V2 and M3 as well, and
+the least set of masks for a change is V1, M2, V2 and M3. Higher layers
+change only where a net is long enough for the router to take them. In
+release 1.4, nets of 40 to 80 um reached M7, so that change took V1 to V6
+and M2 to M7, and no M1 or V0 shape changed.
+
+A change named NAME is added as three files: ``eco/NAME.patch`` for the
+RTL and testbench, applied by make to a copy of the sources, which
+synthesis, equivalence and sign-off read, ``eco/NAME.tcl``, the script
+that rewires the spares on ``build/pnr/lzd_tile/6_final.odb`` and writes
+the ``7_eco`` stage, and the change's own targets in
+``signoff/lzd_tile_eco.toml``, whose ``[frozen]`` table holds the base.
+``make TILE_ECO=NAME signoff`` then builds the base, checks it against the
+fingerprints in ``signoff/base/`` and applies the change. The change stage
+fails on any wire or via outside M2 to M7 and V1 to V6. Release 1.5
+selects no change.
+
 6. Power grid
 -------------
 
