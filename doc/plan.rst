@@ -680,9 +680,11 @@ its spares, with no cell added, removed, moved or resized. Every signal
 pin of the spare cells is on M1, and the router draws no M1 wire but
 reaches each pin by a V1 via that lands inside it. Connecting a net to a
 spare pin therefore takes a V1 via and M2 metal, and removing a tie takes
-away its V1 via or cuts its M2 or M3. M2 runs along the rows and M3
-across them, so any net that leaves its row needs V2 and M3 as well, and
-the least set of masks for a change is V1, M2, V2 and M3. Higher layers
+away its V1 via or cuts its M2 or M3. The least set of masks is
+therefore V1 and M2, for a change whose nets stay within their rows. M2
+runs along the rows and M3 across them, so a net that leaves its row
+needs V2 and M3 as well, and in practice a change takes V1 to V2 and M2
+to M3 at the least. Higher layers
 change only where a net is long enough for the router to take them. In
 release 1.4, nets of 40 to 80 um reached M7, so that change took V1 to V6
 and M2 to M7, and no M1 or V0 shape changed.
