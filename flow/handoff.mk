@@ -29,7 +29,7 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/$(HANDOFF_LEVEL).gds $(HANDOFF_DIR)/$(HANDOFF_L
 
 .PHONY: handoff handoff-views
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) handoff-figures
 	cat $(HANDOFF_WORK)/lef_check.txt $(HANDOFF_WORK)/netlist_check.txt \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_check_$(corner).txt) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -152,6 +152,67 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# ============================================================================
+# Figures of the integration notes
+# ============================================================================
+
+# Every figure that the integration notes give of the views is measured on
+# the hand-off and written to HANDOFF_FIGURES, whose tables the notes copy.
+# Each file names the run (HANDOFF_RUN), the commit and every file that it
+# read. The clock sessions time the hand-off netlist, parasitics and SDC
+# alone. The flat sessions time the hand-off across both levels by its own
+# SDC, which must read there without a warning.
+HANDOFF_FIGURES      := $(HANDOFF_DIR)/figures
+HANDOFF_RUN          ?=
+HANDOFF_FLAT_CORNERS := SS FF
+HANDOFF_CLOCK_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).tsv)
+HANDOFF_FLAT_REPORTS := $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_WORK)/flat_func_$(corner).txt)
+HANDOFF_VIEW_FIGURES := $(addprefix $(HANDOFF_FIGURES)/,clocks.txt ports.txt constraints.txt models.txt)
+FIGURES              = python3 scripts/handoff_figures.py
+
+define handoff_clocks
+$(call handoff_stamp,clocks_$(1)): FORCE | $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v \
+    $(HANDOFF_DIR)/spef/$(HANDOFF_LEVEL)_$(1).spef $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(1).func.sdc
+	$$(call stamp,flow/handoff_clocks.tcl $$(call flow_kit_of,$(HANDOFF_LEVEL)) $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v \
+	  $(HANDOFF_DIR)/spef/$(HANDOFF_LEVEL)_$(1).spef $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(1).func.sdc,FLOW_THREADS,TIMER)
+
+$(HANDOFF_WORK)/clocks_$(1).tsv: $(call handoff_stamp,clocks_$(1))
+	$(handoff_env) FLOW_CORNER=$(1) HANDOFF_CLOCKS=$$(abspath $$@) $(TIMER) flow/handoff_clocks.tcl \
+	  > $(HANDOFF_WORK)/clocks_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/clocks_$(1).log; exit 1; }
+
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_clocks,$(corner))))
+
+# The hand-off netlist is the tile's final netlist with the partitions'
+# modules, so the flat sessions read those files by level
+handoff_flat_netlists = $(foreach level,$(FLOW_LEVELS),$(level) $(call flow_results,$(level))/$(call final_stage,$(level)).v)
+handoff_flat_spefs    = $(foreach level,$(FLOW_LEVELS),$(level) $(1) $(HANDOFF_DIR)/spef/$(level)_$(1).spef)
+
+define handoff_flat
+$(call handoff_stamp,flat_func_$(1)): FORCE | $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v $(HANDOFF_SPEFS) \
+    $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(1).func.sdc
+	$$(call stamp,scripts/flat_timing.tcl flow/kit.tcl $$(FLOW_KIT) $(HANDOFF_DIR)/$(HANDOFF_LEVEL).v \
+	  $(filter %.spef,$(call handoff_flat_spefs,$(1))) $(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(1).func.sdc,,PNR)
+
+$(HANDOFF_WORK)/flat_func_$(1).txt: $(call handoff_stamp,flat_func_$(1))
+	rm -f $$@
+	FLOW_THREADS=4 FLOW_BLOCKS= CHECKS_TOP=$(HANDOFF_LEVEL) CHECKS_MODE=func CHECKS_CORNER=$(1) \
+	  CHECKS_NETLISTS="$(handoff_flat_netlists)" CHECKS_SPEFS="$(call handoff_flat_spefs,$(1))" \
+	  CHECKS_SDC=$(HANDOFF_DIR)/sdc/$(HANDOFF_LEVEL)_$(1).func.sdc CHECKS_CLOCKS=propagated CHECKS_REPORT=$$@ \
+	  $(PNR) scripts/flat_timing.tcl > $(HANDOFF_WORK)/flat_func_$(1).log 2>&1 || true
+	test -s $$@ || { tail -20 $(HANDOFF_WORK)/flat_func_$(1).log; exit 1; }
+
+endef
+
+$(foreach corner,$(HANDOFF_FLAT_CORNERS),$(eval $(call handoff_flat,$(corner))))
+
+.PHONY: handoff-figures
+
+handoff-figures: $(HANDOFF_FILES) $(HANDOFF_CLOCK_TABLES) $(HANDOFF_FLAT_REPORTS)
+	$(FIGURES) views --handoff $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --views $(HANDOFF_VIEWS) \
+	  --run "$(HANDOFF_RUN)" --out $(HANDOFF_FIGURES)
 
 # ============================================================================
 # Model margin tables

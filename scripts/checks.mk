@@ -206,3 +206,16 @@ base-record:
 	mkdir -p signoff/base
 	$(foreach level,$(CHECKS_LEVELS),$(call base_check,$(level),$(CHECKS_LAYOUTS)/$(level)/6_final.def) \
 	  --write $(call base_record,$(level)) --title "$(level): $(BASE_TITLE)" &&) true
+
+# ============================================================================
+# Hand-off figures of sign-off
+# ============================================================================
+
+# The clock check, interface slacks and reference registers of the tile's
+# own sign-off run, for the integration notes. It reads the run's report
+# and timing tables, so it follows the whole sign-off.
+.PHONY: signoff-figures
+
+signoff-figures:
+	$(FIGURES) signoff --signoff $(SIGNOFF_ROOT)/$(call signoff_run,$(CHECKS_TOP)) \
+	  --run "$(HANDOFF_RUN)" --out $(HANDOFF_FIGURES)/signoff.txt
