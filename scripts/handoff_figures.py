@@ -298,10 +298,10 @@ def views(args):
     text += wrap("Input capacitance of the signal ports in the SS model, least and greatest "
                  "of each interface, in fF.")
     rows = []
-    for name in INTERFACES:
+    for name in INTERFACES + ("all inputs",):
         values = sorted((number(pin["capacitance"], port), port) for port, pin in models["SS"].items()
                         if pin["direction"] == "input" and port not in CLOCKS
-                        and interface(port, "input") == name)
+                        and name in (interface(port, "input"), "all inputs"))
         if values:
             rows.append([name, f"{values[0][0]:.2f} ({values[0][1]})", f"{values[-1][0]:.2f} ({values[-1][1]})"])
     text += rst_table(["Ports", "Least (fF)", "Greatest (fF)"], rows)
@@ -325,8 +325,7 @@ def views(args):
 
     # Constraints
     text = []
-    text += wrap("Reference register of the port delays in each hand-off SDC, by its clock pin, "
-                 "with its clock arrival in the model session of the corner, early and late, in ps.")
+    text += wrap("Reference register of the port delays of each clock in each hand-off SDC.")
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -336,11 +335,12 @@ def views(args):
     text.append("")
     rows = [[f"``{clock}``"] + [f"{ps(latency[corner][clock][0])} to {ps(latency[corner][clock][1])}"
                                 for corner in CORNERS] for clock in CLOCKS]
+    text += wrap("Clock arrival at the reference register of each model session, early and late, "
+                 "in ps, and that register.")
     text += rst_table(["Clock"] + [f"{corner} (ps)" for corner in CORNERS], rows)
     text.append("")
     rows = [[f"``{clock}``"] + [f"``{register(latency[corner][clock][2])}``" for corner in CORNERS]
             for clock in CLOCKS]
-    text += wrap("Reference register of the model session of each corner.")
     text += rst_table(["Clock"] + list(CORNERS), rows)
     text.append("")
     text += wrap("The SDC check of each mode and corner, endpoints compared and worst slack by the "
