@@ -84,7 +84,7 @@ place: $(addprefix place-,$(LEVELS))
 # them.
 SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
                   check-targets check-bumps ir-sum ir-feed ir-feed-sum check-reset-x check-base \
-                  $(addprefix check-scan-,$(LEVELS))
+                  $(addprefix check-scan-,$(LEVELS)) signoff-figures
 
 .PHONY: signoff
 signoff: all handoff
