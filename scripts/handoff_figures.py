@@ -42,7 +42,9 @@ class Inputs:
             raise FigureError(f"cannot read {path}: {error.strerror}")
         if not data.strip():
             raise FigureError(f"{path} is empty")
-        self.read.append((hashlib.sha256(data).hexdigest()[:16], path))
+        entry = (hashlib.sha256(data).hexdigest()[:16], path)
+        if entry not in self.read:
+            self.read.append(entry)
         return data.decode()
 
     def lines(self, path):
@@ -388,6 +390,17 @@ def views(args):
                     raise FigureError(f"{path} has no {delay} figure for {group}")
     text += [line for line in margins.tables(groups, args.run or "none")
              if not line.startswith("..")]
+    text.append("")
+    rows = []
+    for corner in CORNERS:
+        lines = inputs.lines(f"{work}/model_check_groups_{corner}.tsv")[1:]
+        entries = [line.split("\t") for line in lines]
+        for column, label in ((3, "without the credit"), (5, "with the credit")):
+            value, port, group, delay = max((number(entry[column], corner), entry[column + 1], entry[0],
+                                             entry[1]) for entry in entries)
+            rows.append([corner, label, ps(value), port, group, "setup" if delay == "max" else "hold"])
+    text += wrap("Port that sets the largest amount below the tile at each corner, in ps.")
+    text += rst_table(["Corner", "Slack of the tile", "Below (ps)", "Port", "Group", "Check"], rows)
     text.append("")
     outputs = sorted((port for port, pin in models["SS"].items()
                       if port.startswith("scan_out") and pin["arcs"]),
