@@ -47,6 +47,17 @@ class Inputs:
             self.read.append(entry)
         return data.decode()
 
+    # Views that the timing sessions read, named by their hash alone
+    def digest(self, path):
+        digest = hashlib.sha256()
+        try:
+            with open(path, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 22), b""):
+                    digest.update(block)
+        except OSError as error:
+            raise FigureError(f"cannot read {path}: {error.strerror}")
+        self.read.append((digest.hexdigest()[:16], path))
+
     def lines(self, path):
         return self.text(path).strip().split("\n")
 
@@ -269,6 +280,11 @@ def views(args):
     files = {}
 
     # Clock insertion and clock pins
+    inputs.digest(f"{args.handoff}/{level}.v")
+    inputs.digest(f"{args.handoff}/{level}.lef")
+    for level_name in ("lzd_lane", "lzd_transposer", level):
+        for corner in CORNERS:
+            inputs.digest(f"{args.handoff}/spef/{level_name}_{corner}.spef")
     clocks = {corner: read_clocks(inputs, f"{work}/clocks_{corner}.tsv") for corner in CORNERS}
     models = {corner: liberty_pins(inputs.text(f"{args.handoff}/{level}_{corner}.lib"),
                                    f"{args.handoff}/{level}_{corner}.lib") for corner in CORNERS}
