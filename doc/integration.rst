@@ -227,43 +227,61 @@ Clock         Functional mode      Shift mode         Contents
 ``ring_clk`` has no phase relation to ``clk``. Requests and acknowledges
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
-Their insertion delays from the clock ports to the top's registers in run
-016, as the flow's final report gives them, are listed in the following
-table. Each register's delay is taken midway between its early and late
-arrival, and the table gives the least, the mean and the greatest.
+
+Every figure of this section and of section 6 is measured on the views
+that are handed off. ``make handoff`` writes the figures of the views into
+``build/handoff/figures/`` (``clocks.txt``, ``ports.txt``,
+``constraints.txt`` and ``models.txt``, by ``scripts/handoff_figures.py``),
+and the own checks of ``make signoff`` add those of the tile's sign-off run
+(``signoff.txt``, by ``make signoff-figures``). Each file names its run
+(``HANDOFF_RUN``), the commit and every file that it read, and the tables
+here are copied from it. The figures given are those of release 1.4, run
+018, on the views of commit b8a7b9d, and they will be replaced by those of
+the closing run of release 1.5.
+
+The insertion delays from the clock ports to the top's registers in run
+018 are listed in the following table. They are timed on the hand-off
+netlist, its SPEF and the functional hand-off SDC of each corner
+(``flow/handoff_clocks.tcl``, ``clocks.txt``). Each register's delay is
+taken midway between its early and late arrival, and the table gives the
+least, the mean and the greatest over 4,637 registers of ``clk`` and 92 of
+``ring_clk``.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       401.2, 412.9, 428.9     297.5, 304.7, 314.3     238.0, 243.6, 251.2
-``ring_clk``  126.4, 130.4, 133.6     92.4, 94.4, 96.7        72.3, 74.5, 77.2
+``clk``       453.5, 476.2, 494.3     336.2, 353.9, 370.4     270.1, 285.2, 301.0
+``ring_clk``  131.4, 133.0, 135.1     94.7, 95.9, 97.6        73.9, 75.8, 77.7
 ============  ======================  ======================  ======================
 
-The mean ``clk`` delay at SS was 633.4 ps in run 013. It fell by 221 ps
-with the rebuilt clock gates and trees of ``runs/014-area-recovery.rst``,
-so a chip that balanced its clock against release 1.1 must balance it
-again.
+The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1) and
+412.9 ps in run 016 (release 1.2). It fell by 221 ps with the rebuilt clock
+gates and trees of ``runs/014-area-recovery.rst`` and rose by 63 ps in
+release 1.3, whose placements and clock trees changed with the spare cells
+(the flow's final report of run 017 gives a mean of 476.1 ps). The change
+of release 1.4 left the trees as they were. A chip that balanced its clock
+against release 1.1 or 1.2 must therefore balance it again.
 
-The clock check of the tile's sign-off in run 016 gives the figures of the
-following table for the functional mode. The mean arrival is taken over the
-top's register clock pins, each midway between its early and late arrival.
-The port offset is the largest distance of a port register's clock from
-that mean, which sign-off holds to 50 ps for ``clk`` and 250 ps for
-``ring_clk``.
+The clock check of the tile's sign-off in run 018 gives the figures of the
+following table for the functional mode (``signoff.txt``). The mean
+arrival is taken over the top's register clock pins, each midway between
+its early and late arrival. The port offset is the largest distance of a
+port register's clock from that mean at any corner, which sign-off holds
+to 50 ps for ``clk`` and 250 ps for ``ring_clk``.
 
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       415.8           307.4           246.3           8.2 ps
-``ring_clk``  130.2           94.3            74.4            2.9 ps
+``clk``       480.7           357.8           288.8           5.4 ps
+``ring_clk``  132.6           95.7            75.7            2.1 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 28.7 ps and a worst slew of 34.6 ps
-at TT over the 4,685 register clock pins, against its limit of 60 ps.
+The same check reads a clock skew of 43.3 ps and a worst slew of 34.2 ps
+at TT over the 4,729 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 016 the ``clk`` pin presents 7.59 fF and the
-``ring_clk`` pin 4.51 fF.
+pins. In the SS model of run 018 the ``clk`` pin presents 5.11 fF and the
+``ring_clk`` pin 4.40 fF (``clocks.txt`` gives every corner).
 
 5. Resets
 ---------
@@ -335,32 +353,33 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 016 the
-inputs present only 0.60 fF (``ring_in_data``) to 0.95 fF (lane 3's
-inputs).
+port has one buffer beside its pin, so in the SS model of run 018 the
+inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.88 fF
+(lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
-The worst slack at each interface in run 016 is given in the following
+The worst slack at each interface in run 018 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
-time every path of every port. Sign-off reports the worst path at each
-endpoint, so its figure for an input interface can hide a port path behind
-a worse path from a register at the same endpoint. The two analyses pick
-different reference registers (for ``clk`` at SS, sign-off's is clocked at
-415.8 ps midway, the models' at 361.1 ps early and 419.1 ps late), which
-moves the output slacks most.
+time every path of every port (``ports.txt``, from ``make handoff``).
+Sign-off reports the worst path at each endpoint (``signoff.txt``, from
+``make signoff-figures``), so its figure for an input interface can hide a
+port path behind a worse path from a register at the same endpoint. The
+two analyses pick different reference registers (for ``clk`` at SS,
+sign-off's is clocked at 480.7 ps midway, the models' at 427.8 ps early
+and 492.5 ps late), which moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +68.5 ps    +57.3 ps    +15.7 ps    +17.9 ps
-``inN_tready``                 +275.2 ps   +313.5 ps   +59.6 ps    +86.2 ps
-output stream                  +112.7 ps   +150.2 ps   +57.7 ps    +84.0 ps
-``out_tready``                 +73.1 ps    +63.3 ps    +11.6 ps    +13.2 ps
-ring inputs                    +2093.8 ps  +2091.4 ps  +5.0 ps     +10.0 ps
-ring outputs                   +2453.2 ps  +2469.3 ps  +50.1 ps    +55.1 ps
-``scan_in``                    +150.4 ps   +134.6 ps   +14.8 ps    +15.4 ps
-``scan_out`` 0 to 11           +87.3 ps    +128.9 ps   +115.0 ps   +134.6 ps
+lane inputs                    +77.1 ps    +63.5 ps    +30.1 ps    +30.7 ps
+``inN_tready``                 +293.3 ps   +350.4 ps   +47.8 ps    +69.5 ps
+output stream                  +126.7 ps   +177.2 ps   +48.9 ps    +73.2 ps
+``out_tready``                 +74.5 ps    +61.1 ps    +21.1 ps    +20.6 ps
+ring inputs                    +1804.7 ps  +1817.7 ps  +8.7 ps     +10.8 ps
+ring outputs                   +2485.2 ps  +2507.5 ps  +48.9 ps    +54.1 ps
+``scan_in``                    +161.0 ps   +144.1 ps   +15.1 ps    +14.7 ps
+``scan_out`` 0 to 11           +26.5 ps    +77.3 ps    +89.3 ps    +110.3 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -380,23 +399,26 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 016 name are given in the following table.
+files of run 018 name are given in the following table
+(``constraints.txt``). A spare flip-flop can be the reference, since the
+spares are clocked and scanned.
 
-=====  ======  =============================================  ===================================================
-Mode   Corner  ``clk``                                        ``ring_clk``
-=====  ======  =============================================  ===================================================
-func   SS      ``g_pair[5].u_pair.bank_data[6]$_DFFE_PP_``    ``u_ring_node.frame[16]$_DFFE_PP_``
-func   TT      ``g_pair[2].u_pair.pair_data[36]$_DFFE_PP_``   ``u_ring_node.frame[33]$_DFFE_PP_``
-func   FF      ``g_pair[15].u_pair.bank_data[61]$_DFFE_PP_``  ``u_ring_node.frame[33]$_DFFE_PP_``
-shift  SS      ``u_phase.pair_owner[41]$_DFF_P_``             ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-shift  TT      ``u_write_net.edge_data[211]$_DFFE_PP_``       ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-shift  FF      ``u_write_net.edge_data[130]$_DFFE_PP_``       ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-=====  ======  =============================================  ===================================================
+=====  ======  ==========================================  =============================================
+Mode   Corner  ``clk``                                     ``ring_clk``
+=====  ======  ==========================================  =============================================
+func   SS      ``u_ring_node.counters[380]$_DFFE_PP_``     ``u_ring_node.frame[13]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[33]$_DFFE_PP_``        ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
+func   FF      ``u_ring_node.counters[89]$_DFFE_PP_``      ``u_ring_node.scratch[30]$_DFFE_PP_``
+shift  SS      ``g_pair[3].u_pair.bank_write[1]$_DFF_P_``  ``u_ring_node.waiting$_DFF_P_``
+shift  TT      ``spare_09_sdfhx1_0``                       ``u_ring_node.frame[43]$_DFFE_PP_``
+shift  FF      ``u_phase.pair_owner[14]$_DFF_P_``          ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
+=====  ======  ==========================================  =============================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 016 (for ``clk`` at SS in both modes,
-``u_read_net.rd_data[493]$_DFFE_PP_``). The hand-off files follow
-the SPEF that is handed off with them.
+other registers in run 018 (for ``clk`` at SS in both modes,
+``g_pair[8].u_pair.pair_data[11]$_DFFE_PP_``, as ``signoff.txt`` lists
+for every mode and corner). The hand-off files follow the SPEF that is
+handed off with them.
 
 ``make handoff`` checks every file. The tile is timed at the file's corner
 twice, each time in a session of its own in the timing engine that
@@ -408,28 +430,30 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 016 are given in the
-following table. No endpoint differed.
+``.tsv`` beside it. The figures of the hand-off of run 018 are given in the
+following table (``constraints.txt``). No endpoint differed.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      27,952     +57.158         +31.308
-func   TT      27,952     +188.015        +18.954
-func   FF      27,952     +257.721        +9.776
-shift  SS      5,422      +645.732        +41.180
-shift  TT      5,422      +762.031        +23.038
-shift  FF      5,422      +824.460        +13.047
+func   SS      28,062     +64.490         +33.832
+func   TT      28,062     +178.463        +21.478
+func   FF      28,062     +240.082        +10.122
+shift  SS      5,512      +644.845        +41.278
+shift  TT      5,512      +763.623        +23.029
+shift  FF      5,512      +826.411        +13.006
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +57.3 ps at SS, hold +10.0 ps at FF).
+of sign-off's own extraction (setup +61.1 ps at SS, hold +9.5 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
-clocks, library cells and clock pins of the top's own registers. Such an
-analysis of run 016's hand-off in the functional mode
-(``scripts/flat_timing.tcl`` with the hand-off SDC of each corner) gave
-+25.9 ps of setup slack at SS and +4.3 ps of hold slack at FF.
+clocks, library cells and clock pins of the top's own registers. ``make
+handoff`` runs such an analysis of the hand-off in the functional mode at
+SS and FF (``scripts/flat_timing.tcl`` with the hand-off SDC of the
+corner, reports ``work/flat_func_CORNER.txt``). In run 018 it gave
++26.4 ps of setup slack at SS and +8.3 ps of hold slack at FF
+(``constraints.txt``).
 
 6.2 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -437,13 +461,14 @@ analysis of run 016's hand-off in the functional mode
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 016 is given in the following table, early and late.
+sessions of run 018 is given in the following table, early and late
+(``constraints.txt``, which also names the registers).
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       361.1 to 419.1          270.8 to 311.5          217.7 to 251.3
-``ring_clk``  105.1 to 123.3          78.1 to 91.0            62.7 to 72.7
+``clk``       427.8 to 492.5          319.3 to 368.6          259.2 to 297.7
+``ring_clk``  109.1 to 129.5          81.9 to 93.1            64.8 to 75.1
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -451,18 +476,19 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 016 no model slack is more than 0.3 ps above
-the tile's, and none is more than 2.6 ps below it at SS, 1.4 ps at TT or
-1.0 ps at FF. The credit itself, up to 20.6 ps at SS, 15.4 ps at TT and
-12.3 ps at FF, is lost at the chip, so the models are pessimistic by it.
-The abstract and the tile's netlist passed their own checks against the
-routed tile in the same run.
+at most 10 ps below it. In run 018 no model slack reads above the tile's,
+and none is more than 1.7 ps below it at SS, 1.3 ps at TT or 1.0 ps at FF
+(``models.txt``). The credit itself, up to 26.2 ps at SS, 19.6 ps at TT
+and 15.5 ps at FF, is lost at the chip, so the models are pessimistic by
+it. The abstract and the tile's netlist passed their own checks against
+the routed tile in the same run.
 
 The check writes, for each interface and check, the largest amount by
 which the model reads below the tile and the port that sets it, into
 ``work/model_check_CORNER.txt`` and ``model_check_groups_CORNER.tsv``.
-``make model-margin-table MODEL_RUN=NNN`` writes the two tables below again
-from the hand-off in ``HANDOFF_DIR``.
+``models.txt`` holds the two tables below, and ``make model-margin-table
+MODEL_RUN=NNN`` writes them again here from the hand-off in
+``HANDOFF_DIR``.
 
 .. begin model margin tables
 
@@ -477,14 +503,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      016
-``inN_tready``        0.6       0.3      0.8       0.3      0.6       0.2      016
-output stream         0.6       0.7      0.6       0.5      0.5       0.4      016
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      016
-ring inputs           2.6       0.1      1.4       0.1      0.7       0.0      016
-ring outputs          0.3       1.7      0.2       1.3      0.3       1.0      016
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      016
-``scan_out`` 0 to 11  1.3       0.4      1.0       0.2      0.7       0.1      016
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
+``inN_tready``        1.2       0.5      0.9       0.3      0.4       0.1      018
+output stream         1.3       0.7      0.7       0.5      0.6       0.4      018
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
+ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
+ring outputs          0.3       1.7      0.3       1.2      0.3       1.0      018
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
+``scan_out`` 0 to 11  1.6       0.7      1.1       0.6      0.8       0.5      018
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -494,32 +520,33 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      016
-``inN_tready``        17.9      17.6     15.9      15.6     12.8      12.4     016
-output stream         21.2      21.3     8.6       8.4      7.0       6.9      016
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      016
-ring inputs           2.6       0.1      1.4       0.1      0.7       0.0      016
-ring outputs          18.3      18.2     13.0      14.2     10.3      11.0     016
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      016
-``scan_out`` 0 to 11  21.7      20.7     16.2      15.6     13.0      12.4     016
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
+``inN_tready``        27.2      26.5     20.4      19.9     15.9      15.6     018
+output stream         21.3      20.8     11.3      11.0     12.9      12.7     018
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
+ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
+ring outputs          20.6      20.4     5.8       6.1      5.1       5.9      018
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
+``scan_out`` 0 to 11  27.5      26.6     20.6      20.2     16.2      15.6     018
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 2.6 ps of the tile in run 016.
-The largest figures are at the ring ports at SS, where ``ring_in_valid``
-reads 2.6 ps slow for setup and ``ring_out_data[33]`` 1.7 ps slow for
-hold. With the credit, every port that a register of the tile launches
-(``inN_tready``, the output stream, the ring outputs and ``scan_out``)
-reads up to 21.7 ps slow at SS, 16.2 ps at TT and 13.0 ps at FF, the most
-at ``scan_out``. The chip recovers that margin by timing those ports
+Without the credit the models lie within 1.7 ps of the tile in run 018.
+The largest figure is at the ring outputs, where ``ring_out_data[33]``
+reads 1.7 ps slow for hold at SS and 1.0 ps at FF, and ``ring_in_valid``
+reads 1.3 ps slow for setup at TT. With the credit, every port that a
+register of the tile launches (``inN_tready``, the output stream, the ring
+outputs and ``scan_out``) reads up to 27.5 ps slow at SS, 20.6 ps at TT
+and 16.2 ps at FF, the most at ``scan_out``. The chip recovers that margin by timing those ports
 from the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of
 the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
-closed in that mode, so those four have no arc.
+closed in that mode, so those four have no arc in the models of run 018
+(``models.txt``).
 
 The budgets of the partitions inside the tile are given in
 doc/budgets.rst.
