@@ -214,8 +214,28 @@ base-record:
 # The clock check, interface slacks and reference registers of the tile's
 # own sign-off run, for the integration notes. It reads the run's report
 # and timing tables, so it follows the whole sign-off.
-.PHONY: signoff-figures
+.PHONY: signoff-figures budget-figures
 
-signoff-figures:
+signoff-figures: budget-figures
 	$(FIGURES) signoff --signoff $(SIGNOFF_ROOT)/$(call signoff_run,$(CHECKS_TOP)) \
 	  --run "$(HANDOFF_RUN)" --out $(HANDOFF_FIGURES)/signoff.txt
+
+# The partitions' budget tables, against the top cells at every partition
+# pin of the routed tile at FF and the flat timing of each placement, which
+# flat-timing writes before
+HANDOFF_DRIVERS := $(HANDOFF_WORK)/port_drivers.tsv
+budget_database  = $(CHECKS_LAYOUTS)/$(CHECKS_TOP)/$(call final_stage,$(CHECKS_TOP)).odb
+budget_source    = routed tile of run $(or $(HANDOFF_RUN),none) (commit $(shell git rev-parse --short HEAD), \
+                   $(budget_database) with the parasitics $(call checks_spef_of,$(CHECKS_TOP),FF)) \
+                   and its flat timing at sign-off
+
+budget-figures:
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF_FIGURES)
+	rm -f $(HANDOFF_DRIVERS)
+	$(handoff_env) CHECKS_DATABASE=$(budget_database) CHECKS_SDC=constraints/$(CHECKS_TOP).func.sdc \
+	  CHECKS_SPEF=$(call checks_spef_of,$(CHECKS_TOP),FF) CHECKS_DRIVERS=$(HANDOFF_DRIVERS) \
+	  $(PNR) scripts/port_drivers.tcl > $(HANDOFF_WORK)/port_drivers.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/port_drivers.log; exit 1; }
+	python3 scripts/budget_table.py $(foreach level,$(CHECKS_PARTITIONS),--sdc $(level)=constraints/$(level).func.sdc) \
+	  --drivers $(HANDOFF_DRIVERS) $(foreach report,$(checks_flat_reports),--flat $(report)) \
+	  --source "$(strip $(budget_source))" --rst $(HANDOFF_FIGURES)/budgets.rst
