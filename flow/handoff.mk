@@ -213,6 +213,12 @@ $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(eval $(call handoff_flat,$(corner))))
 handoff-figures: $(HANDOFF_FILES) $(HANDOFF_CLOCK_TABLES) $(HANDOFF_FLAT_REPORTS)
 	$(FIGURES) views --handoff $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) --views $(HANDOFF_VIEWS) \
 	  --run "$(HANDOFF_RUN)" --out $(HANDOFF_FIGURES)
+	printf '%s\n' '.. begin pin tables' '.. end pin tables' > $(HANDOFF_FIGURES)/pins.rst.part
+	python3 scripts/pin_table.py --def $(call handoff_results)/$(TILE_STAGE).def \
+	  --settings flow/$(HANDOFF_LEVEL).tcl --pins flow/$(HANDOFF_LEVEL).pins --section $(PIN_SECTION) \
+	  --source "the routed tile of run $(or $(HANDOFF_RUN),none) (commit $(shell git rev-parse --short HEAD))" \
+	  --rst $(HANDOFF_FIGURES)/pins.rst.part
+	mv $(HANDOFF_FIGURES)/pins.rst.part $(HANDOFF_FIGURES)/pins.rst
 
 # ============================================================================
 # Model margin tables
