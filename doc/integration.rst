@@ -231,11 +231,13 @@ cross between them through 3-flop synchronizers, so the chip can take
 Every figure of this section and of section 6 is measured on the views
 that are handed off. ``make handoff`` writes the figures of the views into
 ``build/handoff/figures/`` (``clocks.txt``, ``ports.txt``,
-``constraints.txt`` and ``models.txt``, by ``scripts/handoff_figures.py``),
-and the own checks of ``make signoff`` add those of the tile's sign-off run
-(``signoff.txt``, by ``make signoff-figures``). Each file names its run
-(``HANDOFF_RUN``), the commit and every file that it read, and the tables
-here are copied from it. The figures given are those of release 1.4, run
+``constraints.txt`` and ``models.txt``, by ``scripts/handoff_figures.py``,
+and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
+signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
+partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
+signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
+commit, the text files also every file that they read, and the tables
+here are copied from them. The figures given are those of release 1.4, run
 018, on the views of commit b8a7b9d, and they will be replaced by those of
 the closing run of release 1.5.
 
