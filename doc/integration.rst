@@ -236,8 +236,8 @@ and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
 signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
 partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
 signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
-commit, the text files also every file that they read, and the tables
-here are copied from them. The figures given are those of release 1.4, run
+commit, each ``.txt`` file also lists the files that it read with their
+hashes, and the tables here are copied from them. The figures given are those of release 1.4, run
 018, on the views of commit b8a7b9d, and they will be replaced by those of
 the closing run of release 1.5.
 
