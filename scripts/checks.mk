@@ -7,7 +7,8 @@
 # own final netlist and parasitics) or place (placed databases, with wire
 # estimates from placement and ideal clocks). Any input can be replaced by
 # level, for example CHECKS_NETLIST_lzd_lane, CHECKS_SPEF_lzd_lane_SS,
-# CHECKS_DEF_lzd_tile or CHECKS_LEF_lzd_transposer.
+# CHECKS_DEF_lzd_tile or CHECKS_LEF_lzd_transposer, and the tile's
+# constraints by CHECKS_SDC_DIR.
 
 CHECKS_STAGE      ?= signoff
 CHECKS_DIR        ?= build/checks
@@ -20,6 +21,7 @@ CHECKS_LEVELS     := $(CHECKS_TOP) $(CHECKS_PARTITIONS)
 CHECKS_CORNERS    := SS FF
 CHECKS_MODES      := func shift
 CHECKS_WORK       := $(CHECKS_DIR)/$(CHECKS_STAGE)
+CHECKS_SDC_DIR    ?= constraints
 
 # ============================================================================
 # Inputs of each stage
@@ -69,7 +71,7 @@ CHECKS_MODE=$(1) \
 CHECKS_CORNER=$(2) \
 CHECKS_NETLISTS="$(checks_netlists)" \
 CHECKS_SPEFS="$(checks_spefs)" \
-CHECKS_SDC=constraints/$(CHECKS_TOP).$(1).sdc \
+CHECKS_SDC=$(CHECKS_SDC_DIR)/$(CHECKS_TOP).$(1).sdc \
 CHECKS_CLOCKS=$(checks_clocks) \
 CHECKS_REPORT=$(3) \
 CHECKS_BANK_PATHS=$(CHECKS_WORK)/bank_paths_$(2).tsv
@@ -102,7 +104,8 @@ $(foreach level,$(CHECKS_LEVELS),$(eval $(call checks_estimates,$(level))))
 # ============================================================================
 
 # Every mode and corner runs in a session of its own and writes its report,
-# and the target fails after all of them if any found a fault
+# and the target fails after all of them if any found a fault, such as a
+# negative slack on all paths, the tile's own or a boundary's
 flat-timing: $(if $(filter place,$(CHECKS_STAGE)),checks-estimates)
 	mkdir -p $(CHECKS_WORK)
 	status=0; \
@@ -134,7 +137,7 @@ bank-table: $(BANK_TABLE)
 
 $(CHECKS_DIR)/stamps/bank-table: FORCE $(if $(filter place,$(CHECKS_STAGE)),| checks-estimates)
 	$(call stamp,scripts/flat_timing.tcl scripts/bank_table.py flow/kit.tcl $(FLOW_KIT) \
-	  $(call sdc_inputs,constraints/$(CHECKS_TOP).func.sdc) $(LATENCY_TABLE) \
+	  $(call sdc_inputs,$(CHECKS_SDC_DIR)/$(CHECKS_TOP).func.sdc) $(LATENCY_TABLE) \
 	  $(call checks_def_of,$(CHECKS_TOP)) $(foreach level,$(CHECKS_PARTITIONS),$(call checks_lef_of,$(level))) \
 	  $(filter-out $(CHECKS_LEVELS) $(CHECKS_CORNERS),$(checks_netlists) $(checks_spefs)),CHECKS_STAGE CHECKS_CORNERS,PNR)
 

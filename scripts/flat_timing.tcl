@@ -231,11 +231,85 @@ if {[llength $unannotated]} {
 # Constraints
 # ============================================================================
 
+proc in_partition {name} {
+  foreach {instance level} $::partitions {
+    if {[string match $instance/* $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Port budgets count from the mean clock arrival at the tile's own
+# registers, as in the tile's own sign-off, where each partition is a timing
+# model without registers. Taken over every register of the flat design,
+# the mean fell on a partition's earlier flops and moved the reference
+# 13 ps early at FF, which thinned the hold of every input by as much. The
+# SDC is read without the line that sources the sign-off helper, so that
+# this procedure sets the reference.
+set references {}
+proc at_mean_arrival {clock} {
+  if {$::env(CHECKS_CLOCKS) ne "propagated"} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[in_partition [get_full_name $cell]] || [get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] \
+                       %f:%f early late] == 2} {
+      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    fault "port reference of $clock: the tile holds no register of its own on it"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked {}
+  dict for {name time} $arrivals {
+    lappend ranked [list [expr {abs($time - $mean)}] $name $time]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name time
+  lappend ::references [list $clock [dict size $arrivals] $mean $name $time]
+  return [list -clock $clock -reference_pin [get_pins $name]]
+}
+
+set sdc_copy [file rootname $report].sdc
+set source [open $::env(CHECKS_SDC)]
+set constraints [open $sdc_copy w]
+foreach line [split [read $source] "\n"] {
+  if {![regexp {^\s*source\s+\S*/signoff/sdc\.tcl} $line]} {
+    puts $constraints $line
+  }
+}
+close $source
+close $constraints
+
 if {$::env(CHECKS_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-foreach line [warnings_of [quietly [list read_sdc $::env(CHECKS_SDC)]]] {
-  lappend notes "constraints: $line"
+foreach line [warnings_of [quietly [list read_sdc $sdc_copy]]] {
+  if {[string match *ERROR* $line]} {
+    fault "constraints: $line"
+  } else {
+    lappend notes "constraints: $line"
+  }
 }
 if {$::env(CHECKS_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -299,7 +373,98 @@ foreach {instance level} $partitions {
   set pins [get_pins -quiet $instance/* -filter "is_clock == 0"]
   lappend boundary_pins {*}$pins
   foreach side {max min} {
-    dict set boundary_slack $instance $side [worst_slack $side -through $pins]
+    set slack [worst_slack $side -through $pins]
+    dict set boundary_slack $instance $side $slack
+    if {$slack ne "" && $slack < 0} {
+      fault "[expr {$side eq "max" ? "setup" : "hold"}]: worst slack across the boundary\
+             of $instance [ps $slack] ps"
+    }
+  }
+}
+
+# Paths of the tile's own scope start and end at its own registers, macros
+# and ports, and pass no pin of a partition. A path that leaves the tile's
+# cells for a partition and comes back is a boundary path, and is dropped
+# here. The listed paths are searched until one of them stays in the tile.
+set own_cells {}
+foreach cell [all_registers -cells] {
+  if {![in_partition [get_full_name $cell]]} {
+    lappend own_cells $cell
+  }
+}
+foreach cell [get_cells *] {
+  if {![dict exists $partitions [get_full_name $cell]] && [get_property $cell is_macro]} {
+    lappend own_cells $cell
+  }
+}
+set own_from [concat [all_inputs -no_clocks] $own_cells]
+set own_to   [concat [all_outputs] $own_cells]
+
+proc leaves_tile {end} {
+  foreach point [get_property $end points] {
+    if {[in_partition [get_full_name [get_property $point pin]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc own_paths {side count} {
+  set search $count
+  while {1} {
+    set ends [find_timing_paths -from $::own_from -to $::own_to -path_delay $side \
+                -group_path_count $search -endpoint_path_count $search -sort_by_slack]
+    set found {}
+    set listed {}
+    set left 0
+    foreach end $ends {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if {[leaves_tile $end]} {
+        incr left
+      } elseif {[llength $found] < $count && $endpoint ni $listed} {
+        lappend found $end
+        lappend listed $endpoint
+      }
+    }
+    if {[llength $found] >= $count || [llength $ends] < $search || !$left} {
+      return $found
+    }
+    set search [expr {$search * 4}]
+  }
+}
+
+set path_count 10
+if {[info exists ::env(CHECKS_PATH_COUNT)]} {
+  set path_count $::env(CHECKS_PATH_COUNT)
+}
+set own_slack {}
+foreach side {max min} {
+  set ends [own_paths $side $path_count]
+  dict set own_ends $side $ends
+  set worst ""
+  if {[llength $ends]} {
+    set worst [get_property [lindex $ends 0] slack]
+  }
+  dict set own_slack $side $worst
+  set name [expr {$side eq "max" ? "setup" : "hold"}]
+  if {$worst eq ""} {
+    fault "$name: the tile's own scope holds no timed path"
+  } elseif {$worst < 0} {
+    fault "$name: worst slack of the tile's own paths [ps $worst] ps"
+  }
+}
+
+# Paths that stay inside one partition, for comparison with its own run
+set inside_slack {}
+foreach {instance level} $partitions {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[string match $instance/* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  foreach side {max min} {
+    dict set inside_slack $instance $side [worst_slack $side -from $cells -to $cells]
   }
 }
 
@@ -395,6 +560,15 @@ foreach row $spef_rows {
 puts $out [format "  %-8s %s" sdc $::env(CHECKS_SDC)]
 puts $out [format "  %-8s %s" clocks $::env(CHECKS_CLOCKS)]
 puts $out ""
+if {[llength $references]} {
+  puts $out "Port reference, clock arrival at the tile's own registers midway between early and late (ps)"
+  puts $out [format "  %-10s %9s %9s %9s  %s" clock registers mean pin pin]
+  foreach row $references {
+    lassign $row clock count mean name time
+    puts $out [format "  %-10s %9d %9s %9s  %s" $clock $count [ps $mean] [ps $time] $name]
+  }
+  puts $out ""
+}
 puts $out "Parasitics"
 puts $out [format "  %-36s %d" "drivers without parasitics" [llength $unannotated]]
 puts $out [format "  %-36s %d" "tie cells left out" $tie_drivers]
@@ -402,18 +576,45 @@ puts $out [format "  %-36s %d" "outputs without load left out" $open_drivers]
 puts $out ""
 puts $out "Worst slack (ps)"
 puts $out [format "  %-24s %9s %9s" scope setup hold]
-puts $out [format "  %-24s %9s %9s" $top \
+puts $out [format "  %-24s %9s %9s" "all paths" \
   [ps [dict get $design_slack max]] [ps [dict get $design_slack min]]]
+puts $out [format "  %-24s %9s %9s" "$top own" \
+  [ps [dict get $own_slack max]] [ps [dict get $own_slack min]]]
 foreach {instance level} $partitions {
   puts $out [format "  %-24s %9s %9s" "$instance boundary" \
     [ps [dict get $boundary_slack $instance max]] [ps [dict get $boundary_slack $instance min]]]
 }
+foreach {instance level} $partitions {
+  puts $out [format "  %-24s %9s %9s" "$instance inside" \
+    [ps [dict get $inside_slack $instance max]] [ps [dict get $inside_slack $instance min]]]
+}
 puts $out ""
 
-set path_count 10
-if {[info exists ::env(CHECKS_PATH_COUNT)]} {
-  set path_count $::env(CHECKS_PATH_COUNT)
+foreach side {max min} {
+  set name [expr {$side eq "max" ? "setup" : "hold"}]
+  puts $out "Worst paths of the tile's own scope, $name"
+  puts $out [format "  %-56s %-44s %9s" Endpoint Startpoint Slack]
+  foreach end [dict get $own_ends $side] {
+    puts $out [format "  %-56s %-44s %9s" [get_full_name [get_property $end endpoint]] \
+      [get_full_name [get_property $end startpoint]] [ps [get_property $end slack]]]
+  }
+  puts $out ""
 }
+
+foreach side {max min} {
+  set ends [dict get $own_ends $side]
+  if {![llength $ends]} {
+    continue
+  }
+  set end [lindex $ends 0]
+  puts $out "Worst path of the tile's own scope, [expr {$side eq "max" ? "setup" : "hold"}]"
+  with_output_to_variable text [list report_checks -from [get_property $end startpoint] \
+    -to [get_property $end endpoint] -path_delay $side -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1]
+  puts $out [string trimright $text]
+  puts $out ""
+}
+
 foreach side {max min} {
   set name [expr {$side eq "max" ? "setup" : "hold"}]
   puts $out "Worst paths across partition boundaries, $name"
