@@ -341,3 +341,139 @@ only. The findings are given in the following table.
        first cycle after ring resets of 8 cycles, which must be served
        (passes on RTL in both simulators; fails on a copy whose view is set
        by the ring reset, ``tb/README.rst``, section 6)
+
+5. Review of revision 2
+-----------------------
+
+Revision 2 (``ERR_STATUS`` at ring address 0x03 and ``ID`` 0x4C5A4432)
+was reviewed in the same way after it was folded into the RTL of the ring
+node, by a reviewer who had no part in it. The interface sections 6 and 7,
+the reference model's ``ErrorStatus`` and ``race_outcome``, the ring node
+and the testbench's description were worked through with concrete cases,
+and the failing ones were shown in a simulation of ``lzd_ring_node`` alone
+with ``clk`` at 1 ns and ``ring_clk`` at 5 ns. S is the core edge that
+serves a write and E the core edge at which a lane's error event reaches
+the node's counters and ``ERR_STATUS``. The findings are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F13
+     - A write of 0x3 to ``CONTROL`` is served at S, and lane 0 finishes a
+       malformed block at E = S+1. Interface section 6.4 has every served
+       access take effect at S, so the event comes after the clear and
+       ``ERRORS_0`` should read 1. The node registers the clear
+       (``g_counter[*].clear``) and zeroes the counters at S+1, so
+       ``ERRORS_0`` reads 0, while an ``ERR_STATUS`` write of 1 taken at
+       the same ring edge leaves bit 0 set. With E at S-1, S, S+1 and S+2
+       the simulation gave ``ERRORS_0`` 0, 0, 0, 1 after 0x3, 1, 1, 0, 0
+       after 0x0, and bit 0 left 0, 1, 1, 1 after the ``ERR_STATUS``
+       write, so the clear of ``CONTROL[1]`` acts one edge after the
+       serving edge. The testbench's description (section 9.6) reads the
+       interface as leaving that edge open, which section 6.4 does not.
+     - low
+     - Open, a fault of the specification. Section 6.2 should state that
+       the counter clear of ``CONTROL[1]`` takes effect at the core edge
+       after the one that serves the write, so an event at the serving
+       edge is counted and then cleared and one at the next edge is not
+       counted. Section 6.4 should name that clear as the exception to its
+       rule and limit its statement that writes to ``ERR_STATUS`` and
+       ``CONTROL`` taken at one ring edge act at one core edge to
+       ``CONTROL[0]``. The RTL stays as it is, because the registered
+       clear keeps the ring-domain address off the counters' paths.
+     - none yet. Once the edge is specified, testbench ``malformed`` can
+       assert it in the ``CONTROL`` writes of 0x3 of the race sweep
+       (interface section 6.4 and ``tb/README.rst``, section 9.2): at the
+       ring edge and phase where a lane's clear of ``ERR_STATUS`` met its
+       event at S, the write of 0x3 must leave ``ERRORS_N`` at 0.
+   * - F14
+     - ``ERR_STATUS`` reads 0x3. The ring master writes 0x1 to it, and
+       the node's ring reset is asserted for 8 ``ring_clk`` cycles in the
+       ring cycle after the core half has served the write. The response never
+       comes, and ``ERR_STATUS`` then reads 0x2, so the write was made.
+       Lane 0 then finishes a malformed block, which sets bit 0 again
+       (0x3, ``ERRORS_0`` = 2). Interface section 7.1 has the master take
+       the request as lost after the ring reset, and a master that repeats
+       it clears bit 0, so the second error is gone from ``ERR_STATUS``
+       although ``ERRORS_0`` counted it. With the node's ring reset
+       asserted 0 to 8 ring cycles after the write was accepted, the write
+       was dropped and not made at 0 and 1, dropped and made at 2 to 5, and
+       answered at 6 to 8. Section 7 says only that the node drops the
+       frame it holds, not whether a core-register write in flight was
+       made, although the effect of a reset of one domain alone must be
+       specified.
+     - medium
+     - Open, a fault of the specification. The ``ring_rst_n`` row of
+       section 7 should add that a core-register access whose request has
+       reached the core half may have been made although its response is
+       dropped, and that the outcome is free. Section 7.1 should add that
+       the ring master does not repeat a lost ``ERR_STATUS`` write, and
+       that it reads the ``ERRORS_N`` of the lanes concerned to find a
+       malformed block that such a write may have cleared. The RTL stays
+       as it is.
+     - proposed: testbench ``reset_ring``, a last phase that loads
+       ``ends`` and sets every bit as ``reset_core`` does, then takes an
+       ``ERR_STATUS`` write of 0x1 with an 8-cycle ring reset falling at
+       each ring edge from its acceptance to the core latency and one
+       more, with a malformed round that sets bit 0 again before each. It
+       asserts that the write gets at most one response, that
+       ``ERR_STATUS`` then reads 0xE after a response and 0xF or 0xE
+       without one, that a dropped write reads 0xE at one offset at least
+       and 0xF at another, that the outcome changes from 0xF to 0xE
+       exactly once along the offsets, and that ``ERRORS_0`` rises by
+       exactly 1 each round.
+   * - F15
+     - A tile of release 1.5 reads ``ID`` as 0x4C5A4432, and the revision
+       table of interface section 6.2 gives revision 2 for release 1.4
+       alone, made as a metal-only change, so it names no revision for
+       release 1.5, which builds revision 2 from the ring node's RTL.
+     - low
+     - Open. The table's release column for revision 2 should read 1.4
+       and later, and the sentence before it should say that revision 2
+       was made in metal only in release 1.4 and is built from the RTL
+       from release 1.5 on.
+     - testbench ``ring``, which reads ``ID`` as 0x4C5A4432
+   * - F16
+     - ``tb/README.rst``, section 1, says that the testbench checks
+       revision 1 and that ``eco/err_status.patch`` adds the checks of
+       revision 2 to a patched copy. The testbench now checks revision 2
+       itself (``ring`` expects ``ID`` 0x4C5A4432), and the patch no
+       longer exists. The README's account of release 1.4 and section
+       12.2 of the integration notes also describe the patch as what
+       ``make`` applies, while ``TILE_ECO`` now selects no change.
+     - low
+     - Open. Section 1 of the testbench's description should say that the
+       testbench checks revision 2, with the ``ERR_STATUS`` checks of its
+       section 9. The README and the integration notes should say that
+       release 1.5 builds revision 2 from the RTL and that the metal-only
+       change belongs to release 1.4 alone.
+     - none, documents only
+
+No fault could be shown in the RTL of ``ERR_STATUS`` itself. The cases
+worked were its reads and writes through the crossing with the frame held
+in the ring domain, a clear with the event at E = S-1, S, S+1 and S+2,
+writes of 0, of bits 31:4 and of all ones, the set with counting off and
+with ``ERRORS_0`` held at saturation, and counter clears. For
+the core reset they were a read refused at once, a write refused in the
+core half, a write served just before the reset reached the core half, and
+reads in the first ring cycle after the reset and 8 cycles later. The
+ring reset alone, the reset of the four new flip-flops, their entry in the
+tile's crossing list and their scan and clock gating were also worked.
+They have a synchronous reset and no enable, so synthesis gates no clock
+to them, and the scan swap takes them as it takes every flip-flop of the
+top. In the simulation an ``ID`` read and a refused read took 1 ring
+cycle, and ``ERR_STATUS`` and ``ERRORS_0`` reads took 6, or 7 when taken
+one ring cycle after the response before them had left, as interface
+section 6.4 allows. No fault could be
+shown in the reference model either. ``ErrorStatus`` and ``race_outcome``
+give the outcomes that the RTL gave in every case run, and
+``model/check_model.py`` passes (218 checks). The model covers neither the
+counter clear of ``CONTROL[1]`` nor the ring reset, so F13 and F14 rest on
+the specification and the RTL alone.
