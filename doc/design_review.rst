@@ -477,3 +477,10 @@ give the outcomes that the RTL gave in every case run, and
 ``model/check_model.py`` passes (218 checks). The model covers neither the
 counter clear of ``CONTROL[1]`` nor the ring reset, so F13 and F14 rest on
 the specification and the RTL alone.
+
+The testbench runs ``malformed``, ``reset_core``, ``ring`` and
+``reset_ring`` pass on the RTL of revision 2 in Verilator with their
+default seeds, and none of them meets the cases of F13 and F14. The
+simulation of the node alone is not kept in the repository. Synthesis and
+layout of revision 2 were not run for this review, so the scan and clock
+gating of ``ERR_STATUS`` were judged from the RTL and the flow's scan swap.
