@@ -379,15 +379,13 @@ following table.
        serving edge. The testbench's description (section 9.6) reads the
        interface as leaving that edge open, which section 6.4 does not.
      - low
-     - Open, a fault of the specification. Section 6.2 should state that
-       the counter clear of ``CONTROL[1]`` takes effect at the core edge
-       after the one that serves the write, so an event at the serving
-       edge is counted and then cleared and one at the next edge is not
-       counted. Section 6.4 should name that clear as the exception to its
-       rule and limit its statement that writes to ``ERR_STATUS`` and
-       ``CONTROL`` taken at one ring edge act at one core edge to
-       ``CONTROL[0]``. The RTL stays as it is, because the registered
-       clear keeps the ring-domain address off the counters' paths.
+     - A fault of the specification, fixed there. Interface section 6.2
+       states that the clear of ``CONTROL[1]`` is registered and takes
+       effect at the core edge after the serving one, and section 6.4
+       names it as the one exception to the serving-edge rule, with the
+       outcome of an event at S, S+1 and S+2. The RTL stays as it is,
+       because the registered clear keeps the ring-domain address off the
+       counters' paths.
      - none yet. Once the edge is specified, testbench ``malformed`` can
        assert it in the ``CONTROL`` writes of 0x3 of the race sweep
        (interface section 6.4 and ``tb/README.rst``, section 9.2): at the
@@ -410,14 +408,13 @@ following table.
        made, although the effect of a reset of one domain alone must be
        specified.
      - medium
-     - Open, a fault of the specification. The ``ring_rst_n`` row of
-       section 7 should add that a core-register access whose request has
-       reached the core half may have been made although its response is
-       dropped, and that the outcome is free. Section 7.1 should add that
-       the ring master does not repeat a lost ``ERR_STATUS`` write, and
-       that it reads the ``ERRORS_N`` of the lanes concerned to find a
-       malformed block that such a write may have cleared. The RTL stays
-       as it is.
+     - A fault of the specification, fixed there. The ``ring_rst_n`` row
+       of interface section 7 states that a core-register access whose
+       request has reached the core half may have been made although its
+       response is dropped, and that whether it was made is free. Section
+       7.1 states that the ring master does not repeat a lost
+       ``ERR_STATUS`` write and reads ``ERRORS_N`` of the lanes concerned
+       instead. The RTL stays as it is.
      - proposed: testbench ``reset_ring``, a last phase that loads
        ``ends`` and sets every bit as ``reset_core`` does, then takes an
        ``ERR_STATUS`` write of 0x1 with an 8-cycle ring reset falling at
@@ -435,10 +432,10 @@ following table.
        alone, made as a metal-only change, so it names no revision for
        release 1.5, which builds revision 2 from the ring node's RTL.
      - low
-     - Open. The table's release column for revision 2 should read 1.4
-       and later, and the sentence before it should say that revision 2
-       was made in metal only in release 1.4 and is built from the RTL
-       from release 1.5 on.
+     - Fixed in interface section 6.2: the revision table gives releases
+       1.4 and 1.5 for revision 2, and the sentence before it says that
+       revision 2 was made in metal only in release 1.4 and is built from
+       its RTL from release 1.5 on.
      - testbench ``ring``, which reads ``ID`` as 0x4C5A4432
    * - F16
      - ``tb/README.rst``, section 1, says that the testbench checks

@@ -279,7 +279,8 @@ The registers are listed in the following table. Addresses not listed read
 as 0 and ignore writes. Counters are 32 bits, saturate at ``0xFFFF_FFFF``,
 and are cleared by a core reset and by a write of 1 to ``CONTROL[1]``. A
 clear takes effect at one core edge, and an event at that edge is not
-counted.
+counted. The clear of ``CONTROL[1]`` is registered, so it takes effect at
+the core edge after the one that serves the write (section 6.4).
 
 =========  ==============  ======  ===========  ==========================================
 Address    Name            Access  Reset        Function
@@ -381,7 +382,10 @@ the ring edge that accepted the request and on the phase between the
 clocks, apart from the cycle that a synchronizer may add (plan section
 2.4). It does not depend on the address, so a write to ``ERR_STATUS`` and
 a write to ``CONTROL`` accepted at the same ring edge take effect at the
-same core edge. The outcome of a malformed block of lane N at core edge E
+same core edge S. The one exception is the counter clear of
+``CONTROL[1]``, which takes effect at S+1: after a write of 0x3 served at
+S, an event at S or before is cleared, one at S+1 is not counted, and
+one at S+2 is counted. The outcome of a malformed block of lane N at core edge E
 and a write served at core edge S is given in the following table, for a
 write of 1 to bit N of ``ERR_STATUS`` and for a write of 0x0 to
 ``CONTROL`` while counting is enabled.
@@ -412,7 +416,9 @@ Reset           Effect
                 registers are refused (section 6.3).
 ``ring_rst_n``  the ring node drops the frame it holds, ``SCRATCH`` returns
                 to 0, and ``ring_in_ready`` and ``ring_out_valid`` are low.
-                Decoding goes on.
+                A core-register access whose request has reached the core
+                half may have been made although its response is dropped,
+                and whether it was made is free. Decoding goes on.
 ==============  ===========================================================
 
 Bank contents are not reset. ``rst_n`` must stay low for at least 8
@@ -432,7 +438,10 @@ on lane 0 at a packet boundary, and the NoC router's receiving port, which
 discards an open packet. The ring master must not send a frame to the tile
 during ``ring_rst_n``, and it treats a request whose response does not
 return as lost only after a ring reset. It repeats a refused access after
-the core reset if it still needs it.
+the core reset if it still needs it. It does not repeat a lost
+``ERR_STATUS`` write, which may have been made, since the repeat would
+clear a bit that a later malformed block set. It reads ``ERRORS_N`` of
+the lanes concerned instead.
 
 8. Partition ports
 ------------------
