@@ -264,9 +264,9 @@ def flat_worst(inputs, path, top):
         if line.strip() == "Worst slack (ps)":
             for row in lines[index + 1:index + 4]:
                 fields = row.split()
-                if len(fields) == 3 and fields[0] == top:
-                    return number(fields[1], path), number(fields[2], path)
-    raise FigureError(f"{path} has no worst slack of {top}")
+                if fields[:2] == ["all", "paths"] and len(fields) == 4:
+                    return number(fields[2], path), number(fields[3], path)
+    raise FigureError(f"{path} has no worst slack of all paths of {top}")
 
 
 def register(pin):
