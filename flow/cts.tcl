@@ -15,6 +15,7 @@ kit_read_libs $corners
 read_db $results/2_place.odb
 read_sdc $::env(FLOW_SDC)
 kit_timing_setup
+kit_power_price
 
 set block [ord::get_db_block]
 
@@ -517,7 +518,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis, and its tree still needs repair
 kit_free_scan_enable {repair_design}
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}[kit_setup_options]
 if {$placement_hold_repair} {
   kit_hold_cells 1
   repair_timing -hold -hold_margin $placement_hold_margin

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 kit_timing_setup
+kit_power_price
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set reports $results/5_eco

@@ -144,9 +144,87 @@ proc kit_free_scan_enable {body} {
   return $result
 }
 
+# The sizer of repair_timing prices a percent of period against a percent
+# of area, and power at set_opt_config -area_per_power, 0.5 by default.
+# Near its target the period's price rises to 3, and up to 81 to close a
+# near miss, so that power counts for next to nothing; an SLVT cell has the
+# area of its RVT twin, and the repair then takes SLVT for cells on paths
+# that met. In release 1.3, with the spares in the lane (its clock tree of
+# 62 cells, not 47, and 49 ps later at SS), the repair after the tree
+# started 10 ps nearer its target and the one on global routes with 18
+# failing ends, and these two repairs raised the lane's SLVT
+# share from 1.0% to 6.2%, where release 1.2's took it from 2.4% to 0.7%.
+# From the tree on, one percent of power is priced as one percent of area,
+# the price that the tool itself gives power on a power test and below the
+# 2 from which it costs period: the repair still takes SLVT where setup
+# needs it, and not for paths that met.
+proc kit_power_price {} {
+  set_opt_config -area_per_power 1
+}
+
+# Options of the setup repairs after the tree: a level that sets
+# repair_few_cells 1 has them change the cells of failing paths alone
+proc kit_setup_options {} {
+  if {[info exists ::repair_few_cells] && $::repair_few_cells} {
+    return -few_cells
+  }
+  return {}
+}
+
 proc kit_timing_setup {} {
   kit_wire_values
   kit_dont_use
 }
 
 set_thread_count $::env(FLOW_THREADS)
+
+# ============================================================================
+# Threshold shares by step
+# ============================================================================
+
+# Each step that can size, add or swap cells is followed in the log by one
+# line "vt: LEVEL after STEP: SLVT n of N (p%), LVT n, RVT n", logic cells
+# only, as the stage summaries count them (no taps, fillers or decaps), so
+# that a change of the SLVT share can be put on its step. A count that
+# fails leaves the step as it was.
+proc kit_vt_counts {} {
+  set counts {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || [string match FILLER* $master] ||
+        [string match DECAP* $master]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return $counts
+}
+
+proc kit_vt_note {step} {
+  if {[ord::get_db_block] eq "NULL"} {
+    return
+  }
+  set counts [kit_vt_counts]
+  set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  if {$cells == 0} {
+    return
+  }
+  puts [format "vt: %s after %s: SLVT %d of %d (%.2f%%), LVT %d, RVT %d" \
+    [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "-"}] $step \
+    [dict get $counts SL] $cells \
+    [expr {100.0 * [dict get $counts SL] / $cells}] [dict get $counts L] [dict get $counts R]]
+}
+
+proc kit_vt_trace {command_string code result op} {
+  catch {kit_vt_note [lrange $command_string 0 1]}
+}
+
+foreach step {global_placement detailed_placement repair_design repair_timing
+              clock_tree_synthesis repair_clock_tree global_route detailed_route
+              repair_routed_timing read_db} {
+  if {[llength [info commands $step]]} {
+    trace add execution $step leave kit_vt_trace
+  }
+}

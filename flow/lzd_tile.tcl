@@ -301,3 +301,14 @@ set hold_margin        2
 # in release 1.1, 630 served ends that met hold without them once routed.
 set placement_hold_repair 0
 set route_hold_repair     0
+
+# The setup repairs after the tree and on global routes change the cells of
+# failing paths alone. Their worst end, scan_out[8], comes from the
+# transposer's scan_out[0] (730 ps from its clock pin in its view, 546 ps
+# in release 1.2) over a kept port buffer, and stays about 20 ps short, so
+# the repair sized every cell at its price for a near miss (up to 27 % of
+# area for 1 % of period, RSZ-9940), and took SLVT on paths that met
+# (1,616 threshold swaps after the tree on revision 2). With failing paths
+# alone the top's SLVT share at sign-off is 1.9%, not 2.7%, and its setup
+# and hold are met as before.
+set repair_few_cells 1

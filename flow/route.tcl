@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 kit_timing_setup
+kit_power_price
 
 set reports $results/4_route
 
@@ -47,12 +48,12 @@ report_worst_slack -min -digits 1
 # did, so a tenth of each slew limit is kept in hand
 kit_free_scan_enable {repair_design -slew_margin 10}
 if {$route_hold_repair} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}[kit_setup_options]
   kit_hold_cells 1
   repair_timing -hold -hold_margin $hold_margin
   kit_hold_cells 0
 } else {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}[kit_setup_options]
 }
 global_route -start_incremental
 detailed_placement
