@@ -144,29 +144,18 @@ proc kit_free_scan_enable {body} {
   return $result
 }
 
-# The sizer of repair_timing prices a percent of period against a percent
-# of area, and power at set_opt_config -area_per_power, 0.5 by default.
-# Near its target the period's price rises to 3, and up to 81 to close a
-# near miss, so that power counts for next to nothing; an SLVT cell has the
-# area of its RVT twin, and the repair then takes SLVT for cells on paths
-# that met. In release 1.3, with the spares in the lane (its clock tree of
-# 62 cells, not 47, and 49 ps later at SS), the repair after the tree
-# started 10 ps nearer its target and the one on global routes with 18
-# failing ends, and these two repairs raised the lane's SLVT
-# share from 1.0% to 6.2%, where release 1.2's took it from 2.4% to 0.7%.
-# From the tree on, one percent of power is priced as one percent of area,
-# the price that the tool itself gives power on a power test and below the
-# 2 from which it costs period: the repair still takes SLVT where setup
-# needs it, and not for paths that met.
+# Repair settings of the tool's own, from the tool folder, for the repairs
+# from the clock tree on. They keep SLVT to the paths whose setup needs it.
 proc kit_power_price {} {
-  set_opt_config -area_per_power 1
+  kit_hook repair
 }
 
-# Options of the setup repairs after the tree: a level that sets
-# repair_few_cells 1 has them change the cells of failing paths alone
+# Options of the setup repairs after the tree, which the hook may give: a
+# level that sets repair_few_cells 1 has them change the cells of failing
+# paths alone
 proc kit_setup_options {} {
-  if {[info exists ::repair_few_cells] && $::repair_few_cells} {
-    return -few_cells
+  if {[info exists ::setup_repair_options]} {
+    return $::setup_repair_options
   }
   return {}
 }

@@ -306,9 +306,8 @@ set route_hold_repair     0
 # failing paths alone. Their worst end, scan_out[8], comes from the
 # transposer's scan_out[0] (730 ps from its clock pin in its view, 546 ps
 # in release 1.2) over a kept port buffer, and stays about 20 ps short, so
-# the repair sized every cell at its price for a near miss (up to 27 % of
-# area for 1 % of period, RSZ-9940), and took SLVT on paths that met
-# (1,616 threshold swaps after the tree on revision 2). With failing paths
-# alone the top's SLVT share at sign-off is 1.9%, not 2.7%, and its setup
-# and hold are met as before.
+# a repair of every cell sized the whole top at the price of a near miss
+# and took SLVT on paths that met (1,616 threshold swaps after the tree on
+# revision 2). With failing paths alone the top's SLVT share at sign-off is
+# 1.9%, not 2.6%, and its setup and hold are met as before.
 set repair_few_cells 1
