@@ -211,8 +211,7 @@ proc kit_vt_trace {command_string code result op} {
 }
 
 foreach step {global_placement detailed_placement repair_design repair_timing
-              clock_tree_synthesis repair_clock_tree global_route detailed_route
-              repair_routed_timing read_db} {
+              clock_tree_synthesis global_route detailed_route read_db} {
   if {[llength [info commands $step]]} {
     trace add execution $step leave kit_vt_trace
   }
