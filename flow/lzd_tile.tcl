@@ -270,8 +270,11 @@ set scan_async_inputs {rst_n ring_rst_n}
 
 # Spare groups spread over the logic, and more round the ring node and
 # slot control, where late changes are likeliest. Derived in the plan.
-set spare_groups 10
-set spare_near   {u_ring_node.* 8 u_slot_ctrl.* 4}
+# Registers on the clock root lie all over the top, so its spare
+# flip-flops share their leaf buffers and stay at their groups' sites.
+set spare_groups     10
+set spare_near       {u_ring_node.* 8 u_slot_ctrl.* 4}
+set spare_flop_reach 0.0
 
 # ============================================================================
 # Clock tree and timing repair

@@ -120,8 +120,9 @@ set scan_strip        5.4
 set scan_async_inputs {}
 
 # Spare groups spread over the logic, derived in the plan
-set spare_groups 8
-set spare_near   {}
+set spare_groups     8
+set spare_near       {}
+set spare_flop_reach 25.0
 
 # ============================================================================
 # Clock tree and timing repair

@@ -4,9 +4,10 @@
 
 # Sourced by place.tcl after the first global placement, before the scan
 # chains are stitched, so that the spare flip-flops join the chains. A
-# level sets spare_groups (groups spread over its logic) and spare_near
+# level sets spare_groups (groups spread over its logic), spare_near
 # (pairs of an instance pattern and a number of groups around the
-# centroid of the instances that match it).
+# centroid of the instances that match it) and spare_flop_reach (how far
+# in um a group's flip-flops may stand from its site).
 
 # ============================================================================
 # Group contents
@@ -82,6 +83,11 @@ proc bin_distance {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
 }
 
+proc centre_of_inst {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Groups near a unit take the occupied bins nearest to the centroid of
 # its instances
 set sites {}
@@ -143,6 +149,54 @@ while {[llength $sites] < $near_groups + $spare_groups} {
 }
 
 # ============================================================================
+# Flip-flop sites
+# ============================================================================
+
+# Every register on the clock root is a leaf of the tree's last level,
+# where a buffer stands in for the delay of a clock gate. A spare
+# flip-flop placed among gated registers gets a leaf buffer of its own,
+# so it goes beside the nearest register on the root instead. That
+# register must lie within spare_flop_reach of the group's site and
+# nearer to it than to any other group's site, so that the groups stay
+# spread. A group with no such register keeps its flip-flops at its site.
+set clock_net [[$block findBTerm clk] getNet]
+set reach [expr {$spare_flop_reach * $dbu}]
+set root_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend root_registers [centre_of_inst $inst]
+  }
+}
+set flop_sites {}
+foreach site $sites {
+  set best $site
+  set best_distance $reach
+  foreach register $root_registers {
+    set distance [bin_distance $register $site]
+    if {$distance > $best_distance} {
+      continue
+    }
+    set own 1
+    foreach other $sites {
+      if {$other ne $site && [bin_distance $register $other] < $distance} {
+        set own 0
+        break
+      }
+    }
+    if {$own} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  lappend flop_sites $best
+  if {$best ne $site} {
+    puts [format "spares: flip-flops of group %d beside a root register %.1f um from the site" \
+      [expr {[llength $flop_sites] - 1}] [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# ============================================================================
 # Cells
 # ============================================================================
 
@@ -150,11 +204,10 @@ while {[llength $sites] < $near_groups + $spare_groups} {
 # rewires their data pins alone. The gates and ties are kept from every
 # repair here, and the flip-flops once the clock tree is built, since the
 # tree builder stops at a flip-flop that it may not touch.
-set clock_net  [[$block findBTerm clk] getNet]
-set scan_net   [[$block findBTerm scan_en] getNet]
+set scan_net [[$block findBTerm scan_en] getNet]
 set spare_insts {}
 set group 0
-foreach site $sites {
+foreach site $sites flop_site $flop_sites {
   lassign $site x y
   set prefix [format "spare_%02d" $group]
   set low [odb::dbNet_create $block ${prefix}_low]
@@ -182,8 +235,16 @@ foreach site $sites {
       lappend spare_insts $inst
     }
   }
+  # The two flip-flops abut, so that the legalizer keeps them together
+  set flop_x [lindex $flop_site 0]
   foreach inst [lrange $spare_insts end-$index end] {
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    set width [[$inst getMaster] getWidth]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setLocation $flop_x [lindex $flop_site 1]
+      incr flop_x $width
+    } else {
+      $inst setLocation [expr {$x - $width / 2}] $y
+    }
     $inst setPlacementStatus PLACED
   }
   incr group
