@@ -648,7 +648,13 @@ into bins of 10 um, and a bin holding at least a quarter of the mean cell
 count of the occupied bins is where logic is. A group near a unit takes
 the free bin nearest to the centroid of the unit's registers, and each
 spread group the bin farthest from every group placed so far. The cells
-are then legalized and fixed, so no later step moves them.
+are then legalized and fixed, so no later step moves them. A group's two
+flip-flops are placed abutting, beside the nearest register on the clock
+root within 25 um of the group's site and nearer to it than to any other
+group's site, since a flip-flop among gated registers needs a leaf buffer
+of its own. A group with no such register keeps its flip-flops at its
+site. At the top, registers on the root lie everywhere, so its spare
+flip-flops stay at their groups' sites.
 
 The spare flip-flops take the level's functional clock on the root of its
 tree and ``scan_en``, and stand in the scan chains like every other

@@ -100,7 +100,9 @@ The spares take 11.5 um2 in the lane, 15.4 um2 in the transposer and
 spares are fixed after the first global placement, and the timing-driven
 placement, the trees and the repairs then find other solutions. The lane
 has 93 cells fewer than in release 1.2 with its 114 spares, and the
-transposer 528 more, mostly in its clock tree (144 tree cells against 67).
+transposer 528 more, part of them in its clock tree (144 tree cells
+against 110 in run 016's stage summaries; an earlier text of this record
+gave 67, which no report of run 016 holds).
 The lane's utilization fell by 0.2 points with fewer repair buffers, and
 stays above its target of 54%.
 
