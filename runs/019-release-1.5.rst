@@ -1,0 +1,173 @@
+.. ============================================================================
+.. 019-release-1.5.rst: revision 2 built from its RTL, release 1.5
+.. ============================================================================
+
+Run 019: release 1.5
+====================
+
+Release 1.5 is revision 2 of the tile built from its own RTL on a new
+base. The ``ERR_STATUS`` register and ``ID`` 0x4C5A4432, which release
+1.4 made in metal alone, are ordinary registers of the ring node
+(commit 0644580), and every level is synthesized, placed and routed again
+at the specification's targets, with the spare plan of doc/plan.rst,
+section 5.5, in full. Run 019 is one ``make -j 3 signoff`` of the release
+commit in a fresh clone with an empty build folder and the lock folder
+beside it, followed by ``signoff run --release`` at each level, one after
+the other with ``-j 8``, on the files that it built.
+
+RESULTS
+
+1. Causes traced before the base
+--------------------------------
+
+Release 1.4's review left five figures without a cause. Each was traced
+on layout trials of revision 2 before the base was built, and the fix
+went into the flow of the release commit. The trials named below ran in
+build folders of their own, from the commits given, and are not rows of
+the run table.
+
+1.1 SLVT share
+~~~~~~~~~~~~~~
+
+The lane's SLVT share at sign-off rose from 0.7% in run 016 to 6.2% in
+runs 017 and 018, and the top's from 0.9% to 1.9%. The flow now writes
+the threshold counts after every sizing step (``vt:`` lines in the stage
+logs), and the counts by step of the lane are given in the following
+table, in SLVT cells. Release 1.2's flow was rerun on run 016's netlists
+and gave run 016's cells exactly.
+
+===========================  ======  ======  =========  ========  =========  ======
+Flow                         Synth.  Place   After the  Tree      Repair on  Final
+                                     repair  tree       repair    routes
+===========================  ======  ======  =========  ========  =========  ======
+release 1.2 (run 016)        801     383     409        215       121        121
+release 1.3 (runs 017, 018)  801     162     162        651       1,031      1,031
+release 1.5 flow, trial      801     162     162        155       114        114
+===========================  ======  ======  =========  ========  =========  ======
+
+The steps that differ are the setup repair after the clock tree and the
+one on global routes. The repair sizes every cell at once and prices a
+percent of period against a percent of area and power. Near its target
+the price of period rises far above that of power, and an SLVT cell has
+the area of its RVT twin, so a repair that starts close to its target
+swaps cells on paths that already met to SLVT. The spares gave the lane's
+tree 62 cells instead of 47, and its clock ran 49 ps later at SS, so the
+repair after the tree started 10 ps nearer its target and the one on
+global routes with 18 failing ends at -22.6 ps, where release 1.2's had
++34.8 ps in hand. Release 1.2's repairs worked where power still counted
+and took SLVT back.
+
+From the clock tree on, the flow now prices power as area (a hook of the
+place-and-route tool, ``tools/hooks/repair.tcl``), and the top's setup
+repairs after the tree change the cells of failing paths alone
+(``repair_few_cells`` in ``flow/lzd_tile.tcl``), since its worst end,
+``scan_out[8]`` from the transposer's ``scan_out[0]``, stays near its
+target through every stage. The fix is commit e5546c6 with the hook of
+commit 66e46ff. A separate power recovery after the repair was tried and
+left the lane at 2.5%.
+
+1.2 Transposer clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transposer's tree had 110 cells in every stage summary of run 016
+and 144 in run 017. Run 017's record gave 67 for run 016, which no report
+of run 016 holds, and is corrected. Every register on the clock root sits
+behind a last level of small leaf buffers, which stands in for a clock
+gate's delay. A spare flip-flop among gated registers therefore got a leaf
+buffer of its own: 13 of the transposer's 16, nine of them BUFx24, which
+drew 79 uW at SS. With the spare flip-flops taken off the clock of run
+017's placement, the tree had 99 cells. The lane had one such buffer, and
+the top none, since its root registers lie everywhere.
+
+Each group's two flip-flops are now placed abutting, beside the nearest
+register on the clock root within 25 um of the group's site and nearer
+to it than to any other group's site (commit 801b547; the top keeps its
+flip-flops at their sites). Six of the transposer's eight groups have no
+root register within that reach, and drawing their flip-flops farther
+would give up the spread of the groups, so they keep leaves of their own.
+A tap buffer per group on the nearest tree net, made in the clock tree
+stage, was tried on run 017's placement and gave 99 tree cells and 6 taps,
+and was not taken into the release. The clock power of the spare
+flip-flops, from the sign-off power check's cells on the workload (lane
+and transposer) and an own timing session with the clock toggling (top),
+is given in the following table, in uW: their clock pins, the buffers that
+serve spares alone, and their share of shared leaves.
+
+==========  =======================  =======================
+Level       Release 1.3 placement    Trial of commit 801b547
+==========  =======================  =======================
+lane        11.5 + 4.2 + 3.3 = 19.0  11.5 + 0 + 5.3 = 16.8
+transposer  15.6 + 79.1 + 0.5 = 95.2 15.3 + 20.6 + 2.3 = 38.3
+top         38.3 + 0 + 15.3 = 53.6   38.3 + 0 + 16.8 = 55.1
+==========  =======================  =======================
+
+The tree builder's cell count moves by 10 to 20 cells with a few dozen
+sinks more or less, so buffers that serve spares alone are the measure,
+not the total.
+
+1.3 Flat hold
+~~~~~~~~~~~~~
+
+Flat hold at FF read +1.7 ps in run 017 and +1.8 ps in run 018, against
++8.6 and +9.5 ps at the tile's own sign-off. The worst flat paths were
+tile inputs, for example ``scan_in[13]`` to
+``g_pair[3].u_pair.bank_row[5]/SI``. Their data delay and capture clock
+were the same in both analyses, but they launched 12.9 ps earlier in the
+flat run (255.2 against 268.1 ps). Port budgets count from the register
+nearest the mean clock arrival. The flat run took that mean over every
+register, the partitions' earlier flip-flops included (274.3 ps), while
+the tile's own analysis, with the partitions as timing models, took it
+over the tile's 4,669 registers (288.4 ps). Neither the parasitics nor
+the views were the cause: the views are written one corner a session from
+an SDC without driving cells, and each corner's SPEF is read for its
+corner. The flat script now sets the port reference from the tile's own
+registers, and lists and judges the tile's own paths beside each
+boundary and each partition's inside (commit 7d8ff64). On run 018's files
+the flat hold then reads +8.0 ps (tile's own +9.5 ps, as its sign-off).
+
+1.4 Hand-off figures
+~~~~~~~~~~~~~~~~~~~~
+
+The figures of the integration notes' sections 4 and 6 had been typed
+from run 016's reports. ``make handoff`` now writes them into
+``build/handoff/figures/`` from the released views, netlist, parasitics
+and SDCs (clock insertion, model pins, port margins, reference registers,
+SDC and model checks, the flat hand-off analysis and the pin tables), and
+``make signoff-figures`` writes those that come from sign-off's reports
+and the partition budgets. Each file names its run, commit and inputs.
+Measured on release 1.4's views, the clock insertion at SS was a mean of
+476.2 ps against 412.9 ps in run 016, a rise that release 1.3's final
+report already held (476.1 ps).
+
+1.5 Layers of release 1.4's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 018's record said that the change altered M1 to M7. Both DEFs hold
+no M1 wire or patch, and every M1 item in their routes is a V1 via on a
+pin. A layer XOR of the flattened GDS is empty on M1 and V0. The report
+filed each route statement under its first layer, so a via onto an M1 pin
+counted as M1. ``eco/wire_layers.py`` now counts wires on their metal and
+vias on their cut layer, and the change stage allows M2 to M7 and V1 to
+V6 only. Run 018's record, the README and the integration notes are
+corrected. The masks that a change on the new base needs are given in
+doc/plan.rst, section 5.6.
+
+2. Revision 2 in the RTL of record
+----------------------------------
+
+BENCH
+
+3. Base
+-------
+
+BASE
+
+4. Figures
+----------
+
+FIGURES
+
+5. Not run or open
+------------------
+
+OPEN
