@@ -386,11 +386,14 @@ following table.
        outcome of an event at S, S+1 and S+2. The RTL stays as it is,
        because the registered clear keeps the ring-domain address off the
        counters' paths.
-     - none yet. Once the edge is specified, testbench ``malformed`` can
-       assert it in the ``CONTROL`` writes of 0x3 of the race sweep
-       (interface section 6.4 and ``tb/README.rst``, section 9.2): at the
-       ring edge and phase where a lane's clear of ``ERR_STATUS`` met its
-       event at S, the write of 0x3 must leave ``ERRORS_N`` at 0.
+     - testbench ``malformed``, the ``CONTROL`` writes of 0x3 in phase 0
+       of the race sweep: where the write of 0x0 at the same ring edge
+       counted a lane's event, at S or before, ``ERRORS_N`` must read 0,
+       which at a same-edge race is the event at S (passes on RTL; fails
+       on a copy that counts an event at a clear taken at S,
+       ``tb/README.rst``, sections 9.2 and 9.8). The event at S+1, which
+       alone tells the registered clear from one at S, cannot be picked
+       out at the ports and is not asserted
    * - F14
      - ``ERR_STATUS`` reads 0x3. The ring master writes 0x1 to it, and
        the node's ring reset is asserted for 8 ``ring_clk`` cycles in the
@@ -415,17 +418,17 @@ following table.
        7.1 states that the ring master does not repeat a lost
        ``ERR_STATUS`` write and reads ``ERRORS_N`` of the lanes concerned
        instead. The RTL stays as it is.
-     - proposed: testbench ``reset_ring``, a last phase that loads
-       ``ends`` and sets every bit as ``reset_core`` does, then takes an
-       ``ERR_STATUS`` write of 0x1 with an 8-cycle ring reset falling at
-       each ring edge from its acceptance to the core latency and one
-       more, with a malformed round that sets bit 0 again before each. It
-       asserts that the write gets at most one response, that
-       ``ERR_STATUS`` then reads 0xE after a response and 0xF or 0xE
-       without one, that a dropped write reads 0xE at one offset at least
-       and 0xF at another, that the outcome changes from 0xF to 0xE
-       exactly once along the offsets, and that ``ERRORS_0`` rises by
-       exactly 1 each round.
+     - testbench ``reset_ring``, its last phase: an ``ERR_STATUS``
+       write of 0x1 with an 8-cycle ring reset falling at each ring edge
+       from its acceptance to 2 past the core latency, each after a
+       malformed round of ``ends`` that sets bit 0 again. It asserts at
+       most one response, 0xE after a response and 0xF or 0xE without
+       one, and ``ERRORS_0`` rising by exactly 1 each round. Because the
+       outcome of a dropped write is free, it prints how often each
+       outcome was seen and asserts neither both outcomes nor a single
+       change along the offsets (passes on RTL in both simulators; fails
+       on copies that repeat the response, restore or clear the bits, or
+       clear the counters at a ring reset, ``tb/README.rst``, section 9.7)
    * - F15
      - A tile of release 1.5 reads ``ID`` as 0x4C5A4432, and the revision
        table of interface section 6.2 gives revision 2 for release 1.4

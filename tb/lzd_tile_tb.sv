@@ -1392,6 +1392,132 @@ module lzd_tile_tb;
     end
     ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL after ring resets");
     $display("NOTE  %0d ring resets", ring_watch.resets);
+
+    ring_reset_status();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring reset across an ERR_STATUS write
+  // --------------------------------------------------------------------------
+
+  // Every frame that leaves on ring_out, also while ring_rst_n is low, when
+  // the ring master no longer takes note of them
+  bit          ring_tap_on = 0;
+  logic [45:0] ring_tap [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_tap_on && ring_out_valid === 1'b1 && ring_out_ready === 1'b1) begin
+      ring_tap.push_back(ring_out_data);
+    end
+  end
+
+  // A write of 0x1 to ERR_STATUS cut by a ring reset of the minimum length
+  // that falls at each ring edge from the write's acceptance on. Before
+  // each write the first round of ends, malformed on every lane, sets bit 0
+  // again. A dropped write may have been made, so it reads 0xF or 0xE.
+  task automatic ring_reset_status();
+    logic [45:0] response;
+    logic [31:0] value;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int          core_latency;
+    int          first;
+    int          answered;
+    int          dropped_made;
+    int          dropped_kept;
+
+    ring.write(ADDR_CONTROL, 32'h1);
+    ring.read(ADDR_ERR_STATUS, value);
+    core_latency = int'(ring.latency);
+    first        = lane_packet_count;
+    load_case("ends");
+    response      = frame(WRITE_RESPONSE, STATUS_DONE, ADDR_ERR_STATUS, 32'h1);
+    errors_before = 32'h0;
+    answered      = 0;
+    dropped_made  = 0;
+    dropped_kept  = 0;
+
+    for (int offset = 0; offset <= core_latency + 2; offset++) begin
+      int    responses;
+      int    reads;
+      string what;
+      string outcome;
+
+      what = $sformatf("ERR_STATUS write of 0x1 with a ring reset %0d ring cycles after it was taken", offset);
+
+      // Malformed round
+      restart_lanes(first);
+      sink.restart(first * LANES * BLOCK_BEATS);
+      start_lanes(first + 1, 0);
+      wait_output((first + 1) * LANES * BLOCK_BEATS);
+      wait_cycles(100);
+      expect_status(4'hF, $sformatf("after the malformed round before the %s", what));
+      ring.read(ADDR_ERRORS, errors_after);
+      if (errors_after !== errors_before + 32'h1) begin
+        fail($sformatf("ERRORS_0 rose from %0d to %0d in a malformed round before the %s", errors_before,
+                       errors_after, what));
+      end
+      errors_before = errors_after;
+
+      // Write cut by the reset, and a read in the first cycle after it
+      ring_tap.delete();
+      ring_tap_on = 1;
+      ring.send(frame(WRITE_REQUEST, 4'd0, ADDR_ERR_STATUS, 32'h1));
+      repeat (offset) @(negedge ring_clk);
+      set_first(READ_REQUEST, ADDR_ERR_STATUS, 32'h0);
+      ring_reset_now(RING_RESET_CYCLES);
+      first_access(READ_REQUEST, ADDR_ERR_STATUS, 32'h0, value);
+      repeat (20) @(negedge ring_clk);
+      ring_tap_on = 0;
+
+      responses = 0;
+      reads     = 0;
+      foreach (ring_tap[i]) begin
+        if (ring_tap[i] === response) begin
+          responses++;
+        end else if (ring_tap[i][45:44] === READ_RESPONSE && ring_tap[i][39:32] === ADDR_ERR_STATUS && reads == 0) begin
+          reads++;
+        end else begin
+          fail($sformatf("%s: stray frame %s on ring_out", what, frame_text(ring_tap[i])));
+        end
+      end
+      if (!ring.quiet()) begin
+        fail($sformatf("%s: stray frames on ring_out after the reset", what));
+        ring.flush();
+      end
+
+      if (responses > 1) begin
+        fail($sformatf("%s: %0d responses", what, responses));
+      end
+      if (responses > 0) begin
+        answered++;
+        outcome = "answered";
+        if (value !== 32'hE) begin
+          fail($sformatf("%s: answered, then ERR_STATUS reads 0x%08h, want 0x0000000e", what, value));
+        end
+      end else if (value === 32'hE) begin
+        dropped_made++;
+        outcome = "dropped and made";
+      end else if (value === 32'hF) begin
+        dropped_kept++;
+        outcome = "dropped and not made";
+      end else begin
+        outcome = "dropped";
+        fail($sformatf("%s: dropped, then ERR_STATUS reads 0x%08h, want 0x0000000f or 0x0000000e", what, value));
+      end
+      $display("NOTE  %s: %s", what, outcome);
+    end
+    $display("NOTE  ERR_STATUS writes across ring resets: %0d answered, %0d dropped and made, %0d dropped and not made",
+             answered, dropped_made, dropped_kept);
+
+    // The rest of ends, counted from a clear
+    ring.write(ADDR_CONTROL, 32'h3);
+    restart_lanes(first + 1);
+    sink.restart((first + 1) * LANES * BLOCK_BEATS);
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    wait_cycles(200);
+    expect_counters((first + 1) * LANES, sink.blocks(), "after the ERR_STATUS writes across ring resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1896,6 +2022,7 @@ module lzd_tile_tb;
     int          scanned [SWEEP_PHASES];
     int          boundary [LANES];
     int          same_edge [LANES];
+    int          clear_same_edge [LANES];
     int          trials;
     bit          wanted [SWEEP_SPAN];
     logic [3:0]  bits;
@@ -1908,6 +2035,7 @@ module lzd_tile_tb;
     span = last - first + 1;
     for (int n = 0; n < LANES; n++) begin
       same_edge[n] = 0;
+      clear_same_edge[n] = 0;
       for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
         for (int index = 0; index < SWEEP_SPAN; index++) begin
           bit_set[n][phase][index] = -1;
@@ -1997,6 +2125,18 @@ module lzd_tile_tb;
               fail($sformatf("ERRORS_%0d reads %0d after a counter clear and one malformed block", n, errs[n]));
             end
           end
+
+          // An event that the CONTROL write of 0x0 at this edge counted came
+          // at S or before, and the clear at S+1 removes it
+          for (int n = 0; n < LANES; n++) begin
+            if (counted[n][phase][index] == 1 && errs[n] != 0) begin
+              fail($sformatf("ERRORS_%0d reads %0d after a counter clear at ring edge %0d, which an event at S or before must not outlast",
+                             n, errs[n], first + index));
+            end
+            if (counted[n][phase][index] == 1 && bit_set[n][phase][index] == 1) begin
+              clear_same_edge[n]++;
+            end
+          end
           errs_before = errs;
         end
       end
@@ -2070,6 +2210,8 @@ module lzd_tile_tb;
     end
     $display("NOTE  error status sweep: %0d trials, same-edge races met %0d %0d %0d %0d", trials,
              same_edge[0], same_edge[1], same_edge[2], same_edge[3]);
+    $display("NOTE  counter clears of 0x3 at a same-edge race: %0d %0d %0d %0d", clear_same_edge[0],
+             clear_same_edge[1], clear_same_edge[2], clear_same_edge[3]);
   endtask
 
   task automatic test_error_status();
