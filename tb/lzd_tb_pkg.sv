@@ -92,6 +92,16 @@ package lzd_tb_pkg;
     end
   endfunction
 
+  // ==========================================================================
+  // Probe of the ring node
+  // ==========================================================================
+
+  // Written by the probe testbench, which wraps this one and reaches into
+  // the node. status_races stays -1 without it.
+  int          status_races  = -1;
+  int          deposit_index = -1;
+  logic [31:0] deposit_value = '0;
+
   function automatic void note(input string message);
     if (finished == 0) begin
       $display("NOTE  %0t ns: %s", $realtime, message);

@@ -2090,6 +2090,107 @@ module lzd_tile_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Set at a saturated counter
+  // --------------------------------------------------------------------------
+
+  // ERRORS_N cannot reach 0xFFFF_FFFF in a run, so the probe testbench
+  // deposits 0xFFFF_FFFE into it between two core edges. That value leaves
+  // the counter's flags for a low half of all ones and for saturation at 0,
+  // as they were, so the node is in a state that counting would reach.
+  task automatic deposit_errors(input int lane_index, input logic [31:0] value);
+    deposit_value = value;
+    deposit_index = 4 + lane_index;
+    while (deposit_index >= 0) begin
+      @(posedge clk);
+    end
+    ring.expect_read(ADDR_ERRORS + 8'(lane_index), value,
+                     $sformatf("ERRORS_%0d after its deposit", lane_index));
+  endtask
+
+  task automatic expect_round_counters(input logic [31:0] errs [LANES], input int blocks, input string what);
+    for (int n = 0; n < LANES; n++) begin
+      ring.expect_read(ADDR_ERRORS + 8'(n), errs[n], $sformatf("%s: ERRORS_%0d", what, n));
+      ring.expect_read(ADDR_BLOCKS + 8'(n), 32'(blocks), $sformatf("%s: BLOCKS_%0d", what, n));
+    end
+    ring.expect_read(ADDR_OUT_BLOCKS, 32'(blocks * LANES), $sformatf("%s: OUT_BLOCKS", what));
+  endtask
+
+  // Each lane in turn: its counter is deposited one below saturation, a
+  // round with a malformed block of the lane saturates it, and after a
+  // clear of every bit a second such round must set the lane's bit and
+  // leave the counter at 0xFFFF_FFFF. The other lanes' bits and counters
+  // follow their own blocks alone.
+  task automatic status_saturated();
+    int          rounds [$];
+    logic [3:0]  events;
+    logic [31:0] errs [LANES];
+    string       what;
+
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      rounds.delete();
+      for (int round = 0; round < STATUS_ROUNDS && rounds.size() < 2; round++) begin
+        events = round_errors(round);
+        if (events[lane_index]) begin
+          rounds.push_back(round);
+        end
+      end
+
+      ring.write(ADDR_CONTROL, 32'h3);
+      ring.write(ADDR_ERR_STATUS, 32'hF);
+      expect_status(4'h0, $sformatf("before lane %0d saturates", lane_index));
+      deposit_errors(lane_index, 32'hFFFF_FFFE);
+      for (int n = 0; n < LANES; n++) begin
+        errs[n] = (n == lane_index) ? 32'hFFFF_FFFE : 32'h0;
+      end
+
+      for (int step = 0; step < 2; step++) begin
+        if (step == 1) begin
+          ring.write(ADDR_ERR_STATUS, 32'hF);
+          expect_status(4'h0, $sformatf("with ERRORS_%0d saturated", lane_index));
+        end
+        replay_round(rounds[step]);
+        wait_output((rounds[step] + 1) * LANES * BLOCK_BEATS);
+        wait_cycles(200);
+        events = round_errors(rounds[step]);
+        for (int n = 0; n < LANES; n++) begin
+          if (events[n] && errs[n] != 32'hFFFF_FFFF) begin
+            errs[n]++;
+          end
+        end
+        what = $sformatf("round %0d with ERRORS_%0d %s", rounds[step], lane_index,
+                         (step == 0) ? "one below saturation" : "saturated");
+        expect_status(events, what);
+        expect_round_counters(errs, step + 1, what);
+      end
+    end
+
+    // A counter clear ends the saturation, and the rest of ends counts again
+    ring.write(ADDR_CONTROL, 32'h3);
+    ring.write(ADDR_ERR_STATUS, 32'hF);
+    restart_lanes(SWEEP_ROUND + 1);
+    sink.restart((SWEEP_ROUND + 1) * LANES * BLOCK_BEATS);
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    wait_cycles(200);
+    expect_counters((SWEEP_ROUND + 1) * LANES, sink.blocks(), "after the saturated counters");
+    expect_status(4'hF, "after the saturated counters and the rest of ends");
+  endtask
+
+  // Checks that need the probe testbench, which counts the edges at which
+  // a lane's event and a clear of its bit reached ERR_STATUS together
+  task automatic test_status_probe();
+    if (status_races < 0) begin
+      fail("+probe is given, but no probe of the ring node counts races");
+      return;
+    end
+    $display("NOTE  same-edge races at ERR_STATUS: %0d", status_races);
+    if (status_races == 0) begin
+      fail("no lane event met a clear of its ERR_STATUS bit at the same core edge");
+    end
+    status_saturated();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Core reset
   // --------------------------------------------------------------------------
 
@@ -2352,6 +2453,9 @@ module lzd_tile_tb;
       "malformed": begin
         run_stream("malformed", 0, 1, 25, "ends");
         test_error_status();
+        if ($test$plusargs("probe")) begin
+          test_status_probe();
+        end
       end
       "replicate":    run_stream("replicate", 40, 0, 0);
       "random":       run_stream("random", 15, 1, 30);

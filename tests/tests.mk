@@ -17,7 +17,7 @@ TEST_NETLIST_lzd_transposer ?= $(FLOW_ROOT)/lzd_transposer/$(TEST_STAGE).v
 TEST_NETLIST_lzd_tile       ?= $(FLOW_ROOT)/lzd_tile/$(if $(filter 6_final,$(TEST_STAGE)),$(TILE_STAGE),$(TEST_STAGE)).v
 TILE_NETLISTS = $(TEST_NETLIST_lzd_tile) $(TEST_NETLIST_lzd_lane) $(TEST_NETLIST_lzd_transposer)
 
-.PHONY: check-latency-rtl check-latency-netlist check-reset-x check-tests-broken \
+.PHONY: check-latency-rtl check-latency-netlist check-reset-x check-tests-broken check-status \
         $(addprefix check-scan-,$(SCAN_LEVELS))
 
 # ============================================================================
@@ -181,6 +181,43 @@ $(SCAN_DIR)/$(1)/chains.txt: $(TEST_STAMPS)/scan-$(1)
 	grep -A 20 '^chain ' $(SCAN_DIR)/$(1)/sim.log | grep -v '^SCAN' > $$@
 endef
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_level,$(level))))
+
+# ============================================================================
+# Error status probes
+# ============================================================================
+
+# The tile bench's malformed run inside lzd_status_tb, which reads and
+# deposits registers of the ring node, in Verilator and in the four-state
+# simulator. Sign-off's bench may not reach inside the tile, so these
+# checks run here.
+STATUS_DIR   := $(TESTS_DIR)/status
+STATUS_ARGS  := +test=malformed +probe +period_ns=1.0
+VERILATOR    ?= verilator
+
+# The bench's C++ is split and built at -O1, since one large file at the
+# default -Os took over 40 minutes to compile
+STATUS_VERILATOR := --binary --timing -Wno-fatal --output-split-cfuncs 1000 --output-groups 4 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0"
+
+check-status: $(STATUS_DIR)/results.txt
+	cat $<
+
+$(TEST_STAMPS)/status: FORCE
+	$(call test_stamp,--list tb/files.f tb/lzd_status_tb.sv,SIM_RTL STATUS_ARGS STATUS_VERILATOR,VERILATOR)
+
+$(STATUS_DIR)/results.txt: $(TEST_STAMPS)/status
+	rm -rf $(STATUS_DIR)
+	mkdir -p $(STATUS_DIR)
+	$(VERILATOR) $(STATUS_VERILATOR) -j $(SIM_THREADS) -f tb/files.f tb/lzd_status_tb.sv \
+	  --top-module lzd_status_tb -Mdir $(STATUS_DIR)/obj > $(STATUS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(STATUS_DIR)/build.log; exit 1; }
+	failed=0; \
+	$(call test_run,$(STATUS_DIR)/obj/Vlzd_status_tb $(STATUS_ARGS),$(STATUS_DIR)/verilator.log,BENCH PASS) \
+	  || failed=1; \
+	$(call test_run,$(call SIM_RTL,tb/files.f,lzd_status_tb,$(TEST_SEED)) tb/lzd_status_tb.sv $(STATUS_ARGS),$(STATUS_DIR)/four_state.log,BENCH PASS) \
+	  || failed=1; \
+	grep -H -e '^BENCH' -e 'same-edge races' $(STATUS_DIR)/*.log > $@.part; \
+	if [ $$failed = 0 ]; then mv $@.part $@; else cat $@.part; exit 1; fi
 
 # ============================================================================
 # Broken inputs
