@@ -1512,6 +1512,12 @@ module lzd_tile_tb;
     ring.expect_read(ADDR_CONTROL, 32'h0, "CONTROL written 2");
     ring.expect_read(ADDR_SCRATCH, patterns[5], "SCRATCH after CONTROL writes");
 
+    // Every address again with SCRATCH holding a pattern, so that an
+    // address decoded as SCRATCH by mistake reads other than 0
+    for (int addr = 0; addr < 256; addr++) begin
+      ring.expect_read(8'(addr), register_value(8'(addr), patterns[5], 32'h0), "with SCRATCH written");
+    end
+
     // Frames for other nodes, which must not touch this node's registers
     for (int hops = 1; hops < 16; hops++) begin
       ring.pass(frame(READ_REQUEST, 4'(hops), ADDR_ID, 32'(hops)));
@@ -2157,8 +2163,11 @@ module lzd_tile_tb;
             errs[n]++;
           end
         end
-        what = $sformatf("round %0d with ERRORS_%0d %s", rounds[step], lane_index,
-                         (step == 0) ? "one below saturation" : "saturated");
+        if (step == 0) begin
+          what = $sformatf("round %0d with ERRORS_%0d one below saturation", rounds[step], lane_index);
+        end else begin
+          what = $sformatf("round %0d with ERRORS_%0d saturated", rounds[step], lane_index);
+        end
         expect_status(events, what);
         expect_round_counters(errs, step + 1, what);
       end
