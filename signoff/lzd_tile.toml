@@ -86,6 +86,16 @@ to     = ["u_ring_node.frame"]
 reason = "refusal of a core access held in the core domain from the acknowledge until the request falls, taken with the read data once the synchronized acknowledge is seen"
 
 
+# The partitions are drawn by their own configurations, whose bench is
+# this one, so the tile's draw falls on the top's own logic
+[[mutants.keep]]
+module = "lzd_lane"
+reason = "the lane partition, whose own draw runs this bench on every copy"
+
+[[mutants.keep]]
+module = "lzd_transposer"
+reason = "the transposer partition, whose own draw runs this bench"
+
 [[rebuilt]]
 committed = "views/lzd_tile.lef"
 built     = "build/handoff/lzd_tile.lef"
