@@ -83,7 +83,7 @@ place: $(addprefix place-,$(LEVELS))
 # they come first. A script runs the steps, so that make -n starts none of
 # them.
 SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
-                  check-targets check-bumps ir-sum ir-feed ir-feed-sum check-reset-x check-base \
+                  check-targets check-bumps ir-sum ir-feed ir-feed-sum check-reset-x check-status check-base \
                   $(addprefix check-scan-,$(LEVELS)) signoff-figures
 
 .PHONY: signoff
