@@ -39,13 +39,13 @@ as equal (commit 7832c55), and the run was started again from scratch.
 The verdicts and the main figures of sign-off are given in the following
 table.
 
-==============  ====================  =======================  ========  ========  =======
-Level           make signoff          --release                Setup SS  Hold FF   Cells
-==============  ====================  =======================  ========  ========  =======
-lzd_lane        PASS, 27 checks       PASS, 28 checks, 600 s        +38.4 ps  +7.9 ps   16,650
-lzd_transposer  PASS, 26 checks       PASS, 27 checks, 1113 s       +50.4 ps  +6.9 ps   23,372
-lzd_tile        PASS, 30 checks       PASS, 31 checks, 1440 s       +62.4 ps  +8.6 ps   21,209
-==============  ====================  =======================  ========  ========  =======
+==============  ====================  ========================  ========  ========  =======
+Level           make signoff          --release                 Setup SS  Hold FF   Cells
+==============  ====================  ========================  ========  ========  =======
+lzd_lane        PASS, 27 checks       PASS, 28 checks, 600 s    +38.4 ps  +7.9 ps   16,650
+lzd_transposer  PASS, 26 checks       PASS, 27 checks, 1113 s   +50.4 ps  +6.9 ps   23,372
+lzd_tile        PASS, 30 checks       PASS, 31 checks, 1440 s   +62.4 ps  +8.6 ps   21,209
+==============  ====================  ========================  ========  ========  =======
 
 The cell counts are routed and include the spares (114, 152 and 418) but
 no tap or filler cells. The lock check passed at every level, and every

@@ -146,13 +146,13 @@ logic). M8, M9, V7 and V8 are unchanged, and the frozen check holds them.
 The verdicts and the main figures of sign-off are given in the following
 table.
 
-==============  ====================  =======================  ========  ========  =======
-Level           make signoff          --release                Setup SS  Hold FF   Cells
-==============  ====================  =======================  ========  ========  =======
-lzd_lane        PASS, 27 checks       PASS, 28 checks, 959 s   +38.4 ps  +7.9 ps   16,650
-lzd_transposer  PASS, 26 checks       PASS, 27 checks, 1480 s +50.4 ps  +6.9 ps   23,372
-lzd_tile_eco    PASS, 31 checks       PASS, 32 checks, 2073 s +61.1 ps  +9.5 ps   21,209
-==============  ====================  =======================  ========  ========  =======
+==============  ====================  ========================  ========  ========  =======
+Level           make signoff          --release                 Setup SS  Hold FF   Cells
+==============  ====================  ========================  ========  ========  =======
+lzd_lane        PASS, 27 checks       PASS, 28 checks, 959 s    +38.4 ps  +7.9 ps   16,650
+lzd_transposer  PASS, 26 checks       PASS, 27 checks, 1480 s   +50.4 ps  +6.9 ps   23,372
+lzd_tile_eco    PASS, 31 checks       PASS, 32 checks, 2073 s   +61.1 ps  +9.5 ps   21,209
+==============  ====================  ========================  ========  ========  =======
 
 The partitions' layouts, GDS and views are those of run 017, and so are
 their figures. The tile's configuration adds the frozen check, which held

@@ -93,13 +93,13 @@ and transposer) and an own timing session with the clock toggling (top),
 is given in the following table, in uW: their clock pins, the buffers that
 serve spares alone, and their share of shared leaves.
 
-==========  =======================  =======================
-Level       Release 1.3 placement    Trial of commit 801b547
-==========  =======================  =======================
-lane        11.5 + 4.2 + 3.3 = 19.0  11.5 + 0 + 5.3 = 16.8
-transposer  15.6 + 79.1 + 0.5 = 95.2 15.3 + 20.6 + 2.3 = 38.3
-top         38.3 + 0 + 15.3 = 53.6   38.3 + 0 + 16.8 = 55.1
-==========  =======================  =======================
+==========  ========================  ========================
+Level       Release 1.3 placement     Trial of commit 801b547
+==========  ========================  ========================
+lane        11.5 + 4.2 + 3.3 = 19.0   11.5 + 0 + 5.3 = 16.8
+transposer  15.6 + 79.1 + 0.5 = 95.2  15.3 + 20.6 + 2.3 = 38.3
+top         38.3 + 0 + 15.3 = 53.6    38.3 + 0 + 16.8 = 55.1
+==========  ========================  ========================
 
 The tree builder's cell count moves by 10 to 20 cells with a few dozen
 sinks more or less, so buffers that serve spares alone are the measure,
