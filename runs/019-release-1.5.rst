@@ -155,7 +155,61 @@ doc/plan.rst, section 5.6.
 2. Revision 2 in the RTL of record
 ----------------------------------
 
-BENCH
+Commit 0644580 took release 1.4's patch into ``rtl/top/lzd_ring_node.sv``
+and the bench of record, so the four ``ERR_STATUS`` bits are ordinary
+registers of the ring node, synthesized with the rest, and every check
+of the patched bench, the read in the first ring cycle after a core reset
+included, is a check of the bench. ``eco/err_status.patch`` and
+``eco/err_status.tcl`` are retired, since they fit only release 1.3's
+base, and release 1.4 is built from its own commit. The bench gained the
+following checks for release 1.5, and kept every run, case and check that
+it had.
+
+=========================  ==================  ============================================
+Check                      Where               Seen to fail on
+=========================  ==================  ============================================
+set wins over a clear at   probe testbench     a node in which a clear wins: lane 1's bit
+the register's own edge,   (make               cleared at the edge of its event
+with a count of such       check-status)
+edges (4 with the default
+seed)
+set at a saturated         probe testbench,    a node that sets no bit at a saturated
+``ERRORS_N``               by a deposit of     counter (0xC, want 0xD), counters that wrap
+                           0xFFFF_FFFE
+ring reset across an       ``reset_ring``,     a repeated response, a ring reset that sets,
+``ERR_STATUS`` write       last phase          clears or resets counters (35, 8, 9, 8 errors)
+counter clear at S+1       ``malformed``,      a clear at S with the event counted (2
+                           race sweep          errors); a clear at S with it not counted
+                                               passes, which no port check tells apart
+every address read again   ``ring``            an address decoded as ``SCRATCH`` (mutant 18)
+with ``SCRATCH`` set
+=========================  ==================  ============================================
+
+Sign-off's bench may not reach inside the design, and mutants are run on a
+flattened netlist without internal names, so the two checks at the
+register itself stand in ``tb/lzd_status_tb.sv``, which wraps the bench of
+record, and ``make check-status`` runs them in Verilator and the four-state
+simulator among the own checks of ``make signoff``.
+
+The tile's mutant draw is taken over the top's own logic: the lane and
+transposer modules, whose own configurations draw them and run the same
+bench on every copy, are kept out of it (``[[mutants.keep]]`` in
+``signoff/lzd_tile.toml``). The default draw over every module placed no
+mutant on the new lines. Two mutants of the new draw fell on them, both
+caught: 29 (``lzd_ring_node.sv`` line 287, bit 1 of ``~error_clear``
+inverted) by ``malformed``, which read 0xD for 0xF, and 98 (line 78,
+``in_addr == ADDR_ERR_STATUS`` stuck at 0) by ``ring``, which found the
+``ERR_STATUS`` read answered in 1 ring cycle against ``BLOCKS_0``'s 6.
+Mutant 12 (``ERRORS_1``'s saturation flag stuck at 0) survives the bench
+of record, which cannot saturate a counter, and fails the probe testbench.
+
+A design review of revision 2 is section 5 of ``doc/design_review.rst``
+(F13 to F16). It found no fault in the register's RTL or the model, and
+two in the specification, now fixed there: the counter clear of
+``CONTROL[1]`` acts one core edge after the serving edge (F13, low), and
+a ring reset can drop the response of a core-register write that was made
+(F14, medium), whose outcome the interface now leaves free, with the ring
+master's rule for a lost ``ERR_STATUS`` write.
 
 3. Base
 -------
