@@ -391,7 +391,7 @@ following table.
        counted a lane's event, at S or before, ``ERRORS_N`` must read 0,
        which at a same-edge race is the event at S (passes on RTL; fails
        on a copy that counts an event at a clear taken at S,
-       ``tb/README.rst``, sections 9.2 and 9.8). The event at S+1, which
+       ``tb/README.rst``, sections 9.2 and 9.9). The event at S+1, which
        alone tells the registered clear from one at S, cannot be picked
        out at the ports and is not asserted
    * - F14
@@ -428,7 +428,7 @@ following table.
        outcome was seen and asserts neither both outcomes nor a single
        change along the offsets (passes on RTL in both simulators; fails
        on copies that repeat the response, restore or clear the bits, or
-       clear the counters at a ring reset, ``tb/README.rst``, section 9.7)
+       clear the counters at a ring reset, ``tb/README.rst``, section 9.8)
    * - F15
      - A tile of release 1.5 reads ``ID`` as 0x4C5A4432, and the revision
        table of interface section 6.2 gives revision 2 for release 1.4
@@ -449,11 +449,11 @@ following table.
        12.2 of the integration notes also describe the patch as what
        ``make`` applies, while ``TILE_ECO`` now selects no change.
      - low
-     - Open. Section 1 of the testbench's description should say that the
+     - Fixed. Section 1 of the testbench's description says that the
        testbench checks revision 2, with the ``ERR_STATUS`` checks of its
-       section 9. The README and the integration notes should say that
-       release 1.5 builds revision 2 from the RTL and that the metal-only
-       change belongs to release 1.4 alone.
+       section 9. The README (sections 3.1, 3.2 and 4) and the integration
+       notes (section 12) say that release 1.5 builds revision 2 from the
+       RTL and that the metal-only change belongs to release 1.4 alone.
      - none, documents only
 
 No fault could be shown in the RTL of ``ERR_STATUS`` itself. The cases
@@ -480,7 +480,8 @@ the specification and the RTL alone.
 
 The testbench runs ``malformed``, ``reset_core``, ``ring`` and
 ``reset_ring`` pass on the RTL of revision 2 in Verilator with their
-default seeds, and none of them meets the cases of F13 and F14. The
-simulation of the node alone is not kept in the repository. Synthesis and
+default seeds, and at the review none of them met the cases of F13 and
+F14. ``reset_ring`` and ``malformed`` then gained the phases that the
+table names. The simulation of the node alone is not kept in the repository. Synthesis and
 layout of revision 2 were not run for this review, so the scan and clock
 gating of ``ERR_STATUS`` were judged from the RTL and the flow's scan swap.
