@@ -214,14 +214,106 @@ master's rule for a lost ``ERR_STATUS`` write.
 3. Base
 -------
 
-BASE
+Every level was synthesized again from revision 2's RTL at the
+specification's targets, with the outline, pins, macros, power grid,
+budgets and limits of release 1.4. The spare plan of doc/plan.rst,
+section 5.5, stands in full: 6 groups in each lane (114 cells), 8 in the
+transposer (152) and 22 at the top (418), of which 8 by the ring node and
+4 by the slot control, so the 51 spares that release 1.4 rewired are
+spares again. The base fingerprints in ``signoff/base/`` were written by
+``make base-record`` from a working build of the release's flow, and the
+clean clone of run 019 built the same DEFs, byte for byte, and passed
+``make check-base``::
+
+@@BASELINES@@
+
+The layout figures of the flow's own final reports are given in the
+following table, at SS for setup and FF for hold. The global router left
+4, 1 and 4 tracks of overflow, and the detailed router's 308 markers at
+the top lie between the lane input pins and the notch, as in every run
+since run 010; sign-off's DRC passed.
+
+==============  ======  ========  ========  ========  ==========  ======
+Level           Cells   Area um2  Setup ps  Hold ps   Tree cells  SLVT
+==============  ======  ========  ========  ========  ==========  ======
+lzd_lane        16,755  2,759.8   +23.4     +5.5      57          0.9%
+lzd_transposer  23,237  4,633.9   +45.2     +8.7      118         0.7%
+lzd_tile        20,703  3,192.6   +74.2     +5.2      295         0.7%
+==============  ======  ========  ========  ========  ==========  ======
 
 4. Figures
 ----------
 
-FIGURES
+The sign-off figures of release 1.5 are given against release 1.4's in
+the following table. Power and leakage are at SS on the detector
+workload, and the tile's power counts the partitions from their own runs.
+Figures through the SRAM macros are estimates, since their views are
+typical only.
+
+=================================  ====================  ====================
+Figure                             Run 018 (1.4)         Run 019 (1.5)
+=================================  ====================  ====================
+setup, lane, transposer, tile      +38.4, +50.4, +61.1   +31.3, +48.3, +56.3
+hold, lane, transposer, tile       +7.9, +6.9, +9.5      +4.7, +8.8, +3.5
+flat setup, flat hold              +34.9, +1.8           +31.2, +3.3
+cells, lane, transposer, top       16,650, 23,372,       16,755, 23,237,
+                                   21,209                20,703
+SLVT, lane, transposer, top        6.2, 0.7, 1.9%        0.9, 0.7, 0.7%
+power, lane, transposer, tile mW   16.117, 4.575,        16.085, 4.433,
+                                   147.804               147.380
+leakage, lane, transposer, top mW  1.138, 0.076, 4.203   1.078, 0.073, 4.185
+clock power, lane, transposer,     1.483, 2.264, 2.736   1.540, 2.144, 2.664
+top mW
+drop, tile, VDD and VSS            1.67, 1.85%           2.21, 1.77%
+drop, lane, transposer             0.40, 0.30%           0.33, 0.27%
+mutants, lane, transposer, tile    27/30 20/20, 29/30    27/30 20/20, 29/30
+                                   19/20, 29/30 17/20    19/20, 26/30 15/20
+=================================  ====================  ====================
+
+The worst hold path of the tile is the ``out_tready`` input into the
+transposer, +3.5 ps at FF: the port's budget counts from the tile's
+register nearest the mean arrival (``g_pair[6].u_pair.bank_data[61]``,
+223.9 ps), the transposer's clock pin is reached at 155.3 ps, and its
+view asks 70.2 ps of hold there. The lane's is a scan link from a spare
+flip-flop, which now stands beside a register of the clock root, into
+``u_infifo.store_data[2][13]``, +4.7 ps. Both are met with the flow's
+hold margin of 2 ps, which was not raised. The tile's drop at VDD rose to
+2.21% of its 2.25% share, at the clock leaf buffer ``clkbuf_leaf_1_clk``
+(62.7 um, 190.4 um) by the north arm's inner corner; the top's tree has
+295 cells against 258 in release 1.4. The sums of the levels stay under
+3% (the verdicts above). The tile's mutant draw of run 019 is over the top's own
+logic and that of run 018 over every module, so the two tile figures are
+of different draws.
 
 5. Not run or open
 ------------------
 
-OPEN
+- Hold is thinner than in release 1.4 at the lane (+4.7 ps) and the tile
+  (+3.5 ps, flat +3.3 ps), met with the flow's margin of 2 ps. The margin
+  was not raised, and the causes of the two new worst paths were read
+  from the reports but not tried against another placement.
+- The tile's VDD drop of 2.21% stands 0.04 points under the top's share,
+  at a clock leaf buffer. The growth of the top's tree from 258 to 295
+  cells was not traced.
+- The transposer's ``scan_out[0]`` arc is 730 ps from its clock pin
+  against 546 ps in release 1.2, through two inverters that its tree
+  stage's repair adds on a path that the transposer's own ``func`` mode
+  does not time. It keeps the tile's worst setup end, ``scan_out[8]``,
+  near its target through every stage, and was not changed.
+- Six of the transposer's eight spare groups have no register of the
+  clock root within reach and keep leaf buffers of their own (20.6 uW).
+- The tile's mutant draw excludes the partitions' modules. Mutant 12
+  (a counter's saturation flag) survives the bench of record, which can
+  saturate no counter, and is caught only by the probe testbench, which a
+  release of sign-off does not run. The probe testbench's saturated
+  counter rests on a deposit.
+- A counter clear at the serving edge itself passes the bench (fault 6 of
+  ``tb/README.rst``, section 9.10), since no port check tells it from the
+  registered clear. A dropped ``ERR_STATUS`` write that was not made was
+  never met in the runs of ``reset_ring``.
+- In the flat run a few ring input paths through AO332 gates read about
+  9 ps thinner than in sign-off, from the two timers' models of a gate
+  with two inputs on one net. They do not set the worst path.
+- Releases 1.1 to 1.4 were not built again from their commits.
+- CI ran in a clean clone of commit 025a439 beside this run's
+  ``make signoff``, at a lower priority.

@@ -70,6 +70,16 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 018    b8a7b9d   lzd_transposer  sign-off   +50.4               +6.9                0   SIGNOFF PASS, release PASS
 018    b8a7b9d   lzd_tile        sign-off   +61.1               +9.5                0   SIGNOFF PASS, release PASS, metal-only change,
                                                                                         51 spares used, 103 nets
+019    f707f28   lzd_lane        final      +23.4     0         +5.5      4         0   2,759.8, 16,755 cells
+019    f707f28   lzd_transposer  final      +45.2     0         +8.7      1         0   4,633.9, 23,237 cells
+019    f707f28   lzd_tile        final      +74.2     0         +5.2      4        308  3,192.6, 20,703 cells, notch
+                                                                                        markers
+019    f707f28   lzd_lane        sign-off   +31.3               +4.7                0   SIGNOFF PASS, release @@L@@,
+                                                                                        SLVT 0.9%
+019    f707f28   lzd_transposer  sign-off   +48.3               +8.8                0   SIGNOFF PASS, release @@T@@,
+                                                                                        SLVT 0.7%
+019    f707f28   lzd_tile        sign-off   +56.3               +3.5                0   SIGNOFF PASS, release @@X@@,
+                                                                                        SLVT 0.7%, revision 2 from RTL
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -79,11 +89,11 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
 ``014-area-recovery.rst``, ``015-release-candidate.rst`` and
-``016-release-1.2.rst``, ``017-release-1.3.rst`` and
-``018-release-1.4.rst``. Trial 014a ran on
+``016-release-1.2.rst``, ``017-release-1.3.rst``,
+``018-release-1.4.rst`` and ``019-release-1.5.rst``. Trial 014a ran on
 uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed base layouts of run 017, drawn from a working build whose base
-layers the fingerprints of ``signoff/base/`` show to be the same, by
+routed layouts of run 019, drawn from a working build whose DEFs are the
+same as run 019's, byte for byte, by
 ``make picture-final-LEVEL`` and reduced to 480 pixels and 256 colours
 with ImageMagick's ``convert``.
