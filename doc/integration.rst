@@ -76,7 +76,7 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, and the routed DEF of run 016 has the corners above, but the
+c091d89, and the routed DEF of run 019 has the corners above, but the
 floorplan inside has changed. Bank pairs 10 and 11 now stand between the
 transposer and lane 1, and the transposer stands on a strip of rows along
 the south edge that holds the port buffers of the output stream
@@ -106,18 +106,20 @@ notch's edges, the output stream on the south edge, and the ring, clock,
 reset and scan ports on the west edge of the north arm. The pin order is
 kept in ``flow/lzd_tile.pins`` and the spans in ``flow/lzd_tile.tcl``, and
 the floorplan check (``scripts/check_floorplan.py``) holds the layout to
-both.
+both. The tables below are those that ``make handoff`` wrote in run 019
+(``pins.rst``), and every position in them is the same as in the tables
+written from the routed tile of run 016.
 
 .. begin pin tables
 
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 016. Each edge gives its
-pin groups in the order of the pin order file, and each row one port or a run
-of bits of a bus in the order written. The order counts the pins of a group
-from the first end of its span, and the positions are the pin centres along
-the edge, of the first and the last pin of the row.
+The tables were written from the routed tile of run 019 (commit f707f28). Each
+edge gives its pin groups in the order of the pin order file, and each row one
+port or a run of bits of a bus in the order written. The order counts the pins
+of a group from the first end of its span, and the positions are the pin
+centres along the edge, of the first and the last pin of the row.
 
 3.1 West-facing outer edge at x = 0.00 um
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,33 +238,31 @@ and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
 signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
 partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
 signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
-commit, each ``.txt`` file also lists the files that it read with their
-hashes, and the tables here are copied from them. The figures given are those of release 1.4, run
-018, on the views of commit b8a7b9d, and they will be replaced by those of
-the closing run of release 1.5.
+commit, and each ``.txt`` file also lists the files that it read with
+their hashes. The tables here are copied from the files of release 1.5,
+run 019, written on the views of commit f707f28.
 
 The insertion delays from the clock ports to the top's registers in run
-018 are listed in the following table. They are timed on the hand-off
+019 are listed in the following table. They are timed on the hand-off
 netlist, its SPEF and the functional hand-off SDC of each corner
 (``flow/handoff_clocks.tcl``, ``clocks.txt``). Each register's delay is
 taken midway between its early and late arrival, and the table gives the
-least, the mean and the greatest over 4,637 registers of ``clk`` and 92 of
+least, the mean and the greatest over 4,641 registers of ``clk`` and 92 of
 ``ring_clk``.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       453.5, 476.2, 494.3     336.2, 353.9, 370.4     270.1, 285.2, 301.0
-``ring_clk``  131.4, 133.0, 135.1     94.7, 95.9, 97.6        73.9, 75.8, 77.7
+``clk``       383.7, 396.1, 414.4     286.1, 295.1, 306.6     231.3, 239.5, 249.2
+``ring_clk``  114.1, 119.0, 122.5     82.3, 85.6, 87.8        64.8, 67.3, 69.5
 ============  ======================  ======================  ======================
 
-The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1) and
-412.9 ps in run 016 (release 1.2). It fell by 221 ps with the rebuilt clock
-gates and trees of ``runs/014-area-recovery.rst`` and rose by 63 ps in
-release 1.3, whose placements and clock trees changed with the spare cells
-(the flow's final report of run 017 gives a mean of 476.1 ps). The change
-of release 1.4 left the trees as they were. A chip that balanced its clock
-against release 1.1 or 1.2 must therefore balance it again.
+The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1),
+412.9 ps in run 016 (release 1.2) and 476.2 ps on the views of release
+1.4 (run 018), whose trees were those of release 1.3. Release 1.5 built
+every tree again on its new base, and its mean is 396.1 ps, 80 ps less
+than release 1.4's. A chip that balanced its clock against an earlier
+release must therefore balance it again.
 
 The clock check of the tile's sign-off in run 018 gives the figures of the
 following table for the functional mode (``signoff.txt``). The mean
@@ -282,8 +282,8 @@ The same check reads a clock skew of 43.3 ps and a worst slew of 34.2 ps
 at TT over the 4,729 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 018 the ``clk`` pin presents 5.11 fF and the
-``ring_clk`` pin 4.40 fF (``clocks.txt`` gives every corner).
+pins. In the SS model of run 019 the ``clk`` pin presents 6.05 fF and the
+``ring_clk`` pin 5.00 fF (``clocks.txt`` gives every corner).
 
 5. Resets
 ---------
@@ -355,8 +355,8 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 018 the
-inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.88 fF
+port has one buffer beside its pin, so in the SS model of run 019 the
+inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.92 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
 The worst slack at each interface in run 018 is given in the following
@@ -401,20 +401,20 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 018 name are given in the following table
+files of run 019 name are given in the following table
 (``constraints.txt``). A spare flip-flop can be the reference, since the
 spares are clocked and scanned.
 
-=====  ======  ==========================================  =============================================
-Mode   Corner  ``clk``                                     ``ring_clk``
-=====  ======  ==========================================  =============================================
-func   SS      ``u_ring_node.counters[380]$_DFFE_PP_``     ``u_ring_node.frame[13]$_DFFE_PP_``
-func   TT      ``u_read_net.rd_data[33]$_DFFE_PP_``        ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-func   FF      ``u_ring_node.counters[89]$_DFFE_PP_``      ``u_ring_node.scratch[30]$_DFFE_PP_``
-shift  SS      ``g_pair[3].u_pair.bank_write[1]$_DFF_P_``  ``u_ring_node.waiting$_DFF_P_``
-shift  TT      ``spare_09_sdfhx1_0``                       ``u_ring_node.frame[43]$_DFFE_PP_``
-shift  FF      ``u_phase.pair_owner[14]$_DFF_P_``          ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-=====  ======  ==========================================  =============================================
+=====  ======  =============================================  ===================================================
+Mode   Corner  ``clk``                                        ``ring_clk``
+=====  ======  =============================================  ===================================================
+func   SS      ``g_pair[13].u_pair.pair_data[36]$_DFFE_PP_``  ``u_ring_node.frame[12]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[944]$_DFFE_PP_``          ``u_ring_node.frame[42]$_DFFE_PP_``
+func   FF      ``u_read_net.rd_data[955]$_DFFE_PP_``          ``u_ring_node.frame[5]$_DFFE_PP_``
+shift  SS      ``g_pair[4].u_pair.read_high$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
+shift  TT      ``u_read_net.pair_valid[2]$_DFF_P_``           ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
+shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.frame[41]$_DFFE_PP_``
+=====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
 other registers in run 018 (for ``clk`` at SS in both modes,
@@ -432,18 +432,19 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 018 are given in the
-following table (``constraints.txt``). No endpoint differed.
+``.tsv`` beside it. The figures of the hand-off of run 019 are given in the
+following table (``constraints.txt``). No endpoint differed, and the
+largest difference at any corner and mode is 0.000 ps.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      28,062     +64.490         +33.832
-func   TT      28,062     +178.463        +21.478
-func   FF      28,062     +240.082        +10.122
-shift  SS      5,512      +644.845        +41.278
-shift  TT      5,512      +763.623        +23.029
-shift  FF      5,512      +826.411        +13.006
+func   SS      28,064     +74.195         +25.974
+func   TT      28,064     +210.215        +14.519
+func   FF      28,064     +273.453        +3.732
+shift  SS      5,496      +665.944        +39.983
+shift  TT      5,496      +777.020        +21.507
+shift  FF      5,496      +836.282        +4.931
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
@@ -453,8 +454,8 @@ netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
 handoff`` runs such an analysis of the hand-off in the functional mode at
 SS and FF (``scripts/flat_timing.tcl`` with the hand-off SDC of the
-corner, reports ``work/flat_func_CORNER.txt``). In run 018 it gave
-+26.4 ps of setup slack at SS and +8.3 ps of hold slack at FF
+corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
++23.4 ps of setup slack at SS and +3.8 ps of hold slack at FF
 (``constraints.txt``).
 
 6.2 Timing models
@@ -463,14 +464,14 @@ corner, reports ``work/flat_func_CORNER.txt``). In run 018 it gave
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 018 is given in the following table, early and late
+sessions of run 019 is given in the following table, early and late
 (``constraints.txt``, which also names the registers).
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       427.8 to 492.5          319.3 to 368.6          259.2 to 297.7
-``ring_clk``  109.1 to 129.5          81.9 to 93.1            64.8 to 75.1
+``clk``       350.7 to 405.7          263.7 to 304.5          216.0 to 247.7
+``ring_clk``  90.8 to 108.4           68.1 to 79.2            54.4 to 64.4
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -478,12 +479,12 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 018 no model slack reads above the tile's,
-and none is more than 1.7 ps below it at SS, 1.3 ps at TT or 1.0 ps at FF
-(``models.txt``). The credit itself, up to 26.2 ps at SS, 19.6 ps at TT
-and 15.5 ps at FF, is lost at the chip, so the models are pessimistic by
-it. The abstract and the tile's netlist passed their own checks against
-the routed tile in the same run.
+at most 10 ps below it. In run 019 no model slack reads more than 0.1 ps
+above the tile's (at TT), and none is more than 3.2 ps below it at SS,
+2.0 ps at TT or 1.6 ps at FF (``models.txt``). The credit itself, up to
+20.4 ps at SS, 16.8 ps at TT and 13.3 ps at FF, is lost at the chip, so
+the models are pessimistic by it. The abstract and the tile's netlist
+passed their own checks against the routed tile in the same run.
 
 The check writes, for each interface and check, the largest amount by
 which the model reads below the tile and the port that sets it, into
@@ -505,14 +506,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
-``inN_tready``        1.2       0.5      0.9       0.3      0.4       0.1      018
-output stream         1.3       0.7      0.7       0.5      0.6       0.4      018
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
-ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
-ring outputs          0.3       1.7      0.3       1.2      0.3       1.0      018
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
-``scan_out`` 0 to 11  1.6       0.7      1.1       0.6      0.8       0.5      018
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
+``inN_tready``        0.9       0.3      0.6       0.4      0.4       0.2      019
+output stream         1.0       0.7      0.7       0.5      0.4       0.4      019
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
+ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
+ring outputs          0.4       3.2      0.2       2.0      0.3       1.6      019
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
+``scan_out`` 0 to 11  1.4       0.5      1.0       0.1      0.8       0.1      019
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -522,32 +523,33 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
-``inN_tready``        27.2      26.5     20.4      19.9     15.9      15.6     018
-output stream         21.3      20.8     11.3      11.0     12.9      12.7     018
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
-ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
-ring outputs          20.6      20.4     5.8       6.1      5.1       5.9      018
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
-``scan_out`` 0 to 11  27.5      26.6     20.6      20.2     16.2      15.6     018
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
+``inN_tready``        21.3      20.8     17.3      17.0     13.8      13.4     019
+output stream         12.0      11.7     9.2       9.0      7.6       7.6      019
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
+ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
+ring outputs          17.7      17.6     11.2      11.5     10.1      10.3     019
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
+``scan_out`` 0 to 11  21.7      20.6     17.7      16.9     13.9      13.4     019
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 1.7 ps of the tile in run 018.
-The largest figure is at the ring outputs, where ``ring_out_data[33]``
-reads 1.7 ps slow for hold at SS and 1.0 ps at FF, and ``ring_in_valid``
-reads 1.3 ps slow for setup at TT. With the credit, every port that a
-register of the tile launches (``inN_tready``, the output stream, the ring
-outputs and ``scan_out``) reads up to 27.5 ps slow at SS, 20.6 ps at TT
-and 16.2 ps at FF, the most at ``scan_out``. The chip recovers that margin by timing those ports
-from the tile's netlist and SPEF instead of the model. The inputs carry no
+Without the credit the models lie within 3.2 ps of the tile in run 019.
+The largest figures are at the ring ports, where ``ring_out_data[33]``
+reads 3.2 ps slow for hold at SS and ``ring_out_data[32]`` 2.0 ps at TT
+and 1.6 ps at FF, and the ring inputs read up to 3.0 ps slow for setup at
+SS. With the credit, every port that a register of the tile launches
+(``inN_tready``, the output stream, the ring outputs and ``scan_out``)
+reads up to 21.7 ps slow at SS, 17.7 ps at TT and 13.9 ps at FF, the most
+at ``scan_out``. The chip recovers that margin by timing those ports from
+the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of
 the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
-closed in that mode, so those four have no arc in the models of run 018
+closed in that mode, so those four have no arc in the models of run 019
 (``models.txt``).
 
 The budgets of the partitions inside the tile are given in
@@ -716,7 +718,7 @@ outside its edge, on the pin's layer.
 The bank and history macros have typical views only. Their power in
 sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
 history macro) with what their Liberty adds for each clock edge. Every
-figure of run 016 that rests on them is therefore an estimate: the slack of
+figure of run 019 that rests on them is therefore an estimate: the slack of
 every path into or out of a macro (each bank's read-path slack in
 doc/bank_table.rst, and the history paths inside the lanes), the power of
 section 7, and the drops of section 7 at every level, which follow from
@@ -732,9 +734,10 @@ view, since no port path and no register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
-The views in ``views/`` were written from the tile with its metal-only
-change, and the rebuilt check of the tile's sign-off in run 018 passed. The
-files are given in the following table.
+The views in ``views/`` were written from release 1.5's base at commit
+f5b683a, and the abstract and the three models of the hand-off of run 019
+are the same, byte for byte (``clocks.txt``). The files are given in the
+following table.
 
 ==========================================  =====================================================
 File                                        Contents
@@ -761,46 +764,79 @@ procedure picks at each corner.
 12. Spare cells and metal-only changes
 --------------------------------------
 
-Every level carries spare cells in its base layers from release 1.3 on
-(doc/plan.rst, section 5.5): 6 groups in each lane, 8 in the transposer and
-22 in the top, 12 of them round the ring node and the slot control. A
-group holds two scan flip-flops on the functional clock and in the scan
-chains, 15 gates, a buffer and a delay cell, with every input tied low by
-the group's tie cell and every output open. A late change of function can
-then be made in the metal layers alone, on a base whose masks are reused.
+Every level carries spare cells in its base layers (doc/plan.rst, section
+5.5): 6 groups in each lane, 8 in the transposer and 22 in the top, 8 of
+them by the ring node and 4 by the slot control. A group holds two scan
+flip-flops on the functional clock and in the scan chains, 15 gates, a
+buffer and a delay cell, with every input tied low by the group's tie cell
+and every output open. A late change of function can then be made in the
+metal layers alone, on a base whose masks are reused.
+
+Release 1.5 selects no change (``TILE_ECO`` is empty), so the tile's
+final layout is its routed base (``6_final``) and every spare is free.
+The routed DEFs of run 019 hold every group of the plan in full, 114
+spares in each lane, 152 in the transposer and 418 in the top, and no
+spare pin other than its clock, scan enable and scan links reaches a net
+outside its group. The spares of the top are given in the following
+table, by region.
+
+============  =========  ============  ======
+Cell          Ring node  Slot control  Spread
+============  =========  ============  ======
+SDFHx1        16         8             20
+INVx1         16         8             20
+NAND2xp5      16         8             20
+NOR2xp33      24         12            30
+NAND3xp33     8          4             10
+NOR3xp33      8          4             10
+AOI21xp5      8          4             10
+OAI21xp5      8          4             10
+AOI22xp5      8          4             10
+AO22x1        16         8             20
+BUFx2         8          4             10
+HB1xp67       8          4             10
+TIELOx1       8          4             10
+============  =========  ============  ======
+
+A change is added as a patch and a script in ``eco/`` with its own
+sign-off targets, and ``make TILE_ECO=NAME signoff`` builds the base,
+checks it against the fingerprints and applies the change. The change
+stage fails on any wire or via outside M2 to M7 and V1 to V6. The masks
+that a change needs, from V1 and M2 for nets within their rows up to the
+layers that its longest nets take, are derived in doc/plan.rst, section
+5.6.
 
 12.1 Base fingerprint
 ~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/base/LEVEL.base.txt`` records the base layers of release 1.3 at
-each level: the SHA-256 of every component's name, master, place and
+``signoff/base/LEVEL.base.txt`` records the base layers of release 1.5
+at each level: the SHA-256 of every component's name, master, place and
 orientation, fill and tap cells included, and for each partition the
 SHA-256 of its GDS, LEF and three timing models. ``make check-base``
-compares a build with them and runs in every ``make signoff``. The change
-of section 12.2 starts only from a base that passes.
+compares a build with them and runs in every ``make signoff``. A change
+starts only from a base that passes. RESULT_CHECK_BASE
 
-12.2 Release 1.4: ERR_STATUS
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.2 Release 1.4: ERR_STATUS in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2 of the tile adds the ``ERR_STATUS`` register at ring address
-0x03 and reads ``ID`` as 0x4C5A4432 (doc/interface.rst, section 6.2). It is
-made in metal alone on the routed base of release 1.3. The frozen RTL and
-scripts build that base, ``eco/err_status.patch`` changes a copy of the
-sources, and ``eco/err_status.tcl`` rewires spares on the tile's routed
-database, with no cell added, removed, moved or resized. ``make`` runs
-both when ``TILE_ECO`` names the change, as it does from release 1.4 on.
-The partitions are not touched, and their GDS and views are those of
-release 1.3 byte for byte.
+This subsection describes release 1.4 (run 018, commit b8a7b9d) and is
+kept as the record of the one metal-only change made so far. Release 1.5
+carries the same function in its RTL, and the patch and the script of
+this change were retired with it, since they fit only release 1.3's base.
 
-The change uses 51 spares of the eight groups by the ring node: the four
-flip-flops ``spare_04_sdfhx1_1``, ``spare_02_sdfhx1_1``,
-``spare_04_sdfhx1_0`` and ``spare_02_sdfhx1_0`` hold ``ERR_STATUS[3:0]``,
-and 15 NOR2, 12 AO22, 5 NAND3, 5 NOR3, 4 AOI21, 3 INV and 3 NAND2 make
-the decode, next state and read path. Each spare's place is listed in
-``build/pnr/lzd_tile/7_eco.spares.txt`` and in run 018's record. The
-wiring that changed is given in the following table. Only the 103 nets
-whose pins changed were routed again, and nets that only gained loads
-kept their wires.
+Release 1.4 made revision 2 of the tile (``ERR_STATUS`` at ring address
+0x03 and ``ID`` 0x4C5A4432, doc/interface.rst, section 6.2) in metal alone
+on the routed base of release 1.3. The frozen RTL and scripts built that
+base, a patch changed a copy of the sources, and a script rewired spares
+on the tile's routed database, with no cell added, removed, moved or
+resized. The partitions were not touched.
+
+The change used 51 spares of the eight groups by the ring node. Four
+flip-flops held ``ERR_STATUS[3:0]``, and 15 NOR2, 12 AO22, 5 NAND3,
+5 NOR3, 4 AOI21, 3 INV and 3 NAND2 made the decode, next state and read
+path. The wiring that changed is given in the following table. Only the
+103 nets whose pins changed were routed again, and nets that only gained
+loads kept their wires.
 
 =====  ====  ===========  ==========
 Layer  Nets  Before (um)  After (um)
@@ -817,33 +853,6 @@ The vias changed on V1 to V6. No M1 shape changed. The router drew no
 M1 wire and reached every pin by a V1 via that lands inside the cell's M1
 pin, and the flattened M1 layers of the two GDS files are the same. The
 masks of release 1.4 that differ from release 1.3 are therefore M2 to M7
-and V1 to V6. M8, M9, V7 and V8 are unchanged, and the frozen check of
-the tile's sign-off holds them with the base layers,
-placement, ports, pins, pin order, outline and clock tree. The worst
-changed paths in the flow's report on extracted routes have +141.6 ps of
-setup at SS (the frame register to ``read_hold``, a crossing with a
-maximum delay of 1 ns) and +31.4 ps of hold at FF (into an
-``ERR_STATUS`` flip-flop). No flip-flop left or joined a scan chain: the
-four that hold ``ERR_STATUS`` stay in chain 14 (section 8).
-
-The spares left for the next change are given in the following table, by
-region.
-
-============  =========  ============  ======
-Cell          Ring node  Slot control  Spread
-============  =========  ============  ======
-SDFHx1        12         8             20
-INVx1         13         8             20
-NAND2xp5      13         8             20
-NOR2xp33      9          12            30
-NAND3xp33     3          4             10
-NOR3xp33      3          4             10
-AOI21xp5      4          4             10
-OAI21xp5      8          4             10
-AOI22xp5      8          4             10
-AO22x1        4          8             20
-BUFx2         8          4             10
-HB1xp67       8          4             10
-============  =========  ============  ======
-
-Each lane keeps its 114 spares and the transposer its 152.
+and V1 to V6. The worst changed paths in the flow's report on extracted
+routes had +141.6 ps of setup at SS and +31.4 ps of hold at FF. No
+flip-flop left or joined a scan chain.
