@@ -19,41 +19,43 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. Release 1.4 is run 018, the ``make signoff`` of commit
-b8a7b9d, which built every level's base from one clean checkout, showed it
-to be the base of release 1.3 (section 12.1), made revision 2 of the tile
-in metal alone on it (section 12.2), wrote the views and the pin positions
-and then ran the whole sign-off of each level on those layouts. Every level
-gave SIGNOFF PASS, and ``signoff run --release`` on the same files gave
-SIGNOFF PASS at every level as well. Release 1.3 (run 017, commit 1634304)
-placed the spare cells, and against release 1.2 (run 016, commit 81bf0c2)
-its placements, clock trees and repair buffers changed. The outline, the
-pins, the power grid, the constraints and the budgets did not change in
-either release.
+``runs/runs.rst``.
 
-The verdicts of run 018 are given in the following table, with the worst
-setup slack at SS and hold slack at FF of each level's own sign-off.
+Release 1.5 is run 019, the ``make signoff`` of commit f707f28 in a clean
+checkout. It is revision 2 of the tile, with the ``ERR_STATUS`` register
+at ring address 0x03 and ``ID`` 0x4C5A4432 (doc/interface.rst, section
+6.2) built from the ring node's own RTL (``rtl/top/lzd_ring_node.sv``).
+Every level was synthesized, placed and routed again on a new base at the
+specification's targets, with every spare group of doc/plan.rst, section
+5.5, in place and no metal-only change selected (section 12). The run
+wrote the views and the pin positions, then ran the whole sign-off of
+each level on those layouts and the project's own checks.
+
+The earlier releases are these. Release 1.4 (run 018, commit b8a7b9d)
+made revision 2 in metal alone on the base of release 1.3 (section 12.2).
+Release 1.3 (run 017, commit 1634304) placed the spare cells, and release
+1.2 (run 016, commit 81bf0c2) preceded it. The outline, the pins, the
+supply straps and the constraints are the same in all four releases.
+
+The verdicts of run 019 are given in the following table, with the worst
+setup slack at SS and hold slack at FF of each level's own sign-off
+(``build/signoff/LEVEL/report.json``).
 
 ==============  ============  ========  ========  ==================
 Level           Verdict       Setup     Hold      Checks passed
 ==============  ============  ========  ========  ==================
-lzd_lane        SIGNOFF PASS  +38.4 ps  +7.9 ps   27
-lzd_transposer  SIGNOFF PASS  +50.4 ps  +6.9 ps   26
-lzd_tile        SIGNOFF PASS  +61.1 ps  +9.5 ps   31
+lzd_lane        SIGNOFF PASS  +31.3 ps  +4.7 ps   27
+lzd_transposer  SIGNOFF PASS  +48.3 ps  +8.8 ps   26
+lzd_tile        SIGNOFF PASS  +56.3 ps  +3.5 ps   30
 ==============  ============  ========  ========  ==================
 
-The tile's row is that of its changed layout (``signoff/lzd_tile_eco.toml``).
-The tile's levels check read both partitions' verdicts as PASS. The
-project's own checks of run 018 (flat timing, read latency, bank table,
-targets, bump feed, summed drop, partition feed, four-state reset, scan
-shift and the base fingerprint) passed, the bump feed and the four-state
-reset when run again on the run's files after fixes of their own inputs
-(``runs/018-release-1.4.rst``, section 3). The figures of sections 4 and 6
-(clock insertion, port margins and timing models) are those of run 016
-and were not measured again for releases 1.3 and 1.4. The pins and the
-constraints did not change, and the tile's LEF and timing models of run
-018 are the same, byte for byte, as those of run 017. The drops and power
-of section 7 and the chains of section 8 are those of run 018.
+The tile's levels check read both partitions' verdicts as PASS, and its
+rebuilt check found the committed abstract and models equal to those of
+the run. The tile's frozen check had nothing to judge, since no change
+is selected, so the tile passed one check fewer than in run 018.
+Of the project's own checks of run 019, flat timing, the read latency in
+RTL and netlist simulation, the layout targets, the bump feed, the summed
+drop and the partition feed points passed.
 
 2. Outline and keep-outs
 ------------------------
@@ -264,22 +266,25 @@ every tree again on its new base, and its mean is 396.1 ps, 80 ps less
 than release 1.4's. A chip that balanced its clock against an earlier
 release must therefore balance it again.
 
-The clock check of the tile's sign-off in run 018 gives the figures of the
-following table for the functional mode (``signoff.txt``). The mean
-arrival is taken over the top's register clock pins, each midway between
-its early and late arrival. The port offset is the largest distance of a
-port register's clock from that mean at any corner, which sign-off holds
-to 50 ps for ``clk`` and 250 ps for ``ring_clk``.
+The clock check of the tile's sign-off in run 019 gives the figures of the
+following table for the functional mode. They were read from the tile's
+sign-off report and timing tables of run 019
+(``build/signoff/lzd_tile/``) by ``scripts/handoff_figures.py signoff``,
+the generator of ``signoff.txt``. The mean arrival is taken over the
+top's register clock pins, each midway between its early and late
+arrival. The port offset is the largest distance of a port register's
+clock from that mean at any corner, which sign-off holds to 50 ps for
+``clk`` and 250 ps for ``ring_clk``.
 
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       480.7           357.8           288.8           5.4 ps
-``ring_clk``  132.6           95.7            75.7            2.1 ps
+``clk``       396.0           295.6           240.5           7.3 ps
+``ring_clk``  120.4           86.5            68.0            4.5 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 43.3 ps and a worst slew of 34.2 ps
-at TT over the 4,729 register clock pins, against its limit of 60 ps.
+The same check reads a clock skew of 32.6 ps and a worst slew of 31.5 ps
+at TT over the 4,733 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
 pins. In the SS model of run 019 the ``clk`` pin presents 6.05 fF and the
@@ -359,29 +364,29 @@ port has one buffer beside its pin, so in the SS model of run 019 the
 inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.92 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
-The worst slack at each interface in run 018 is given in the following
+The worst slack at each interface in run 019 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port (``ports.txt``, from ``make handoff``).
-Sign-off reports the worst path at each endpoint (``signoff.txt``, from
-``make signoff-figures``), so its figure for an input interface can hide a
+Sign-off reports the worst path at each endpoint (the tile's timing tables,
+read as in section 4), so its figure for an input interface can hide a
 port path behind a worse path from a register at the same endpoint. The
 two analyses pick different reference registers (for ``clk`` at SS,
-sign-off's is clocked at 480.7 ps midway, the models' at 427.8 ps early
-and 492.5 ps late), which moves the output slacks most.
+sign-off's is clocked at 396.0 ps midway, the models' at 350.7 ps early
+and 405.7 ps late), which moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +77.1 ps    +63.5 ps    +30.1 ps    +30.7 ps
-``inN_tready``                 +293.3 ps   +350.4 ps   +47.8 ps    +69.5 ps
-output stream                  +126.7 ps   +177.2 ps   +48.9 ps    +73.2 ps
-``out_tready``                 +74.5 ps    +61.1 ps    +21.1 ps    +20.6 ps
-ring inputs                    +1804.7 ps  +1817.7 ps  +8.7 ps     +10.8 ps
-ring outputs                   +2485.2 ps  +2507.5 ps  +48.9 ps    +54.1 ps
-``scan_in``                    +161.0 ps   +144.1 ps   +15.1 ps    +14.7 ps
-``scan_out`` 0 to 11           +26.5 ps    +77.3 ps    +89.3 ps    +110.3 ps
+lane inputs                    +84.6 ps    +56.3 ps    +14.1 ps    +14.3 ps
+``inN_tready``                 +218.0 ps   +248.3 ps   +71.6 ps    +95.3 ps
+output stream                  +94.1 ps    +138.4 ps   +64.8 ps    +89.1 ps
+``out_tready``                 +104.5 ps   +95.5 ps    +2.4 ps     +3.5 ps
+ring inputs                    +2094.8 ps  +2091.0 ps  +4.0 ps     +5.0 ps
+ring outputs                   +2485.4 ps  +2498.3 ps  +49.1 ps    +53.6 ps
+``scan_in``                    +134.3 ps   +121.9 ps   +9.6 ps     +10.4 ps
+``scan_out`` 0 to 11           +90.2 ps    +124.4 ps   +113.8 ps   +132.2 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -417,8 +422,8 @@ shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.fram
 =====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 018 (for ``clk`` at SS in both modes,
-``g_pair[8].u_pair.pair_data[11]$_DFFE_PP_``, as ``signoff.txt`` lists
+other registers in run 019 (for ``clk`` at SS in both modes,
+``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as its timing tables give
 for every mode and corner). The hand-off files follow the SPEF that is
 handed off with them.
 
@@ -448,7 +453,7 @@ shift  FF      5,496      +836.282        +4.931
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +61.1 ps at SS, hold +9.5 ps at FF).
+of sign-off's own extraction (setup +56.3 ps at SS, hold +3.5 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
@@ -561,8 +566,8 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 016, which is the same, byte for byte, as that of run 015
-and the committed ``views/lzd_tile.lef`` of runs 012 and 013. The four VDD
+abstract of run 019, which is the same, byte for byte, as the committed
+``views/lzd_tile.lef``, and whose supply pins are those of run 018. The four VDD
 and three VSS straps west of x = 187 um run the full height of 372.60 um.
 The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
@@ -639,43 +644,47 @@ below the notch, which is still within its share. No other bump positions
 were run.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 018 is given in the following table. The tile's sign-off
-counts each partition with the figure of its own run and the banks with
-their stated 1.5 mW and what their Liberty adds for each clock edge. The
-top level's row is the tile's figure less the five partitions. Its split
-into the banks and the top's own standard cells is that of run 016, by
-``scripts/power_parts.py`` from sign-off's instance table, and was not made
-again.
+18,780 ns in run 019 is given in the following table, with the leakage at
+SS beside it. The tile's sign-off counts each partition with the figure
+of its own run and the banks with their stated 1.5 mW and what their
+Liberty adds for each clock edge. The top level's row is the tile's
+figure less the five partitions. The banks' row is the macro power of the
+tile's report less the five partitions, and the row of the top's standard
+cells is the tile's figure less that macro power. The leakage of each
+level is the ``leakage_power_mw`` figure of its own report, split between
+the banks and the top's cells by sign-off's instance table
+(``power/instances.tsv``). The tile's own leakage figure excludes the
+partitions, so the whole tile's leakage is given as the top's figure plus
+four lanes and the transposer.
 
-=====================================  ==========  ====
-Part                                   Power (mW)  Run
-=====================================  ==========  ====
-top level with 32 banks                78.8        018
-banks of the top level                 71.2        016
-standard cells of the top level        7.6         016
-lane, each of four                     16.1        018
-transposer                             4.6         018
-tile                                   147.8       018
-=====================================  ==========  ====
+=====================================  ==========  ============  ====
+Part                                   Power (mW)  Leakage (mW)  Run
+=====================================  ==========  ============  ====
+top level with 32 banks                78.6        4.19          019
+banks of the top level                 71.2        4.12          019
+standard cells of the top level        7.4         0.06          019
+lane, each of four                     16.1        1.08          019
+transposer                             4.4         0.07          019
+tile                                   147.4       8.57          019
+=====================================  ==========  ============  ====
 
-The tile took 147.3 mW in run 016 and 147.8 mW in runs 017 and 018. The
-spares add little, since their inputs are tied and only their
-flip-flops are clocked, and the change of run 018 moved the tile's power
-by less than 0.01 mW.
+The tile took 147.3 mW in run 016, 147.8 mW in runs 017 and 018 and
+147.4 mW in run 019. The spares add little, since their inputs are tied
+and only their flip-flops are clocked. Of the 8.57 mW of leakage, 8.25 mW
+is that of the banks and history macros by their typical views (the
+instance tables of the tile and the lane), so the leakage, like the
+power, is an estimate (section 10).
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
-chains are given in the following table, from the scan shift simulation of
-run 018 on the routed netlists, the tile's with its metal-only change.
-Since release 1.3 every level's chains also hold its spare flip-flops (2 a
-group), which made each lane's chains 6 flip-flops longer, the
-transposer's 4 and the top's core chains 14 or 15. The change of release
-1.4 moved no flip-flop between chains. The simulation takes each chain's
-length and inversion from the layout's chain report and found a 256-bit
-pattern at every ``scan_out`` exactly that many edges after it entered,
-with that inversion. Every scan flip-flop is an ``SDFHx1``, whose only
+chains are given in the following table, from the chain reports of the
+routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
+level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16
+in the transposer and 44 in the top's core chains, and the four
+``ERR_STATUS`` flip-flops of the ring node stand in chain 14.
+Every scan flip-flop is an ``SDFHx1``, whose only
 output inverts, so a chain with an odd count of inversions delivers its
 data inverted at ``scan_out``.
 
@@ -686,8 +695,7 @@ Chains    Clock         Registers    Flops     Inverting
 2N+1      ``clk``       lane N       1843      yes
 8 to 10   ``clk``       transposer   1920      no
 11        ``clk``       transposer   1921      yes
-12        ``clk``       top, core    1545      yes
-13, 14    ``clk``       top, core    1546      no
+12 to 14  ``clk``       top, core    1547      yes
 15        ``ring_clk``  ring node    92        no
 ========  ============  ===========  ========  ===========
 
@@ -699,8 +707,9 @@ functional mode and at 1 in the shift mode, so no path from it is timed and
 the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
-electrical check does read the tree's slew, which stays within its limit
-of 320 ps in run 018, at most 252.6 ps at SS.
+electrical check does read the tree's slew. In run 019 no pin of the tile
+is over its limit of 320 ps, and the worst slew of any pin at SS is
+273.1 ps (``_26438_/B1``), which bounds that of the tree.
 
 9. Routing left to the chip
 ---------------------------
