@@ -591,57 +591,58 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 018 are given in the following table. The top is
+The drops measured in run 019 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
-at each of its five placements, fed at those vias alone. The feed points
-are committed in ``signoff/feed/`` and held to the routed tile in the same
-run. Lanes 0 and 1 read the same, and so do lanes 2 and 3. The partitions
-are those of run 017, and the change of run 018 left the top's grid and
-its cells where they were.
+at each of its five placements, fed at those vias alone
+(``build/feed/signoff/PLACEMENT/report.json``). The feed points are
+committed in ``signoff/feed/`` and were held to the routed tile in the
+same run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.40%     0.27%     0.75%     018
-transposer      own M6 pins    0.30%     0.28%     0.75%     018
-tile top        bumps          1.67%     1.85%     2.25%     018
-lanes 0 and 1   top's M7 vias  0.52%     0.72%     0.75%     018
-lanes 2 and 3   top's M7 vias  0.64%     0.40%     0.75%     018
-transposer      top's M7 vias  0.36%     0.34%     0.75%     018
+lane            own M6 pins    0.30%     0.33%     0.75%     019
+transposer      own M6 pins    0.27%     0.24%     0.75%     019
+tile top        bumps          2.21%     1.77%     2.25%     019
+lanes 0 and 1   top's M7 vias  0.42%     0.72%     0.75%     019
+lanes 2 and 3   top's M7 vias  0.60%     0.47%     0.75%     019
+transposer      top's M7 vias  0.31%     0.27%     0.75%     019
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
 top's drop plus that of the partition fed at the top's vias. The sums of
 the top and the worst placement of each partition are given in the
-following table for each rail, with those of release 1.2.
+following table for each rail (``build/feed/ir_feed_sum.txt``), with
+those of release 1.4.
 
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
+VDD    2.81% (lanes 2, 3)  2.52%       3%     019
+VSS    2.49% (lanes 0, 1)  2.05%       3%     019
 VDD    2.31% (lanes 2, 3)  2.03%       3%     018
 VSS    2.56% (lanes 0, 1)  2.18%       3%     018
-VDD    2.17% (lanes 2, 3)  1.85%       3%     016
-VSS    2.49% (lanes 0, 1)  2.07%       3%     016
 =====  ==================  ==========  =====  ====
 
-The largest sum is 16.1 mV on VSS, over lanes 0 and 1. There the lane's
-worst point is its history macro 0 (4.51 mV), and the top's worst VSS drop
-is 11.6 mV. The top's worst VDD drop is 10.5 mV, at a clock buffer at
-x = 75.4 um and y = 185.5 um. Fed over its whole M6 pins, the worst
-partition's worst rail and the top's worst rail add to 2.25% (the lane's
-0.40% on VDD and the top's 1.85% on VSS), a bound for both rails.
+The largest sum is 17.7 mV on VDD, over lanes 2 and 3. There the lane's
+worst point is a clock buffer (3.81 mV), and the top's worst VDD drop is
+13.9 mV, at a clock buffer at x = 62.7 um and y = 190.4 um. The top's VDD
+drop rose from 1.67% in run 018 to 2.21%, 0.04% below its share of 2.25%.
+The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over its whole M6 pins, the worst partition's
+worst rail and the top's worst rail add to 2.54% (the lane's 0.33% on VSS
+and the top's 2.21% on VDD, ``build/checks/ir_sum.txt``), a bound for
+both rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
 along each partition's M6 straps between the top's M7 straps. The chip may
 therefore take the drop from each bump pad to any cell or macro pin of the
-tile as at most 2.31% on VDD and 2.56% on VSS, and must add only the drop
+tile as at most 2.81% on VDD and 2.49% on VSS, and must add only the drop
 in its own bumps, package and supply. With the rows 25 um higher the top
 read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
-below the notch, which is still within its share. No other bump positions
-were run.
+below the notch. No other bump positions were run on release 1.5.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
 18,780 ns in run 019 is given in the following table, with the leakage at
