@@ -55,7 +55,8 @@ the run. The tile's frozen check had nothing to judge, since no change
 is selected, so the tile passed one check fewer than in run 018.
 Of the project's own checks of run 019, flat timing, the read latency in
 RTL and netlist simulation, the layout targets, the bump feed, the summed
-drop and the partition feed points passed.
+drop, the partition feed points, the drop of every placement fed at the
+top's straps and the four-state reset passed.
 
 2. Outline and keep-outs
 ------------------------
@@ -333,6 +334,11 @@ The chip's side of each interface must meet the following requirements.
 The reset wires need no timing against a clock. The tile bounds each one
 from its pin to the first stage of its synchronizer to 1000 ps.
 
+The four-state reset simulation of run 019 (``build/tests/reset_x/``)
+released ``rst_n`` alone, ``ring_rst_n`` alone and both together, on the
+RTL and on the routed netlists of every level, and found no control
+output unknown after any of them.
+
 6. Port timing
 --------------
 
@@ -567,8 +573,8 @@ The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
 abstract of run 019, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef``, and whose supply pins are those of run 018. The four VDD
-and three VSS straps west of x = 187 um run the full height of 372.60 um.
+``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
+four VDD and three VSS straps west of x = 187 um run the full height of 372.60 um.
 The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
 at y = 185.30 um.
@@ -630,10 +636,10 @@ The largest sum is 17.7 mV on VDD, over lanes 2 and 3. There the lane's
 worst point is a clock buffer (3.81 mV), and the top's worst VDD drop is
 13.9 mV, at a clock buffer at x = 62.7 um and y = 190.4 um. The top's VDD
 drop rose from 1.67% in run 018 to 2.21%, 0.04% below its share of 2.25%.
-The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over its whole M6 pins, the worst partition's
-worst rail and the top's worst rail add to 2.54% (the lane's 0.33% on VSS
-and the top's 2.21% on VDD, ``build/checks/ir_sum.txt``), a bound for
-both rails.
+The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over
+its whole M6 pins, the worst partition's worst rail and the top's worst rail
+add to 2.54% (the lane's 0.33% on VSS and the top's 2.21% on VDD,
+``build/checks/ir_sum.txt``), a bound for both rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
@@ -725,17 +731,17 @@ outside its edge, on the pin's layer.
 10. Figures that are estimates
 ------------------------------
 
-The bank and history macros have typical views only. Their power in
-sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
-history macro) with what their Liberty adds for each clock edge. Every
-figure of run 019 that rests on them is therefore an estimate: the slack of
-every path into or out of a macro (each bank's read-path slack in
-doc/bank_table.rst, and the history paths inside the lanes), the power of
-section 7, and the drops of section 7 at every level, which follow from
-that power. Sign-off derates the macros by 10% to cover the missing
-corners. The pin positions of section 3, the clock insertion delays of
-section 4 and the port timing and models of section 6 rest on no macro
-view, since no port path and no register clock passes through a macro.
+The bank and history macros have typical views only. Their power in sign-off
+is the specification's stated figure (1.5 mW a bank, 1.0 mW a history macro)
+with what their Liberty adds for each clock edge. Every figure of run 019
+that rests on them is therefore an estimate: the slack of every path into or
+out of a macro (each bank's read-path slack in doc/bank_table.rst, and the
+history paths inside the lanes), the power and leakage of section 7, and the
+drops of section 7 at every level, which follow from that power. Sign-off
+derates the macros by 10% to cover the missing corners. The pin positions of
+section 3, the clock insertion delays of section 4 and the port timing and
+models of section 6 rest on no macro view, since no port path and no
+register clock passes through a macro.
 
 11. Views and files
 -------------------
