@@ -56,7 +56,11 @@ is selected, so the tile passed one check fewer than in run 018.
 Of the project's own checks of run 019, flat timing, the read latency in
 RTL and netlist simulation, the layout targets, the bump feed, the summed
 drop, the partition feed points, the drop of every placement fed at the
-top's straps and the four-state reset passed.
+top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
+(in the simulator and in Verilator), the base fingerprint and the scan
+shift of every level passed, and the figures of sign-off and the budgets
+were written (``make signoff-figures``). No verdict of ``signoff run
+--release`` on the files of run 019 is given here.
 
 2. Outline and keep-outs
 ------------------------
@@ -268,11 +272,9 @@ than release 1.4's. A chip that balanced its clock against an earlier
 release must therefore balance it again.
 
 The clock check of the tile's sign-off in run 019 gives the figures of the
-following table for the functional mode. They were read from the tile's
-sign-off report and timing tables of run 019
-(``build/signoff/lzd_tile/``) by ``scripts/handoff_figures.py signoff``,
-the generator of ``signoff.txt``. The mean arrival is taken over the
-top's register clock pins, each midway between its early and late
+following table for the functional mode (``signoff.txt``, from the
+tile's sign-off report and timing tables). The mean arrival is taken over
+the top's register clock pins, each midway between its early and late
 arrival. The port offset is the largest distance of a port register's
 clock from that mean at any corner, which sign-off holds to 50 ps for
 ``clk`` and 250 ps for ``ring_clk``.
@@ -374,8 +376,8 @@ The worst slack at each interface in run 019 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port (``ports.txt``, from ``make handoff``).
-Sign-off reports the worst path at each endpoint (the tile's timing tables,
-read as in section 4), so its figure for an input interface can hide a
+Sign-off reports the worst path at each endpoint (``signoff.txt``, from
+``make signoff-figures``), so its figure for an input interface can hide a
 port path behind a worse path from a register at the same endpoint. The
 two analyses pick different reference registers (for ``clk`` at SS,
 sign-off's is clocked at 396.0 ps midway, the models' at 350.7 ps early
@@ -429,7 +431,7 @@ shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.fram
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
 other registers in run 019 (for ``clk`` at SS in both modes,
-``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as its timing tables give
+``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as ``signoff.txt`` lists
 for every mode and corner). The hand-off files follow the SPEF that is
 handed off with them.
 
@@ -690,8 +692,12 @@ chains are given in the following table, from the chain reports of the
 routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
 level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16
 in the transposer and 44 in the top's core chains, and the four
-``ERR_STATUS`` flip-flops of the ring node stand in chain 14.
-Every scan flip-flop is an ``SDFHx1``, whose only
+``ERR_STATUS`` flip-flops of the ring node stand in chain 14. The scan
+shift simulation of run 019 on the routed netlists
+(``build/tests/scan/LEVEL/chains.txt``) takes each chain's length and
+inversion from those reports, and found a 256-bit pattern at every
+``scan_out`` exactly that many edges after it entered, with that
+inversion, at each level and in the tile. Every scan flip-flop is an ``SDFHx1``, whose only
 output inverts, so a chain with an odd count of inversions delivers its
 data inverted at ``scan_out``.
 
@@ -830,7 +836,10 @@ at each level: the SHA-256 of every component's name, master, place and
 orientation, fill and tap cells included, and for each partition the
 SHA-256 of its GDS, LEF and three timing models. ``make check-base``
 compares a build with them and runs in every ``make signoff``. A change
-starts only from a base that passes. RESULT_CHECK_BASE
+starts only from a base that passes. In run 019 every level's routed DEF,
+and each partition's GDS and views, matched the records (95,308
+components in the lane, 179,990 in the transposer and 838,403 in the
+top, fill and taps included). RESULT_CHECK_BASE
 
 12.2 Release 1.4: ERR_STATUS in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
