@@ -53,6 +53,7 @@ The tile's levels check read both partitions' verdicts as PASS, and its
 rebuilt check found the committed abstract and models equal to those of
 the run. The tile's frozen check had nothing to judge, since no change
 is selected, so the tile passed one check fewer than in run 018.
+
 Of the project's own checks of run 019, flat timing, the read latency in
 RTL and netlist simulation, the layout targets, the bump feed, the summed
 drop, the partition feed points, the drop of every placement fed at the
@@ -575,11 +576,11 @@ The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
 abstract of run 019, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
-four VDD and three VSS straps west of x = 187 um run the full height of 372.60 um.
-The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
-y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
-at y = 185.30 um.
+``views/lzd_tile.lef``, and whose supply pins are those of run 018. The four
+VDD and three VSS straps west of x = 187 um run the full height of 372.60
+um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at y =
+186.455 um, and the four straps east of the notch end 1.0 um below it, at y
+= 185.30 um.
 
 =====  ======================================================  ======
 Net    Strap left edges (um)                                   Straps
