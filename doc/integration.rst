@@ -576,11 +576,11 @@ The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
 abstract of run 019, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef``, and whose supply pins are those of run 018. The four
-VDD and three VSS straps west of x = 187 um run the full height of 372.60
-um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at y =
-186.455 um, and the four straps east of the notch end 1.0 um below it, at y
-= 185.30 um.
+``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
+four VDD and three VSS straps west of x = 187 um run the full height of
+372.60 um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
+y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
+at y = 185.30 um.
 
 =====  ======================================================  ======
 Net    Strap left edges (um)                                   Straps
@@ -691,16 +691,15 @@ power, is an estimate (section 10).
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the chain reports of the
 routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
-level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16
-in the transposer and 44 in the top's core chains, and the four
-``ERR_STATUS`` flip-flops of the ring node stand in chain 14. The scan
-shift simulation of run 019 on the routed netlists
-(``build/tests/scan/LEVEL/chains.txt``) takes each chain's length and
-inversion from those reports, and found a 256-bit pattern at every
-``scan_out`` exactly that many edges after it entered, with that
-inversion, at each level and in the tile. Every scan flip-flop is an ``SDFHx1``, whose only
-output inverts, so a chain with an odd count of inversions delivers its
-data inverted at ``scan_out``.
+level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16 in
+the transposer and 44 in the top's core chains, and the four ``ERR_STATUS``
+flip-flops of the ring node stand in chain 14. The scan shift simulation of
+run 019 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
+each chain's length and inversion from those reports, and found a 256-bit
+pattern at every ``scan_out`` exactly that many edges after it entered, with
+that inversion, at each level and in the tile. Every scan flip-flop is an
+``SDFHx1``, whose only output inverts, so a chain with an odd count of
+inversions delivers its data inverted at ``scan_out``.
 
 ========  ============  ===========  ========  ===========
 Chains    Clock         Registers    Flops     Inverting
