@@ -789,9 +789,9 @@ procedure picks at each corner.
 Every level carries spare cells in its base layers (doc/plan.rst, section
 5.5): 6 groups in each lane, 8 in the transposer and 22 in the top, 8 of
 them by the ring node and 4 by the slot control. A group holds two scan
-flip-flops on the functional clock and in the scan chains, 15 gates, a
-buffer and a delay cell, with every input tied low by the group's tie cell
-and every output open. A late change of function can then be made in the
+flip-flops on the functional clock and in the scan chains, 14 gates, a
+buffer, a delay cell and a tie cell, which ties every input of the group
+low. Every output is open. A late change of function can then be made in the
 metal layers alone, on a base whose masks are reused.
 
 Release 1.5 selects no change (``TILE_ECO`` is empty), so the tile's
