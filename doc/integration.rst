@@ -839,7 +839,7 @@ compares a build with them and runs in every ``make signoff``. A change
 starts only from a base that passes. In run 019 every level's routed DEF,
 and each partition's GDS and views, matched the records (95,308
 components in the lane, 179,990 in the transposer and 838,403 in the
-top, fill and taps included). RESULT_CHECK_BASE
+top, fill and taps included).
 
 12.2 Release 1.4: ERR_STATUS in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
