@@ -728,7 +728,9 @@ is over its limit of 320 ps, and the worst slew of any pin at SS is
 ---------------------------
 
 The tile routes its signals on M2 to M7 and its supply grid on M1, M2 and
-M5 to M9. The specification keeps M8 and M9 for power, so the chip routes
+M5 to M9. In run 019 the sign-off reports give signal wire on M2 to M7 in
+the top and on M2 to M6 in the partitions, and none on M1, M8 or M9 at any
+level. The specification keeps M8 and M9 for power, so the chip routes
 no signal over the L. M8 is closed over the L. M9 is open between the
 tile's straps, and the chip's M9 grid must either continue the straps or
 keep the layer's spacing from them. Every signal reaches the tile from
