@@ -19,41 +19,49 @@ doc/interface.rst, and the design in doc/plan.rst.
 The block holds four lane partitions (``lzd_lane``), one transposer
 partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
-``runs/runs.rst``. Release 1.4 is run 018, the ``make signoff`` of commit
-b8a7b9d, which built every level's base from one clean checkout, showed it
-to be the base of release 1.3 (section 12.1), made revision 2 of the tile
-in metal alone on it (section 12.2), wrote the views and the pin positions
-and then ran the whole sign-off of each level on those layouts. Every level
-gave SIGNOFF PASS, and ``signoff run --release`` on the same files gave
-SIGNOFF PASS at every level as well. Release 1.3 (run 017, commit 1634304)
-placed the spare cells, and against release 1.2 (run 016, commit 81bf0c2)
-its placements, clock trees and repair buffers changed. The outline, the
-pins, the power grid, the constraints and the budgets did not change in
-either release.
+``runs/runs.rst``.
 
-The verdicts of run 018 are given in the following table, with the worst
-setup slack at SS and hold slack at FF of each level's own sign-off.
+Release 1.5 is run 019, the ``make signoff`` of commit f707f28 in a clean
+checkout. It is revision 2 of the tile, with the ``ERR_STATUS`` register
+at ring address 0x03 and ``ID`` 0x4C5A4432 (doc/interface.rst, section
+6.2) built from the ring node's own RTL (``rtl/top/lzd_ring_node.sv``).
+Every level was synthesized, placed and routed again on a new base at the
+specification's targets, with every spare group of doc/plan.rst, section
+5.5, in place and no metal-only change selected (section 12). The run
+wrote the views and the pin positions, then ran the whole sign-off of
+each level on those layouts and the project's own checks.
+
+The earlier releases are these. Release 1.4 (run 018, commit b8a7b9d)
+made revision 2 in metal alone on the base of release 1.3 (section 12.2).
+Release 1.3 (run 017, commit 1634304) placed the spare cells, and release
+1.2 (run 016, commit 81bf0c2) preceded it. The outline, the pins, the
+supply straps and the constraints are the same in all four releases.
+
+The verdicts of run 019 are given in the following table, with the worst
+setup slack at SS and hold slack at FF of each level's own sign-off
+(``build/signoff/LEVEL/report.json``).
 
 ==============  ============  ========  ========  ==================
 Level           Verdict       Setup     Hold      Checks passed
 ==============  ============  ========  ========  ==================
-lzd_lane        SIGNOFF PASS  +38.4 ps  +7.9 ps   27
-lzd_transposer  SIGNOFF PASS  +50.4 ps  +6.9 ps   26
-lzd_tile        SIGNOFF PASS  +61.1 ps  +9.5 ps   31
+lzd_lane        SIGNOFF PASS  +31.3 ps  +4.7 ps   27
+lzd_transposer  SIGNOFF PASS  +48.3 ps  +8.8 ps   26
+lzd_tile        SIGNOFF PASS  +56.3 ps  +3.5 ps   30
 ==============  ============  ========  ========  ==================
 
-The tile's row is that of its changed layout (``signoff/lzd_tile_eco.toml``).
-The tile's levels check read both partitions' verdicts as PASS. The
-project's own checks of run 018 (flat timing, read latency, bank table,
-targets, bump feed, summed drop, partition feed, four-state reset, scan
-shift and the base fingerprint) passed, the bump feed and the four-state
-reset when run again on the run's files after fixes of their own inputs
-(``runs/018-release-1.4.rst``, section 3). The figures of sections 4 and 6
-(clock insertion, port margins and timing models) are those of run 016
-and were not measured again for releases 1.3 and 1.4. The pins and the
-constraints did not change, and the tile's LEF and timing models of run
-018 are the same, byte for byte, as those of run 017. The drops and power
-of section 7 and the chains of section 8 are those of run 018.
+The tile's levels check read both partitions' verdicts as PASS, and its
+rebuilt check found the committed abstract and models equal to those of
+the run. The tile's frozen check had nothing to judge, since no change
+is selected, so the tile passed one check fewer than in run 018.
+
+Of the project's own checks of run 019, flat timing, the read latency in
+RTL and netlist simulation, the layout targets, the bump feed, the summed
+drop, the partition feed points, the drop of every placement fed at the
+top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
+(in the simulator and in Verilator), the base fingerprint and the scan
+shift of every level passed, and the figures of sign-off and the budgets
+were written (``make signoff-figures``). No verdict of ``signoff run
+--release`` on the files of run 019 is given here.
 
 2. Outline and keep-outs
 ------------------------
@@ -76,7 +84,7 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, and the routed DEF of run 016 has the corners above, but the
+c091d89, and the routed DEF of run 019 has the corners above, but the
 floorplan inside has changed. Bank pairs 10 and 11 now stand between the
 transposer and lane 1, and the transposer stands on a strip of rows along
 the south edge that holds the port buffers of the output stream
@@ -106,18 +114,20 @@ notch's edges, the output stream on the south edge, and the ring, clock,
 reset and scan ports on the west edge of the north arm. The pin order is
 kept in ``flow/lzd_tile.pins`` and the spans in ``flow/lzd_tile.tcl``, and
 the floorplan check (``scripts/check_floorplan.py``) holds the layout to
-both.
+both. The tables below are those that ``make handoff`` wrote in run 019
+(``pins.rst``), and every position in them is the same as in the tables
+written from the routed tile of run 016.
 
 .. begin pin tables
 
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 016. Each edge gives its
-pin groups in the order of the pin order file, and each row one port or a run
-of bits of a bus in the order written. The order counts the pins of a group
-from the first end of its span, and the positions are the pin centres along
-the edge, of the first and the last pin of the row.
+The tables were written from the routed tile of run 019 (commit f707f28). Each
+edge gives its pin groups in the order of the pin order file, and each row one
+port or a run of bits of a bus in the order written. The order counts the pins
+of a group from the first end of its span, and the positions are the pin
+centres along the edge, of the first and the last pin of the row.
 
 3.1 West-facing outer edge at x = 0.00 um
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,54 +246,53 @@ and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
 signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
 partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
 signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
-commit, each ``.txt`` file also lists the files that it read with their
-hashes, and the tables here are copied from them. The figures given are those of release 1.4, run
-018, on the views of commit b8a7b9d, and they will be replaced by those of
-the closing run of release 1.5.
+commit, and each ``.txt`` file also lists the files that it read with
+their hashes. The tables here are copied from the files of release 1.5,
+run 019, written on the views of commit f707f28.
 
 The insertion delays from the clock ports to the top's registers in run
-018 are listed in the following table. They are timed on the hand-off
+019 are listed in the following table. They are timed on the hand-off
 netlist, its SPEF and the functional hand-off SDC of each corner
 (``flow/handoff_clocks.tcl``, ``clocks.txt``). Each register's delay is
 taken midway between its early and late arrival, and the table gives the
-least, the mean and the greatest over 4,637 registers of ``clk`` and 92 of
+least, the mean and the greatest over 4,641 registers of ``clk`` and 92 of
 ``ring_clk``.
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       453.5, 476.2, 494.3     336.2, 353.9, 370.4     270.1, 285.2, 301.0
-``ring_clk``  131.4, 133.0, 135.1     94.7, 95.9, 97.6        73.9, 75.8, 77.7
+``clk``       383.7, 396.1, 414.4     286.1, 295.1, 306.6     231.3, 239.5, 249.2
+``ring_clk``  114.1, 119.0, 122.5     82.3, 85.6, 87.8        64.8, 67.3, 69.5
 ============  ======================  ======================  ======================
 
-The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1) and
-412.9 ps in run 016 (release 1.2). It fell by 221 ps with the rebuilt clock
-gates and trees of ``runs/014-area-recovery.rst`` and rose by 63 ps in
-release 1.3, whose placements and clock trees changed with the spare cells
-(the flow's final report of run 017 gives a mean of 476.1 ps). The change
-of release 1.4 left the trees as they were. A chip that balanced its clock
-against release 1.1 or 1.2 must therefore balance it again.
+The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1),
+412.9 ps in run 016 (release 1.2) and 476.2 ps on the views of release
+1.4 (run 018), whose trees were those of release 1.3. Release 1.5 built
+every tree again on its new base, and its mean is 396.1 ps, 80 ps less
+than release 1.4's. A chip that balanced its clock against an earlier
+release must therefore balance it again.
 
-The clock check of the tile's sign-off in run 018 gives the figures of the
-following table for the functional mode (``signoff.txt``). The mean
-arrival is taken over the top's register clock pins, each midway between
-its early and late arrival. The port offset is the largest distance of a
-port register's clock from that mean at any corner, which sign-off holds
-to 50 ps for ``clk`` and 250 ps for ``ring_clk``.
+The clock check of the tile's sign-off in run 019 gives the figures of the
+following table for the functional mode (``signoff.txt``, from the
+tile's sign-off report and timing tables). The mean arrival is taken over
+the top's register clock pins, each midway between its early and late
+arrival. The port offset is the largest distance of a port register's
+clock from that mean at any corner, which sign-off holds to 50 ps for
+``clk`` and 250 ps for ``ring_clk``.
 
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       480.7           357.8           288.8           5.4 ps
-``ring_clk``  132.6           95.7            75.7            2.1 ps
+``clk``       396.0           295.6           240.5           7.3 ps
+``ring_clk``  120.4           86.5            68.0            4.5 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 43.3 ps and a worst slew of 34.2 ps
-at TT over the 4,729 register clock pins, against its limit of 60 ps.
+The same check reads a clock skew of 32.6 ps and a worst slew of 31.5 ps
+at TT over the 4,733 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 018 the ``clk`` pin presents 5.11 fF and the
-``ring_clk`` pin 4.40 fF (``clocks.txt`` gives every corner).
+pins. In the SS model of run 019 the ``clk`` pin presents 6.05 fF and the
+``ring_clk`` pin 5.00 fF (``clocks.txt`` gives every corner).
 
 5. Resets
 ---------
@@ -328,6 +337,11 @@ The chip's side of each interface must meet the following requirements.
 The reset wires need no timing against a clock. The tile bounds each one
 from its pin to the first stage of its synchronizer to 1000 ps.
 
+The four-state reset simulation of run 019 (``build/tests/reset_x/``)
+released ``rst_n`` alone, ``ring_rst_n`` alone and both together, on the
+RTL and on the routed netlists of every level, and found no control
+output unknown after any of them.
+
 6. Port timing
 --------------
 
@@ -355,11 +369,11 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 018 the
-inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.88 fF
+port has one buffer beside its pin, so in the SS model of run 019 the
+inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.92 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
-The worst slack at each interface in run 018 is given in the following
+The worst slack at each interface in run 019 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port (``ports.txt``, from ``make handoff``).
@@ -367,21 +381,21 @@ Sign-off reports the worst path at each endpoint (``signoff.txt``, from
 ``make signoff-figures``), so its figure for an input interface can hide a
 port path behind a worse path from a register at the same endpoint. The
 two analyses pick different reference registers (for ``clk`` at SS,
-sign-off's is clocked at 480.7 ps midway, the models' at 427.8 ps early
-and 492.5 ps late), which moves the output slacks most.
+sign-off's is clocked at 396.0 ps midway, the models' at 350.7 ps early
+and 405.7 ps late), which moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +77.1 ps    +63.5 ps    +30.1 ps    +30.7 ps
-``inN_tready``                 +293.3 ps   +350.4 ps   +47.8 ps    +69.5 ps
-output stream                  +126.7 ps   +177.2 ps   +48.9 ps    +73.2 ps
-``out_tready``                 +74.5 ps    +61.1 ps    +21.1 ps    +20.6 ps
-ring inputs                    +1804.7 ps  +1817.7 ps  +8.7 ps     +10.8 ps
-ring outputs                   +2485.2 ps  +2507.5 ps  +48.9 ps    +54.1 ps
-``scan_in``                    +161.0 ps   +144.1 ps   +15.1 ps    +14.7 ps
-``scan_out`` 0 to 11           +26.5 ps    +77.3 ps    +89.3 ps    +110.3 ps
+lane inputs                    +84.6 ps    +56.3 ps    +14.1 ps    +14.3 ps
+``inN_tready``                 +218.0 ps   +248.3 ps   +71.6 ps    +95.3 ps
+output stream                  +94.1 ps    +138.4 ps   +64.8 ps    +89.1 ps
+``out_tready``                 +104.5 ps   +95.5 ps    +2.4 ps     +3.5 ps
+ring inputs                    +2094.8 ps  +2091.0 ps  +4.0 ps     +5.0 ps
+ring outputs                   +2485.4 ps  +2498.3 ps  +49.1 ps    +53.6 ps
+``scan_in``                    +134.3 ps   +121.9 ps   +9.6 ps     +10.4 ps
+``scan_out`` 0 to 11           +90.2 ps    +124.4 ps   +113.8 ps   +132.2 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -401,24 +415,24 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 018 name are given in the following table
+files of run 019 name are given in the following table
 (``constraints.txt``). A spare flip-flop can be the reference, since the
 spares are clocked and scanned.
 
-=====  ======  ==========================================  =============================================
-Mode   Corner  ``clk``                                     ``ring_clk``
-=====  ======  ==========================================  =============================================
-func   SS      ``u_ring_node.counters[380]$_DFFE_PP_``     ``u_ring_node.frame[13]$_DFFE_PP_``
-func   TT      ``u_read_net.rd_data[33]$_DFFE_PP_``        ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-func   FF      ``u_ring_node.counters[89]$_DFFE_PP_``      ``u_ring_node.scratch[30]$_DFFE_PP_``
-shift  SS      ``g_pair[3].u_pair.bank_write[1]$_DFF_P_``  ``u_ring_node.waiting$_DFF_P_``
-shift  TT      ``spare_09_sdfhx1_0``                       ``u_ring_node.frame[43]$_DFFE_PP_``
-shift  FF      ``u_phase.pair_owner[14]$_DFF_P_``          ``u_ring_reset_sync.u_sync.stage[0]$_DFF_P_``
-=====  ======  ==========================================  =============================================
+=====  ======  =============================================  ===================================================
+Mode   Corner  ``clk``                                        ``ring_clk``
+=====  ======  =============================================  ===================================================
+func   SS      ``g_pair[13].u_pair.pair_data[36]$_DFFE_PP_``  ``u_ring_node.frame[12]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[944]$_DFFE_PP_``          ``u_ring_node.frame[42]$_DFFE_PP_``
+func   FF      ``u_read_net.rd_data[955]$_DFFE_PP_``          ``u_ring_node.frame[5]$_DFFE_PP_``
+shift  SS      ``g_pair[4].u_pair.read_high$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
+shift  TT      ``u_read_net.pair_valid[2]$_DFF_P_``           ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
+shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.frame[41]$_DFFE_PP_``
+=====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 018 (for ``clk`` at SS in both modes,
-``g_pair[8].u_pair.pair_data[11]$_DFFE_PP_``, as ``signoff.txt`` lists
+other registers in run 019 (for ``clk`` at SS in both modes,
+``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as ``signoff.txt`` lists
 for every mode and corner). The hand-off files follow the SPEF that is
 handed off with them.
 
@@ -432,29 +446,30 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 018 are given in the
-following table (``constraints.txt``). No endpoint differed.
+``.tsv`` beside it. The figures of the hand-off of run 019 are given in the
+following table (``constraints.txt``). No endpoint differed, and the
+largest difference at any corner and mode is 0.000 ps.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      28,062     +64.490         +33.832
-func   TT      28,062     +178.463        +21.478
-func   FF      28,062     +240.082        +10.122
-shift  SS      5,512      +644.845        +41.278
-shift  TT      5,512      +763.623        +23.029
-shift  FF      5,512      +826.411        +13.006
+func   SS      28,064     +74.195         +25.974
+func   TT      28,064     +210.215        +14.519
+func   FF      28,064     +273.453        +3.732
+shift  SS      5,496      +665.944        +39.983
+shift  TT      5,496      +777.020        +21.507
+shift  FF      5,496      +836.282        +4.931
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +61.1 ps at SS, hold +9.5 ps at FF).
+of sign-off's own extraction (setup +56.3 ps at SS, hold +3.5 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
 handoff`` runs such an analysis of the hand-off in the functional mode at
 SS and FF (``scripts/flat_timing.tcl`` with the hand-off SDC of the
-corner, reports ``work/flat_func_CORNER.txt``). In run 018 it gave
-+26.4 ps of setup slack at SS and +8.3 ps of hold slack at FF
+corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
++23.4 ps of setup slack at SS and +3.8 ps of hold slack at FF
 (``constraints.txt``).
 
 6.2 Timing models
@@ -463,14 +478,14 @@ corner, reports ``work/flat_func_CORNER.txt``). In run 018 it gave
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 018 is given in the following table, early and late
+sessions of run 019 is given in the following table, early and late
 (``constraints.txt``, which also names the registers).
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       427.8 to 492.5          319.3 to 368.6          259.2 to 297.7
-``ring_clk``  109.1 to 129.5          81.9 to 93.1            64.8 to 75.1
+``clk``       350.7 to 405.7          263.7 to 304.5          216.0 to 247.7
+``ring_clk``  90.8 to 108.4           68.1 to 79.2            54.4 to 64.4
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -478,12 +493,12 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 018 no model slack reads above the tile's,
-and none is more than 1.7 ps below it at SS, 1.3 ps at TT or 1.0 ps at FF
-(``models.txt``). The credit itself, up to 26.2 ps at SS, 19.6 ps at TT
-and 15.5 ps at FF, is lost at the chip, so the models are pessimistic by
-it. The abstract and the tile's netlist passed their own checks against
-the routed tile in the same run.
+at most 10 ps below it. In run 019 no model slack reads more than 0.1 ps
+above the tile's (at TT), and none is more than 3.2 ps below it at SS,
+2.0 ps at TT or 1.6 ps at FF (``models.txt``). The credit itself, up to
+20.4 ps at SS, 16.8 ps at TT and 13.3 ps at FF, is lost at the chip, so
+the models are pessimistic by it. The abstract and the tile's netlist
+passed their own checks against the routed tile in the same run.
 
 The check writes, for each interface and check, the largest amount by
 which the model reads below the tile and the port that sets it, into
@@ -505,14 +520,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
-``inN_tready``        1.2       0.5      0.9       0.3      0.4       0.1      018
-output stream         1.3       0.7      0.7       0.5      0.6       0.4      018
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
-ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
-ring outputs          0.3       1.7      0.3       1.2      0.3       1.0      018
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
-``scan_out`` 0 to 11  1.6       0.7      1.1       0.6      0.8       0.5      018
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
+``inN_tready``        0.9       0.3      0.6       0.4      0.4       0.2      019
+output stream         1.0       0.7      0.7       0.5      0.4       0.4      019
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
+ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
+ring outputs          0.4       3.2      0.2       2.0      0.3       1.6      019
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
+``scan_out`` 0 to 11  1.4       0.5      1.0       0.1      0.8       0.1      019
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -522,32 +537,33 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      018
-``inN_tready``        27.2      26.5     20.4      19.9     15.9      15.6     018
-output stream         21.3      20.8     11.3      11.0     12.9      12.7     018
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      018
-ring inputs           1.1       0.1      1.3       0.1      0.8       0.0      018
-ring outputs          20.6      20.4     5.8       6.1      5.1       5.9      018
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      018
-``scan_out`` 0 to 11  27.5      26.6     20.6      20.2     16.2      15.6     018
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
+``inN_tready``        21.3      20.8     17.3      17.0     13.8      13.4     019
+output stream         12.0      11.7     9.2       9.0      7.6       7.6      019
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
+ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
+ring outputs          17.7      17.6     11.2      11.5     10.1      10.3     019
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
+``scan_out`` 0 to 11  21.7      20.6     17.7      16.9     13.9      13.4     019
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 1.7 ps of the tile in run 018.
-The largest figure is at the ring outputs, where ``ring_out_data[33]``
-reads 1.7 ps slow for hold at SS and 1.0 ps at FF, and ``ring_in_valid``
-reads 1.3 ps slow for setup at TT. With the credit, every port that a
-register of the tile launches (``inN_tready``, the output stream, the ring
-outputs and ``scan_out``) reads up to 27.5 ps slow at SS, 20.6 ps at TT
-and 16.2 ps at FF, the most at ``scan_out``. The chip recovers that margin by timing those ports
-from the tile's netlist and SPEF instead of the model. The inputs carry no
+Without the credit the models lie within 3.2 ps of the tile in run 019.
+The largest figures are at the ring ports, where ``ring_out_data[33]``
+reads 3.2 ps slow for hold at SS and ``ring_out_data[32]`` 2.0 ps at TT
+and 1.6 ps at FF, and the ring inputs read up to 3.0 ps slow for setup at
+SS. With the credit, every port that a register of the tile launches
+(``inN_tready``, the output stream, the ring outputs and ``scan_out``)
+reads up to 21.7 ps slow at SS, 17.7 ps at TT and 13.9 ps at FF, the most
+at ``scan_out``. The chip recovers that margin by timing those ports from
+the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of
 the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
-closed in that mode, so those four have no arc in the models of run 018
+closed in that mode, so those four have no arc in the models of run 019
 (``models.txt``).
 
 The budgets of the partitions inside the tile are given in
@@ -559,10 +575,10 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 016, which is the same, byte for byte, as that of run 015
-and the committed ``views/lzd_tile.lef`` of runs 012 and 013. The four VDD
-and three VSS straps west of x = 187 um run the full height of 372.60 um.
-The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
+abstract of run 019, which is the same, byte for byte, as the committed
+``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
+four VDD and three VSS straps west of x = 187 um run the full height of
+372.60 um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
 at y = 185.30 um.
 
@@ -584,98 +600,106 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 018 are given in the following table. The top is
+The drops measured in run 019 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
-at each of its five placements, fed at those vias alone. The feed points
-are committed in ``signoff/feed/`` and held to the routed tile in the same
-run. Lanes 0 and 1 read the same, and so do lanes 2 and 3. The partitions
-are those of run 017, and the change of run 018 left the top's grid and
-its cells where they were.
+at each of its five placements, fed at those vias alone
+(``build/feed/signoff/PLACEMENT/report.json``). The feed points are
+committed in ``signoff/feed/`` and were held to the routed tile in the
+same run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.40%     0.27%     0.75%     018
-transposer      own M6 pins    0.30%     0.28%     0.75%     018
-tile top        bumps          1.67%     1.85%     2.25%     018
-lanes 0 and 1   top's M7 vias  0.52%     0.72%     0.75%     018
-lanes 2 and 3   top's M7 vias  0.64%     0.40%     0.75%     018
-transposer      top's M7 vias  0.36%     0.34%     0.75%     018
+lane            own M6 pins    0.30%     0.33%     0.75%     019
+transposer      own M6 pins    0.27%     0.24%     0.75%     019
+tile top        bumps          2.21%     1.77%     2.25%     019
+lanes 0 and 1   top's M7 vias  0.42%     0.72%     0.75%     019
+lanes 2 and 3   top's M7 vias  0.60%     0.47%     0.75%     019
+transposer      top's M7 vias  0.31%     0.27%     0.75%     019
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
 top's drop plus that of the partition fed at the top's vias. The sums of
 the top and the worst placement of each partition are given in the
-following table for each rail, with those of release 1.2.
+following table for each rail (``build/feed/ir_feed_sum.txt``), with
+those of release 1.4.
 
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
+VDD    2.81% (lanes 2, 3)  2.52%       3%     019
+VSS    2.49% (lanes 0, 1)  2.05%       3%     019
 VDD    2.31% (lanes 2, 3)  2.03%       3%     018
 VSS    2.56% (lanes 0, 1)  2.18%       3%     018
-VDD    2.17% (lanes 2, 3)  1.85%       3%     016
-VSS    2.49% (lanes 0, 1)  2.07%       3%     016
 =====  ==================  ==========  =====  ====
 
-The largest sum is 16.1 mV on VSS, over lanes 0 and 1. There the lane's
-worst point is its history macro 0 (4.51 mV), and the top's worst VSS drop
-is 11.6 mV. The top's worst VDD drop is 10.5 mV, at a clock buffer at
-x = 75.4 um and y = 185.5 um. Fed over its whole M6 pins, the worst
-partition's worst rail and the top's worst rail add to 2.25% (the lane's
-0.40% on VDD and the top's 1.85% on VSS), a bound for both rails.
+The largest sum is 17.7 mV on VDD, over lanes 2 and 3. There the lane's
+worst point is a clock buffer (3.81 mV), and the top's worst VDD drop is
+13.9 mV, at a clock buffer at x = 62.7 um and y = 190.4 um. The top's VDD
+drop rose from 1.67% in run 018 to 2.21%, 0.04% below its share of 2.25%.
+The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over
+its whole M6 pins, the worst partition's worst rail and the top's worst rail
+add to 2.54% (the lane's 0.33% on VSS and the top's 2.21% on VDD,
+``build/checks/ir_sum.txt``), a bound for both rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
 along each partition's M6 straps between the top's M7 straps. The chip may
 therefore take the drop from each bump pad to any cell or macro pin of the
-tile as at most 2.31% on VDD and 2.56% on VSS, and must add only the drop
+tile as at most 2.81% on VDD and 2.49% on VSS, and must add only the drop
 in its own bumps, package and supply. With the rows 25 um higher the top
 read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
-below the notch, which is still within its share. No other bump positions
-were run.
+below the notch. No other bump positions were run on release 1.5.
 
 The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 018 is given in the following table. The tile's sign-off
-counts each partition with the figure of its own run and the banks with
-their stated 1.5 mW and what their Liberty adds for each clock edge. The
-top level's row is the tile's figure less the five partitions. Its split
-into the banks and the top's own standard cells is that of run 016, by
-``scripts/power_parts.py`` from sign-off's instance table, and was not made
-again.
+18,780 ns in run 019 is given in the following table, with the leakage at
+SS beside it. The tile's sign-off counts each partition with the figure
+of its own run and the banks with their stated 1.5 mW and what their
+Liberty adds for each clock edge. The top level's row is the tile's
+figure less the five partitions. The banks' row is the macro power of the
+tile's report less the five partitions, and the row of the top's standard
+cells is the tile's figure less that macro power. The leakage of each
+level is the ``leakage_power_mw`` figure of its own report, split between
+the banks and the top's cells by sign-off's instance table
+(``power/instances.tsv``). The tile's own leakage figure excludes the
+partitions, so the whole tile's leakage is given as the top's figure plus
+four lanes and the transposer.
 
-=====================================  ==========  ====
-Part                                   Power (mW)  Run
-=====================================  ==========  ====
-top level with 32 banks                78.8        018
-banks of the top level                 71.2        016
-standard cells of the top level        7.6         016
-lane, each of four                     16.1        018
-transposer                             4.6         018
-tile                                   147.8       018
-=====================================  ==========  ====
+=====================================  ==========  ============  ====
+Part                                   Power (mW)  Leakage (mW)  Run
+=====================================  ==========  ============  ====
+top level with 32 banks                78.6        4.19          019
+banks of the top level                 71.2        4.12          019
+standard cells of the top level        7.4         0.06          019
+lane, each of four                     16.1        1.08          019
+transposer                             4.4         0.07          019
+tile                                   147.4       8.57          019
+=====================================  ==========  ============  ====
 
-The tile took 147.3 mW in run 016 and 147.8 mW in runs 017 and 018. The
-spares add little, since their inputs are tied and only their
-flip-flops are clocked, and the change of run 018 moved the tile's power
-by less than 0.01 mW.
+The tile took 147.3 mW in run 016, 147.8 mW in runs 017 and 018 and
+147.4 mW in run 019. The spares add little, since their inputs are tied
+and only their flip-flops are clocked. Of the 8.57 mW of leakage, 8.25 mW
+is that of the banks and history macros by their typical views (the
+instance tables of the tile and the lane), so the leakage, like the
+power, is an estimate (section 10).
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
-chains are given in the following table, from the scan shift simulation of
-run 018 on the routed netlists, the tile's with its metal-only change.
-Since release 1.3 every level's chains also hold its spare flip-flops (2 a
-group), which made each lane's chains 6 flip-flops longer, the
-transposer's 4 and the top's core chains 14 or 15. The change of release
-1.4 moved no flip-flop between chains. The simulation takes each chain's
-length and inversion from the layout's chain report and found a 256-bit
-pattern at every ``scan_out`` exactly that many edges after it entered,
-with that inversion. Every scan flip-flop is an ``SDFHx1``, whose only
-output inverts, so a chain with an odd count of inversions delivers its
-data inverted at ``scan_out``.
+chains are given in the following table, from the chain reports of the
+routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
+level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16 in
+the transposer and 44 in the top's core chains, and the four ``ERR_STATUS``
+flip-flops of the ring node stand in chain 14. The scan shift simulation of
+run 019 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
+each chain's length and inversion from those reports, and found a 256-bit
+pattern at every ``scan_out`` exactly that many edges after it entered, with
+that inversion, at each level and in the tile. Every scan flip-flop is an
+``SDFHx1``, whose only output inverts, so a chain with an odd count of
+inversions delivers its data inverted at ``scan_out``.
 
 ========  ============  ===========  ========  ===========
 Chains    Clock         Registers    Flops     Inverting
@@ -684,8 +708,7 @@ Chains    Clock         Registers    Flops     Inverting
 2N+1      ``clk``       lane N       1843      yes
 8 to 10   ``clk``       transposer   1920      no
 11        ``clk``       transposer   1921      yes
-12        ``clk``       top, core    1545      yes
-13, 14    ``clk``       top, core    1546      no
+12 to 14  ``clk``       top, core    1547      yes
 15        ``ring_clk``  ring node    92        no
 ========  ============  ===========  ========  ===========
 
@@ -697,14 +720,17 @@ functional mode and at 1 in the shift mode, so no path from it is timed and
 the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
-electrical check does read the tree's slew, which stays within its limit
-of 320 ps in run 018, at most 252.6 ps at SS.
+electrical check does read the tree's slew. In run 019 no pin of the tile
+is over its limit of 320 ps, and the worst slew of any pin at SS is
+273.1 ps (``_26438_/B1``), which bounds that of the tree.
 
 9. Routing left to the chip
 ---------------------------
 
 The tile routes its signals on M2 to M7 and its supply grid on M1, M2 and
-M5 to M9. The specification keeps M8 and M9 for power, so the chip routes
+M5 to M9. In run 019 the sign-off reports give signal wire on M2 to M7 in
+the top and on M2 to M6 in the partitions, and none on M1, M8 or M9 at any
+level. The specification keeps M8 and M9 for power, so the chip routes
 no signal over the L. M8 is closed over the L. M9 is open between the
 tile's straps, and the chip's M9 grid must either continue the straps or
 keep the layer's spacing from them. Every signal reaches the tile from
@@ -713,17 +739,17 @@ outside its edge, on the pin's layer.
 10. Figures that are estimates
 ------------------------------
 
-The bank and history macros have typical views only. Their power in
-sign-off is the specification's stated figure (1.5 mW a bank, 1.0 mW a
-history macro) with what their Liberty adds for each clock edge. Every
-figure of run 016 that rests on them is therefore an estimate: the slack of
-every path into or out of a macro (each bank's read-path slack in
-doc/bank_table.rst, and the history paths inside the lanes), the power of
-section 7, and the drops of section 7 at every level, which follow from
-that power. Sign-off derates the macros by 10% to cover the missing
-corners. The pin positions of section 3, the clock insertion delays of
-section 4 and the port timing and models of section 6 rest on no macro
-view, since no port path and no register clock passes through a macro.
+The bank and history macros have typical views only. Their power in sign-off
+is the specification's stated figure (1.5 mW a bank, 1.0 mW a history macro)
+with what their Liberty adds for each clock edge. Every figure of run 019
+that rests on them is therefore an estimate: the slack of every path into or
+out of a macro (each bank's read-path slack in doc/bank_table.rst, and the
+history paths inside the lanes), the power and leakage of section 7, and the
+drops of section 7 at every level, which follow from that power. Sign-off
+derates the macros by 10% to cover the missing corners. The pin positions of
+section 3, the clock insertion delays of section 4 and the port timing and
+models of section 6 rest on no macro view, since no port path and no
+register clock passes through a macro.
 
 11. Views and files
 -------------------
@@ -732,9 +758,10 @@ view, since no port path and no register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
-The views in ``views/`` were written from the tile with its metal-only
-change, and the rebuilt check of the tile's sign-off in run 018 passed. The
-files are given in the following table.
+The views in ``views/`` were written from release 1.5's base at commit
+f5b683a, and the abstract and the three models of the hand-off of run 019
+are the same, byte for byte (``clocks.txt``). The files are given in the
+following table.
 
 ==========================================  =====================================================
 File                                        Contents
@@ -761,46 +788,82 @@ procedure picks at each corner.
 12. Spare cells and metal-only changes
 --------------------------------------
 
-Every level carries spare cells in its base layers from release 1.3 on
-(doc/plan.rst, section 5.5): 6 groups in each lane, 8 in the transposer and
-22 in the top, 12 of them round the ring node and the slot control. A
-group holds two scan flip-flops on the functional clock and in the scan
-chains, 15 gates, a buffer and a delay cell, with every input tied low by
-the group's tie cell and every output open. A late change of function can
-then be made in the metal layers alone, on a base whose masks are reused.
+Every level carries spare cells in its base layers (doc/plan.rst, section
+5.5): 6 groups in each lane, 8 in the transposer and 22 in the top, 8 of
+them by the ring node and 4 by the slot control. A group holds two scan
+flip-flops on the functional clock and in the scan chains, 14 gates, a
+buffer, a delay cell and a tie cell, which ties every input of the group
+low. Every output is open. A late change of function can then be made in the
+metal layers alone, on a base whose masks are reused.
+
+Release 1.5 selects no change (``TILE_ECO`` is empty), so the tile's
+final layout is its routed base (``6_final``) and every spare is free.
+The routed DEFs of run 019 hold every group of the plan in full, 114
+spares in each lane, 152 in the transposer and 418 in the top, and no
+spare pin other than its clock, scan enable and scan links reaches a net
+outside its group. The spares of the top are given in the following
+table, by region.
+
+============  =========  ============  ======
+Cell          Ring node  Slot control  Spread
+============  =========  ============  ======
+SDFHx1        16         8             20
+INVx1         16         8             20
+NAND2xp5      16         8             20
+NOR2xp33      24         12            30
+NAND3xp33     8          4             10
+NOR3xp33      8          4             10
+AOI21xp5      8          4             10
+OAI21xp5      8          4             10
+AOI22xp5      8          4             10
+AO22x1        16         8             20
+BUFx2         8          4             10
+HB1xp67       8          4             10
+TIELOx1       8          4             10
+============  =========  ============  ======
+
+A change is added as a patch and a script in ``eco/`` with its own
+sign-off targets, and ``make TILE_ECO=NAME signoff`` builds the base,
+checks it against the fingerprints and applies the change. The change
+stage fails on any wire or via outside M2 to M7 and V1 to V6. The masks
+that a change needs, from V1 and M2 for nets within their rows up to the
+layers that its longest nets take, are derived in doc/plan.rst, section
+5.6.
 
 12.1 Base fingerprint
 ~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/base/LEVEL.base.txt`` records the base layers of release 1.3 at
-each level: the SHA-256 of every component's name, master, place and
+``signoff/base/LEVEL.base.txt`` records the base layers of release 1.5
+at each level: the SHA-256 of every component's name, master, place and
 orientation, fill and tap cells included, and for each partition the
 SHA-256 of its GDS, LEF and three timing models. ``make check-base``
-compares a build with them and runs in every ``make signoff``. The change
-of section 12.2 starts only from a base that passes.
+compares a build with them and runs in every ``make signoff``. A change
+starts only from a base that passes. In run 019 every level's routed DEF,
+and each partition's GDS and views, matched the records (95,308
+components in the lane, 179,990 in the transposer and 838,403 in the
+top, fill and taps included).
 
-12.2 Release 1.4: ERR_STATUS
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+12.2 Release 1.4: ERR_STATUS in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2 of the tile adds the ``ERR_STATUS`` register at ring address
-0x03 and reads ``ID`` as 0x4C5A4432 (doc/interface.rst, section 6.2). It is
-made in metal alone on the routed base of release 1.3. The frozen RTL and
-scripts build that base, ``eco/err_status.patch`` changes a copy of the
-sources, and ``eco/err_status.tcl`` rewires spares on the tile's routed
-database, with no cell added, removed, moved or resized. ``make`` runs
-both when ``TILE_ECO`` names the change, as it does from release 1.4 on.
-The partitions are not touched, and their GDS and views are those of
-release 1.3 byte for byte.
+This subsection describes release 1.4 (run 018, commit b8a7b9d) and is
+kept as the record of the one metal-only change made so far. Release 1.5
+carries the same function in its RTL, and the patch and the script of
+this change were retired with it, since they fit only release 1.3's base.
 
-The change uses 51 spares of the eight groups by the ring node: the four
-flip-flops ``spare_04_sdfhx1_1``, ``spare_02_sdfhx1_1``,
-``spare_04_sdfhx1_0`` and ``spare_02_sdfhx1_0`` hold ``ERR_STATUS[3:0]``,
-and 15 NOR2, 12 AO22, 5 NAND3, 5 NOR3, 4 AOI21, 3 INV and 3 NAND2 make
-the decode, next state and read path. Each spare's place is listed in
-``build/pnr/lzd_tile/7_eco.spares.txt`` and in run 018's record. The
-wiring that changed is given in the following table. Only the 103 nets
-whose pins changed were routed again, and nets that only gained loads
-kept their wires.
+Release 1.4 made revision 2 of the tile (``ERR_STATUS`` at ring address
+0x03 and ``ID`` 0x4C5A4432, doc/interface.rst, section 6.2) in metal alone
+on the routed base of release 1.3. The frozen RTL and scripts built that
+base, a patch changed a copy of the sources, and a script rewired spares
+on the tile's routed database, with no cell added, removed, moved or
+resized. The partitions were not touched.
+
+The change used 51 spares of the eight groups by the ring node. Four
+flip-flops held ``ERR_STATUS[3:0]``, and 15 NOR2, 12 AO22, 5 NAND3,
+5 NOR3, 4 AOI21, 3 INV and 3 NAND2 made the decode, next state and read
+path. The wiring that changed is given in the following table. Only the
+103 nets whose pins changed were routed again, and nets that only gained
+loads kept their wires.
 
 =====  ====  ===========  ==========
 Layer  Nets  Before (um)  After (um)
@@ -817,33 +880,6 @@ The vias changed on V1 to V6. No M1 shape changed. The router drew no
 M1 wire and reached every pin by a V1 via that lands inside the cell's M1
 pin, and the flattened M1 layers of the two GDS files are the same. The
 masks of release 1.4 that differ from release 1.3 are therefore M2 to M7
-and V1 to V6. M8, M9, V7 and V8 are unchanged, and the frozen check of
-the tile's sign-off holds them with the base layers,
-placement, ports, pins, pin order, outline and clock tree. The worst
-changed paths in the flow's report on extracted routes have +141.6 ps of
-setup at SS (the frame register to ``read_hold``, a crossing with a
-maximum delay of 1 ns) and +31.4 ps of hold at FF (into an
-``ERR_STATUS`` flip-flop). No flip-flop left or joined a scan chain: the
-four that hold ``ERR_STATUS`` stay in chain 14 (section 8).
-
-The spares left for the next change are given in the following table, by
-region.
-
-============  =========  ============  ======
-Cell          Ring node  Slot control  Spread
-============  =========  ============  ======
-SDFHx1        12         8             20
-INVx1         13         8             20
-NAND2xp5      13         8             20
-NOR2xp33      9          12            30
-NAND3xp33     3          4             10
-NOR3xp33      3          4             10
-AOI21xp5      4          4             10
-OAI21xp5      8          4             10
-AOI22xp5      8          4             10
-AO22x1        4          8             20
-BUFx2         8          4             10
-HB1xp67       8          4             10
-============  =========  ============  ======
-
-Each lane keeps its 114 spares and the transposer its 152.
+and V1 to V6. The worst changed paths in the flow's report on extracted
+routes had +141.6 ps of setup at SS and +31.4 ps of hold at FF. No
+flip-flop left or joined a scan chain.
