@@ -15,7 +15,36 @@ commit in a fresh clone with an empty build folder and the lock folder
 beside it, followed by ``signoff run --release`` at each level, one after
 the other with ``-j 8``, on the files that it built.
 
-RESULTS
+The make target ran from 08:14 to 10:18 UTC (124 min) and gave SIGNOFF
+PASS at every level, with the lock check, and every own check passed:
+flat timing, read latency on RTL and netlists, bank table, targets, bump
+feed, both drop sums, the partitions' drop fed at the top's straps,
+four-state reset, the probe testbench of ``ERR_STATUS``, the base
+fingerprint, scan shift at every level and the sign-off figures. The
+run's driver was stopped after the three sign-off runs, so that the
+release bars could start while the own checks finished, and make's exit
+code was not kept; the log holds no failed step. The release bars ran
+one level after the other with ``-j 8`` from 10:07 on the same files. The
+verdicts are given in the following table, with each level's worst slack
+and routed cells.
+
+==============  ================  ========================  ========  ========  =======
+Level           make signoff      --release                 Setup SS  Hold FF   Cells
+==============  ================  ========================  ========  ========  =======
+lzd_lane        PASS, 27 checks   @@RL@@                    +31.3 ps  +4.7 ps   16,755
+lzd_transposer  PASS, 26 checks   @@RT@@                    +48.3 ps  +8.8 ps   23,237
+lzd_tile        PASS, 30 checks   @@RX@@                    +56.3 ps  +3.5 ps   20,703
+==============  ================  ========================  ========  ========  =======
+
+The tile has one check fewer than run 018's changed tile, since no change
+is selected and its configuration freezes nothing. Flat timing gave
++31.2 ps of setup at SS and +3.3 ps of hold at FF, the latter across the
+transposer's boundary (tile's own paths +4.8 ps). The tile's drop is 2.21%
+at VDD and 1.77% at VSS, and the sums with the partitions fed at the top's
+M7 vias are 2.81% at VDD (over lanes 2 and 3) and 2.49% at VSS. CI
+(``.ci/run`` in a clean clone of commit 025a439, with an empty home)
+passed in 15 min 39 s beside this run, at a lower priority. Later commits
+change documents and the records of this run only.
 
 1. Causes traced before the base
 --------------------------------
@@ -225,7 +254,9 @@ spares again. The base fingerprints in ``signoff/base/`` were written by
 clean clone of run 019 built the same DEFs, byte for byte, and passed
 ``make check-base``::
 
-@@BASELINES@@
+  base: PASS, build/pnr/lzd_lane/6_final.def holds the base of signoff/base/lzd_lane.base.txt (95308 components)
+  base: PASS, build/pnr/lzd_transposer/6_final.def holds the base of signoff/base/lzd_transposer.base.txt (179990 components)
+  base: PASS, build/pnr/lzd_tile/6_final.def holds the base of signoff/base/lzd_tile.base.txt (838403 components)
 
 The layout figures of the flow's own final reports are given in the
 following table, at SS for setup and FF for hold. The global router left
