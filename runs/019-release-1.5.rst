@@ -24,16 +24,17 @@ fingerprint, scan shift at every level and the sign-off figures. The
 run's driver was stopped after the three sign-off runs, so that the
 release bars could start while the own checks finished, and make's exit
 code was not kept; the log holds no failed step. The release bars ran
-one level after the other with ``-j 8`` from 10:07 on the same files. The
+one level after the other with ``-j 8`` from 10:07 to 11:27 on the same
+files, and passed at every level. The
 verdicts are given in the following table, with each level's worst slack
 and routed cells.
 
 ==============  ================  ========================  ========  ========  =======
 Level           make signoff      --release                 Setup SS  Hold FF   Cells
 ==============  ================  ========================  ========  ========  =======
-lzd_lane        PASS, 27 checks   @@RL@@                    +31.3 ps  +4.7 ps   16,755
-lzd_transposer  PASS, 26 checks   @@RT@@                    +48.3 ps  +8.8 ps   23,237
-lzd_tile        PASS, 30 checks   @@RX@@                    +56.3 ps  +3.5 ps   20,703
+lzd_lane        PASS, 27 checks   PASS, 28 checks, 1225 s   +31.3 ps  +4.7 ps   16,755
+lzd_transposer  PASS, 26 checks   PASS, 27 checks, 1537 s   +48.3 ps  +8.8 ps   23,237
+lzd_tile        PASS, 30 checks   PASS, 31 checks, 2058 s   +56.3 ps  +3.5 ps   20,703
 ==============  ================  ========================  ========  ========  =======
 
 The tile has one check fewer than run 018's changed tile, since no change

@@ -74,11 +74,11 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 019    f707f28   lzd_transposer  final      +45.2     0         +8.7      1         0   4,633.9, 23,237 cells
 019    f707f28   lzd_tile        final      +74.2     0         +5.2      4        308  3,192.6, 20,703 cells, notch
                                                                                         markers
-019    f707f28   lzd_lane        sign-off   +31.3               +4.7                0   SIGNOFF PASS, release @@L@@,
+019    f707f28   lzd_lane        sign-off   +31.3               +4.7                0   SIGNOFF PASS, release PASS,
                                                                                         SLVT 0.9%
-019    f707f28   lzd_transposer  sign-off   +48.3               +8.8                0   SIGNOFF PASS, release @@T@@,
+019    f707f28   lzd_transposer  sign-off   +48.3               +8.8                0   SIGNOFF PASS, release PASS,
                                                                                         SLVT 0.7%
-019    f707f28   lzd_tile        sign-off   +56.3               +3.5                0   SIGNOFF PASS, release @@X@@,
+019    f707f28   lzd_tile        sign-off   +56.3               +3.5                0   SIGNOFF PASS, release PASS,
                                                                                         SLVT 0.7%, revision 2 from RTL
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
