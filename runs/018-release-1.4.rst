@@ -174,8 +174,8 @@ The bump feed was written from the changed tile's DEF, whose name its
 banner carries, while the committed feed names the base's; the two files
 differed in that line alone, and the straps are on M8 and M9, which the
 change holds. The four-state reset bench had left unconnected the beat
-limit that the stream source gained for the new backpressure phase (item
-4 of the issue's review), so no lane sent a beat. Commits fab7091 and
+limit that the stream source gained for the new backpressure phase (the
+``paused`` case of the lane's mutant 100), so no lane sent a beat. Commits fab7091 and
 c0956fe mend the two, and both checks then passed on run 018's files::
 
   bump feed: PASS
