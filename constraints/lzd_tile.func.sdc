@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 
 # --- Clocks -----------------------------------------------------------------
 
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -87,13 +87,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # held until the other side has seen the handshake. Each crossing path is
 # bounded to one core cycle, well inside the two destination cycles that a
 # synchronizer takes, and hold does not apply between unrelated clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The raw resets are asynchronous at the ports and reach only their 3-flop
 # synchronizers. Their wires are bounded to one core cycle, and hold has no
 # meaning for an input without a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
