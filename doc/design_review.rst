@@ -8,9 +8,9 @@ Echinacea-LZD design review
 1. First review
 ---------------
 
-The plan was reviewed before design work by reviewers who had no part in
-it, working concrete cases through it. Their findings are given in the
-following table with the fix now in the specification and the check that
+The plan was reviewed before design work from the requirements and the
+plan alone, by working concrete cases through it. The findings are given
+in the following table with the fix now in the specification and the check that
 covers each one, with the run in which it last passed or failed.
 
 .. list-table::
@@ -229,9 +229,9 @@ following table.
 
 The southwest quarter of the floorplan, the port-buffer strip, the
 partitions' minimum delays and the answer to core-register accesses during
-a core reset (F3) were reviewed in the same way after they were made, by a
-reviewer who had the requirements, the plan, the interface and this table
-only. The findings are given in the following table.
+a core reset (F3) were reviewed in the same way after they were made, from
+the requirements, the plan, the interface and this table only. The
+findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +347,9 @@ only. The findings are given in the following table.
 
 Revision 2 (``ERR_STATUS`` at ring address 0x03 and ``ID`` 0x4C5A4432)
 was reviewed in the same way after it was folded into the RTL of the ring
-node, by a reviewer who had no part in it. The interface sections 6 and 7,
-the reference model's ``ErrorStatus`` and ``race_outcome``, the ring node
-and the testbench's description were worked through with concrete cases,
+node. The interface sections 6 and 7, the reference model's
+``ErrorStatus`` and ``race_outcome``, the ring node and the testbench's
+description were read and worked through with concrete cases,
 and the failing ones were shown in a simulation of ``lzd_ring_node`` alone
 with ``clk`` at 1 ns and ``ring_clk`` at 5 ns. S is the core edge that
 serves a write and E the core edge at which a lane's error event reaches
