@@ -95,6 +95,42 @@ proc by_clock_group {flops} {
   return [concat {*}[dict values $groups]]
 }
 
+# Distance in database units from an instance to a port's first pin
+proc port_distance {inst bterm} {
+  lassign [$inst getLocation] x y
+  set box [lindex [$bterm getBPins] 0]
+  set pin [lindex [$box getBoxes] 0]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# Index of the chain's flop nearest a port, among those that pass a test
+proc nearest_flop {chain bterm test} {
+  set best -1
+  set best_distance 0
+  for {set position 0} {$position < [llength $chain]} {incr position} {
+    set inst [lindex $chain $position]
+    if {![{*}$test $inst]} {
+      continue
+    }
+    set distance [port_distance $inst $bterm]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc can_start {inst} {
+  return [expr {![string match spare_* [$inst getName]]}]
+}
+
+proc can_end {inst} {
+  return [expr {![first_stage $inst $::flops]}]
+}
+
 proc scan_port {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -126,21 +162,27 @@ foreach domain $scan_chains {
     set last  [expr {($part + 1) * $total / $chain_count - 1}]
     set chain [lrange $flops $first $last]
 
-    # Move a first synchronizer stage off the end of the chain
-    set end [expr {[llength $chain] - 1}]
-    if {[first_stage [lindex $chain $end] $flops]} {
-      for {set swap [expr {$end - 1}]} {$swap >= 0} {incr swap -1} {
-        if {![first_stage [lindex $chain $swap] $flops]} {
-          set moved [lindex $chain $swap]
-          set chain [lreplace $chain $swap $swap]
-          lappend chain $moved
-          break
-        }
-      }
+    # The chain starts at its flop nearest scan_in and ends at its flop
+    # nearest scan_out, so that the port links are short: at 909 ps the
+    # lane keeps 179 ps for either. The first flop is never a spare, since
+    # the port link has the least hold margin and a spare flop is
+    # dont_touch, so no hold buffer can go before its SI. The last flop is
+    # never a first synchronizer stage.
+    set scan_in [scan_port "scan_in\[$index\]"]
+    set scan_out [scan_port "scan_out\[$index\]"]
+    set start [nearest_flop $chain $scan_in can_start]
+    set moved [lindex $chain $start]
+    set chain [linsert [lreplace $chain $start $start] 0 $moved]
+    set end [nearest_flop [lrange $chain 1 end] $scan_out can_end]
+    if {$end < 0} {
+      error "chain $index has no flop that can end it"
     }
+    incr end
+    set moved [lindex $chain $end]
+    set chain [lreplace $chain $end $end]
+    lappend chain $moved
 
     # scan_in to the first flop
-    set scan_in [scan_port "scan_in\[$index\]"]
     [[lindex $chain 0] findITerm SI] connect [$scan_in getNet]
 
     # QN of each flop to SI of the next
@@ -157,7 +199,6 @@ foreach domain $scan_chains {
 
     # Last QN through a buffer to scan_out. The RTL ties scan_out low, and
     # the tie and its buffers go once nothing else reads them.
-    set scan_out [scan_port "scan_out\[$index\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
     while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
