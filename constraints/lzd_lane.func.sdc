@@ -65,7 +65,11 @@ set_input_delay {*}$core -min 15 $control_inputs
 
 # --- Scan ports -------------------------------------------------------------
 
-set_input_delay {*}$core -max 700 [get_ports scan_in*]
+# The tile reaches the scan pins of lane 2, its longest scan route, in
+# 618 ps from its reference register at SS, its 300 ps included (run 020),
+# taken as 640. The rest of the cycle lets a port link from scan_in meet
+# setup at SS after the hold buffers that the -10 ps minimum needs at FF.
+set_input_delay {*}$core -max 640 [get_ports scan_in*]
 set_input_delay {*}$core -min -10 [get_ports scan_in*]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
+set_output_delay {*}$core -max 640 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

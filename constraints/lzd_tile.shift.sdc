@@ -78,13 +78,13 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # functional crossings, which scan_en takes out of use here. They keep the
 # bound of the functional mode, and their hold is not checked, because the
 # two clock trees are not balanced against each other.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # The raw resets are asynchronous at the ports and reach only their 3-flop
 # synchronizers. Their wires keep the functional bound, and hold has no
 # meaning for an input without a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -31,10 +31,15 @@ set core [at_mean_arrival clk]
 set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
 set_output_delay {*}$core -max 600 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
-# The tile's minimum input delay of 0 counts from a top register, which may
-# be clocked up to 20 ps ahead of this partition, and the port buffer adds
-# at least 12.3 ps, so out_tready can change 7.7 ps early: taken as -10 ps
-set_input_delay {*}$core -max 600 [get_ports out_tready]
+# The tile's out_tready pin lies 4.9 um straight below this pin, so the top
+# adds only its port buffer and that wire, 30 ps, to the tile's 500 ps, and
+# 560 leaves 30 ps of skew. A larger budget leaves the clock gates of the
+# output buffer too little of the cycle, since their enables follow
+# out_tready and are checked at the gates' early clock pins. The tile's
+# minimum input delay of 0 counts from a top register, which may be clocked
+# up to 20 ps ahead of this partition, and the port buffer adds at least
+# 12.3 ps, so out_tready can change 7.7 ps early: taken as -10 ps
+set_input_delay {*}$core -max 560 [get_ports out_tready]
 set_input_delay {*}$core -min -10 [get_ports out_tready]
 
 # --- Read port --------------------------------------------------------------
@@ -61,7 +66,11 @@ set_output_delay {*}$core -min 0 [get_ports blk_done]
 
 # --- Scan ports -------------------------------------------------------------
 
-set_input_delay {*}$core -max 700 [get_ports scan_in*]
+# The tile reaches the scan pins of lane 2, its longest scan route, in
+# 618 ps from its reference register at SS, its 300 ps included (run 020),
+# taken as 640. The rest of the cycle lets a port link from scan_in meet
+# setup at SS after the hold buffers that the -10 ps minimum needs at FF.
+set_input_delay {*}$core -max 640 [get_ports scan_in*]
 set_input_delay {*}$core -min -10 [get_ports scan_in*]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
+set_output_delay {*}$core -max 640 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -54,8 +54,8 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.01, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [-0.01, 0.64]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = ["wr_class", "wr_resv", "wr_resv_half", "slot_release", "slot_release_sel", "rst"]

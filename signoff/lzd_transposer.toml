@@ -34,6 +34,11 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 
 # Port budgets, derived in constraints/README.rst
 [[timing.port]]
+name = ["out_tready"]
+modes = ["func"]
+input_ns = [-0.01, 0.56]
+
+[[timing.port]]
 name = ["out_*"]
 modes = ["func"]
 input_ns = [-0.01, 0.6]
@@ -58,8 +63,8 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.01, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [-0.01, 0.64]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = ["rd_data", "rd_phase", "blk_start", "blk_slot", "blk_tuser", "rst"]
