@@ -37,6 +37,25 @@ foreach corner $corners {
   }
 }
 
+# A link from an input port is timed from a reference register's clock,
+# with no credit for the common clock path, and sign-off's extraction read
+# the lane's scan_in link 3.3 ps nearer its hold limit than the router's
+# did (run 020). Those links keep port_hold_margin.
+proc port_hold_misses {corner} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes $corner \
+                  -slack_max $::port_hold_margin -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return $pins
+}
+foreach corner $corners {
+  if {[llength [port_hold_misses $corner]]} {
+    incr misses
+  }
+}
+
 # Slew misses on the extracted routes, with scan_en switching
 set slew_report [kit_free_scan_enable {
   with_output_to_variable text {report_check_types -max_slew -violators}
@@ -70,6 +89,7 @@ if {$misses} {
                       -group_path_count 1000 -endpoint_path_count 1] {
         lappend pins [get_full_name [get_property $path endpoint]]
       }
+      lappend pins {*}[port_hold_misses $corner]
     }
     set pins [lsort -unique $pins]
     if {![llength $pins]} {

@@ -293,8 +293,15 @@ set macro_clock_reach  100
 # field and gave 82 ps of slew at TT on routed wires, over the 60 ps that
 # sign-off allows on ASAP7 clock pins.
 set clock_buffer_distance 60
-set setup_margin       10
+
+# Sign-off read the tile's worst setup paths, the ports into the
+# partitions, 10 to 18 ps below the flow's own timing (runs 019 and 020),
+# so the repairs aim 25 ps above the target
+set setup_margin       25
+# The ECO stage keeps 2 ps of hold in hand, and 5 ps on links from input
+# ports (flow/eco.tcl)
 set hold_margin        2
+set port_hold_margin   5
 
 # Hold is repaired on the extracted routes of the ECO stage alone, with
 # 2 ps in hand for sign-off's own extraction. Global routes priced the

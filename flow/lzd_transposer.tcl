@@ -140,7 +140,9 @@ set setup_margin       10
 # Hold is repaired on placement estimates only where it is missed, and
 # then on the extracted routes of the ECO stage with 2 ps in hand. The
 # margin of 6 ps on global routes padded ends that met hold once routed.
+# Links from input ports keep 5 ps (flow/eco.tcl).
 set placement_hold_repair 1
 set placement_hold_margin 0
 set hold_margin           2
+set port_hold_margin      5
 set route_hold_repair     0
