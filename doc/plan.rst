@@ -11,7 +11,9 @@ Echinacea-LZD specification
 Echinacea-LZD decodes Bitshuffle-LZ4 blocks for the detector data server. A
 compressed 8 KB block arrives on one of four 64-bit AXI4-Stream inputs and
 leaves as 8192 bytes of unshuffled pixels on one 256-bit AXI4-Stream output.
-The kit is ASAP7 and the core clock is 1.0 GHz. The ports, the register
+The kit is ASAP7. The tile is built in two speed grades of one design, with
+the core clock at 1.0 GHz (release 1.5) or 1.1 GHz (release 1.6 and this
+tree), as given in section 7.3. The ports, the register
 map and every rule that is visible at the ports are given in
 doc/interface.rst.
 
@@ -52,8 +54,9 @@ The tile has two asynchronous clocks, given in the following table.
 ============  ==========  =========  ==============================================
 Clock         Function    Shift      Contents
 ============  ==========  =========  ==============================================
-``clk``       1.000 ns    10.0 ns    lanes, block buffer, transposer, core half of
-                                     the ring crossing
+``clk``       0.909 ns    10.0 ns    lanes, block buffer, transposer, core half of
+                                     the ring crossing (1.000 ns in the 1.0 GHz
+                                     grade)
 ``ring_clk``  5.000 ns    10.0 ns    ring node and the ring half of the crossing
 ============  ==========  =========  ==============================================
 
@@ -916,6 +919,46 @@ partition's mean arrival at FF. The tree balances each partition by the
 insertion delay of its timing view, so a partition rebuilt with another
 insertion delay needs the top's tree built again. The flat timing checks the
 requirement as hold slack at the partition inputs.
+
+7.3 Speed grades
+~~~~~~~~~~~~~~~~
+
+The 1.1 GHz grade is the same design as the 1.0 GHz grade, with the same
+function, outline, pins and pin orders, macros, spare plan and power grid
+layers, so that a chip's floorplan and the tile's neighbours stay as they
+are. Only the core clock changes. The port delays keep their absolute
+values, because the neighbours' budgets do not shrink with this clock, so
+every path inside the tile loses the 91 ps of the shorter cycle. The
+targets of both grades are given in the following table, at SS (0.63 V,
+100 C) with 5% OCV and hold also at FF.
+
+==========================================  ======================  ======================
+Target                                      1.0 GHz grade           1.1 GHz grade
+==========================================  ======================  ======================
+``clk`` period (``func``)                   1000 ps                 909 ps
+``ring_clk``, asynchronous                  200 MHz                 200 MHz
+scan shift clock                            100 MHz                 100 MHz
+uncertainty, setup and hold                 30 ps, 8 ps             30 ps, 8 ps
+lane inputs, ``inN_tready``                 350 ps                  350 ps
+output stream, ``out_tready``               500 ps                  500 ps
+ring ports                                  2.2 ns                  2.2 ns
+scan ports, ``func`` and ``shift``          300 ps, 3 ns            300 ps, 3 ns
+crossings and raw resets, maximum delay     1000 ps                 909 ps
+SLVT share at each level                    at most 35%             at most 35%
+utilization, lanes and transposer           54%, 50%                54%, 50%
+channels between partitions                 at most 12 um           at most 12 um
+die area                                    141,648 um2             141,648 um2
+static drop per rail, sum of the levels     at most 3%              at most 3%
+sustained output, detector workload         at least 28 bytes       at least 28 bytes
+                                            per cycle               per cycle
+bank read latency, every bank               equal, at most 6        equal, at most 6
+==========================================  ======================  ======================
+
+At 909 ps the output stream carries 32 bytes per cycle at peak, 35.2 GB/s
+per tile and 281.6 GB/s for eight tiles. The drop shares stay 0.75% in a
+partition and 2.25% in the top. The partition port budgets are derived for
+the 1.1 GHz grade in constraints/README.rst, and the 1.0 GHz grade is built
+from release 1.5's commit (README, section 3).
 
 8. Verification
 ---------------
