@@ -109,7 +109,7 @@ set place_density 0.58
 # with a plain port buffer most bits missed hold at FF by a few ps, so
 # their port buffer is a delay cell. The placer's early repair passes are
 # left out, since they buffered nets while the cells were still spread.
-set port_delay_cells   {rd_data* HB2xp67_ASAP7_75t_R}
+set port_buffer_cells  {rd_data* HB2xp67_ASAP7_75t_R}
 set place_early_repair 0
 
 # Clock, then the scan_in and scan_out indices of its chains

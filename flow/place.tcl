@@ -69,8 +69,9 @@ source $flow_dir/scan_stitch.tcl
 # Every port but the clocks gets one buffer beside its pin, fixed there
 # before the timing-driven placement. Buffer and port net are kept from
 # repair, which would take the buffer out and hang loads on the port. A
-# level can name inputs whose buffer is a delay cell (port_delay_cells),
-# where the buffer alone would leave their hold to extra cells.
+# level can name ports whose buffer is another cell (port_buffer_cells): a
+# delay cell where the buffer alone would leave their hold to extra cells,
+# or a stronger buffer where the budget leaves the top few ps.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_buffers {}
@@ -86,10 +87,10 @@ foreach bterm [$block getBTerms] {
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set cell $port_buffer_cell
-  if {[info exists port_delay_cells]} {
-    foreach {pattern delay_cell} $port_delay_cells {
+  if {[info exists port_buffer_cells]} {
+    foreach {pattern other_cell} $port_buffer_cells {
       if {[string match $pattern $name]} {
-        set cell $delay_cell
+        set cell $other_cell
       }
     }
   }
