@@ -789,9 +789,12 @@ M8       horizontal   2.0 um     12.5 um    top
 M7       vertical     0.544 um   21.6 um    top, joins M8 to the partitions' M6
 M6       horizontal   0.576 um   10.8 um    top; 0.288 um at 5.4 um in the
                                             partitions, their supply pins
-M5       vertical     0.216 um   10.8 um    top and over the banks; 5.4 um in
-                                            the partitions, and 0.504 um at
-                                            2.7 um over each history macro
+M5       vertical     0.216 um   10.8 um    top and over the banks, with one
+                                            VDD strap more 0.8 um inside the
+                                            row ends west of lanes 0 and 1;
+                                            5.4 um in the partitions, and
+                                            0.504 um at 2.7 um over each
+                                            history macro
 M1, M2   horizontal   0.018 um   0.54 um    rails on every cell row
 =======  ===========  =========  =========  =====================================
 

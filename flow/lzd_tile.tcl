@@ -240,6 +240,14 @@ set grid_straps   {
   {M8 2.000 12.5  3.125}
   {M9 1.600 50.0 12.50}
 }
+
+# The rows west of lanes 0 and 1 end at the lanes' halo, 5.5 um east of the
+# nearest M5 VDD strap, and the lane clock pins draw the tree's largest
+# leaf buffers to that end. In release 1.5 its rail carried 42 uW over
+# those 5.5 um and gave the tile's worst VDD drop, 13.9 mV, of which 5.7 mV
+# lay along the rail. A VDD strap 0.8 um inside the row end, clear of the
+# VSS strap at the end, feeds these rails from both sides.
+set grid_feeds [list [list M5 0.216 [expr {$lane_x_north - $macro_halo - 0.8}] VDD]]
 set grid_connects {
   {M1 M2}
   {M2 M5}

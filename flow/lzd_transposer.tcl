@@ -92,6 +92,7 @@ set grid_straps   {
   {M5 0.216 5.4 1.35}
   {M6 0.288 5.4 1.35}
 }
+set grid_feeds    {}
 set grid_connects {
   {M1 M2}
   {M2 M5}

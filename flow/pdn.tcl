@@ -32,6 +32,16 @@ foreach strap $grid_straps {
   lassign $strap layer width pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
     -offset $offset -extend_to_boundary
+  dict set strap_pitch $layer $pitch
+}
+
+# Single straps of one net at row ends that the pitch feeds from one side
+set core_x [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+foreach feed $grid_feeds {
+  lassign $feed layer width x net
+  add_pdn_stripe -grid core -layer $layer -width $width -nets $net \
+    -pitch [dict get $strap_pitch $layer] -offset [expr {$x - $core_x}] \
+    -number_of_straps 1 -extend_to_boundary
 }
 grid_connects core $grid_connects
 
