@@ -499,59 +499,6 @@ if {[llength $gates]} {
 close $macro_report
 
 # ============================================================================
-# Partition clocks
-# ============================================================================
-
-# A partition's registers are clocked at its clock pin's arrival plus its
-# own tree's mean latency, from the partition's summary. The builder left
-# the transposer's registers 12 ps ahead of the top's mean at SS (run 020),
-# which the tile's out_tready port loses whole, and the port budgets allow
-# the levels 30 ps of skew in all. A partition whose registers lead the
-# top's mean by more than partition_clock_lead gets a clock buffer in front
-# of its pin, one at a time.
-set partition_clock_report [open $results/3_cts.partition_clocks.rpt w]
-puts $partition_clock_report [format "%-16s %8s %8s %8s %8s %8s" \
-  instance pin inside registers mean buffers]
-if {[llength $::blocks]} {
-  set top_mean [lindex [register_latency $core_clock $slow] 1]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $::blocks} {
-      continue
-    }
-    set summary [open $results/../$master/6_final.summary.txt]
-    set inside ""
-    foreach line [split [read $summary] "\n"] {
-      if {[lindex $line 0] eq "latency_${core_clock}_${slow}_ps"} {
-        set inside [lindex $line 2]
-      }
-    }
-    close $summary
-    if {$inside eq ""} {
-      error "no clock latency in the summary of $master"
-    }
-    set pin [get_pins [$inst getName]/clk]
-    set buffers 0
-    while {[rise_arrival $pin $slow] + $inside < $top_mean - $partition_clock_lead} {
-      if {[incr buffers] > 4} {
-        error "[$inst getName]: four clock buffers leave its registers ahead of the top"
-      }
-      insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_SL \
-        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
-      detailed_placement
-      estimate_parasitics -placement
-    }
-    foreach delay [get_cells -quiet [$inst getName]_clock_delay*] {
-      set_dont_touch $delay
-    }
-    set arrival [rise_arrival $pin $slow]
-    puts $partition_clock_report [format "%-16s %8.1f %8.1f %8.1f %8.1f %8d" [$inst getName] \
-      $arrival $inside [expr {$arrival + $inside}] $top_mean $buffers]
-  }
-}
-close $partition_clock_report
-
-# ============================================================================
 # Timing repair
 # ============================================================================
 

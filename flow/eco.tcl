@@ -65,6 +65,67 @@ set slew_misses [regexp -all {VIOLATED} $slew_report]
 puts "eco: $misses timing misses and $slew_misses slew misses on extracted routes"
 incr misses $slew_misses
 
+# A partition's registers are clocked at its clock pin's arrival plus its
+# own tree's mean latency, from the partition's summary. The port budgets
+# allow the levels 30 ps of skew in all, and sign-off read the
+# transposer's registers 12 ps ahead of the top's mean at SS (run 020),
+# which the tile's out_tready port lost whole. The tree builder's
+# placement estimates did not show it, so it is measured here on the
+# extracted routes. A partition whose registers lead the top's mean by
+# more than partition_clock_lead gets a clock buffer in front of its pin,
+# one at a time.
+proc partition_clocks {} {
+  set found {}
+  if {![llength $::blocks]} {
+    return $found
+  }
+  set top_mean [lindex [register_latency clk SS] 1]
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::blocks} {
+      continue
+    }
+    set summary [open $::results/../$master/6_final.summary.txt]
+    set inside ""
+    foreach line [split [read $summary] "\n"] {
+      if {[lindex $line 0] eq "latency_clk_SS_ps"} {
+        set inside [lindex $line 2]
+      }
+    }
+    close $summary
+    if {$inside eq ""} {
+      error "no clock latency in the summary of $master"
+    }
+    set arrival [rise_arrival [get_pins [$inst getName]/clk] SS]
+    lappend found [list $inst $arrival $inside [expr {$arrival + $inside - $top_mean}] $top_mean]
+  }
+  return $found
+}
+
+proc leading_partitions {} {
+  set leading {}
+  foreach entry [partition_clocks] {
+    if {[lindex $entry 3] < -$::partition_clock_lead} {
+      lappend leading [lindex $entry 0]
+    }
+  }
+  return $leading
+}
+
+set clock_report [open $reports.partition_clocks.rpt w]
+puts $clock_report [format "%-8s %-16s %8s %8s %8s %8s" when instance pin inside offset "top mean"]
+proc report_partition_clocks {when} {
+  foreach entry [partition_clocks] {
+    lassign $entry inst arrival inside offset top_mean
+    puts $::clock_report [format "%-8s %-16s %8.1f %8.1f %8.1f %8.1f" $when [$inst getName] \
+      $arrival $inside $offset $top_mean]
+  }
+}
+report_partition_clocks routed
+if {[llength [leading_partitions]]} {
+  incr misses
+}
+
 # Cells as routed, to find those that the repair adds, resizes or moves
 set before {}
 foreach inst [$block getInsts] {
@@ -73,6 +134,25 @@ foreach inst [$block getInsts] {
 
 if {$misses} {
   global_route -start_incremental
+
+  set clock_delays {}
+  for {set round 1} {$round <= 4} {incr round} {
+    set leading [leading_partitions]
+    if {![llength $leading]} {
+      break
+    }
+    foreach inst $leading {
+      set delay [insert_buffer -load_pins [get_pins [$inst getName]/clk] \
+                   -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name [$inst getName]_clock_delay \
+                   -net_name [$inst getName]_clock_delay]
+      set_dont_touch $delay
+      lappend clock_delays [get_full_name $delay]
+    }
+  }
+  if {[llength [leading_partitions]]} {
+    error "four clock buffers leave a partition's registers ahead of the top's"
+  }
+  report_partition_clocks delayed
   kit_free_scan_enable {repair_design}
   repair_timing -setup -setup_margin $setup_margin
   kit_hold_cells 1
@@ -135,6 +215,14 @@ if {$misses} {
       }
     }
   }
+  foreach name $clock_delays {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -145,11 +233,13 @@ if {$misses} {
   lassign [route_clean $reports.drc.rpt [lindex [split $signal_layers -] 0] $top_layer 2 3] \
     violations edge_markers
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  report_partition_clocks repaired
 } else {
   puts "eco: setup and hold are met at every corner, nothing to repair"
   lassign [route_markers $results/4_route.drc.rpt] violations nets edge_markers
 }
 
+close $clock_report
 write_db $results/5_eco.odb
 
 # ============================================================================

@@ -267,11 +267,6 @@ set macro_grids {
 
 set place_density 0.55
 
-# out_tready reaches the transposer 4.9 um away with only the tile's port
-# buffer between, and the transposer's 560 ps budget leaves that buffer
-# 30 ps, which a BUFx2 took whole at 909 ps (run 020)
-set port_buffer_cells {out_tready BUFx6f_ASAP7_75t_R}
-
 # Clock, then the scan_in and scan_out indices of its chains; the
 # partitions' chains 0 to 11 are stitched inside them
 set scan_chains {
@@ -308,7 +303,7 @@ set macro_clock_reach  100
 set clock_buffer_distance 60
 
 # A partition's registers may lead the top's mean clock arrival at SS by
-# this much, in ps, before a clock buffer delays its pin (flow/cts.tcl)
+# this much, in ps, before a clock buffer delays its pin (flow/eco.tcl)
 set partition_clock_lead 5
 
 # Sign-off read the tile's worst setup paths, the ports into the
