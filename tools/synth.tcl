@@ -71,6 +71,15 @@ set_keep_registers
 # sink for the clock tree to balance
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
+# The transposer's output register loads as out_tready allows, within the
+# cycle that the port leaves it. A gate's enable is checked at the gate's
+# own clock pin, which leads the registers by the gate's delay, with the
+# gate's setup of 64 ps at SS, and at 909 ps those checks took out_tready
+# 9 ps past its budget (run 020). The register keeps its multiplexers.
+if {$level eq "lzd_transposer"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {u_out.out_tdata*}
+}
+
 # --- Constraints ------------------------------------------------------------
 
 read_sdc -read_dir /opt/signoff $root/constraints/$level.func.sdc
