@@ -32,14 +32,15 @@ set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid}]
 set_output_delay {*}$core -max 600 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 # The tile's out_tready pin lies 4.9 um straight below this pin, so the top
-# adds only its port buffer and that wire, 30 ps, to the tile's 500 ps, and
-# 560 leaves 30 ps of skew. A larger budget leaves the clock gates of the
-# output buffer too little of the cycle, since their enables follow
-# out_tready and are checked at the gates' early clock pins. The tile's
+# adds only its port buffer and that wire, 30 ps, to the tile's 500 ps. The
+# tile times the port from its reference register's late arrival and this
+# partition's clock pin at its early arrival, so the 5% derates on the
+# top's tree take about 45 ps at SS, not the 30 ps of skew that the other
+# budgets allow: 500 + 30 + 45 = 575, taken as 580. The tile's
 # minimum input delay of 0 counts from a top register, which may be clocked
 # up to 20 ps ahead of this partition, and the port buffer adds at least
 # 12.3 ps, so out_tready can change 7.7 ps early: taken as -10 ps
-set_input_delay {*}$core -max 560 [get_ports out_tready]
+set_input_delay {*}$core -max 580 [get_ports out_tready]
 set_input_delay {*}$core -min -10 [get_ports out_tready]
 
 # --- Read port --------------------------------------------------------------

@@ -36,7 +36,7 @@ reason = "scan flip-flops are swapped in after the floorplan and chains stitched
 [[timing.port]]
 name = ["out_tready"]
 modes = ["func"]
-input_ns = [-0.01, 0.56]
+input_ns = [-0.01, 0.58]
 
 [[timing.port]]
 name = ["out_*"]
