@@ -191,7 +191,7 @@ ir-sum:
 # and each partition's GDS and views byte for byte, since a metal-only
 # change must start from that base. make base-record writes the records
 # once, at the release.
-BASE_TITLE    := base layers of release 1.5
+BASE_TITLE    := base layers of release 1.6
 base_record   = signoff/base/$(1).base.txt
 base_files_of = $(if $(filter $(CHECKS_PARTITIONS),$(1)),$(addprefix $(CHECKS_LAYOUTS)/$(1)/,\
                   6_final.gds $(1).lef $(foreach corner,SS TT FF,$(1)_$(corner).lib)))
