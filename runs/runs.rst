@@ -80,6 +80,21 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
                                                                                         SLVT 0.7%
 019    f707f28   lzd_tile        sign-off   +56.3               +3.5                0   SIGNOFF PASS, release PASS,
                                                                                         SLVT 0.7%, revision 2 from RTL
+020    f707f28   lzd_lane        sign-off   -59.7               +4.7                    release 1.5 at 909 ps, trial a,
+                                                                                        timing only, 231 ends fail
+020    f707f28   lzd_transposer  sign-off   -42.7               +8.8                    trial a, 55 ends fail
+020    f707f28   lzd_tile        sign-off   -34.7               +3.5                    trial a, 1 end fails
+020    1877537   lzd_tile        sign-off   +17.3               +9.8                    trial j, timing only, flat +18.3
+                                                                                        and +4.7
+020    aa1dbb1   lzd_lane        final      +23.1     0         +7.6     1         0    2,764.4, 16,628 cells
+020    aa1dbb1   lzd_transposer  final      +17.9     0         +5.7     1         0    4,673.1, 23,438 cells
+020    aa1dbb1   lzd_tile        final      +12.7     0         +8.2     2         0    3,215.3, 20,805 cells
+020    aa1dbb1   lzd_lane        sign-off   +30.2               +6.8               0    SIGNOFF FAIL: bench, gatesim,
+                                                                                        coverage, mutants, SLVT 1.2%
+020    aa1dbb1   lzd_transposer  sign-off   +21.9               +1.6               0    SIGNOFF FAIL: the same four,
+                                                                                        SLVT 2.4%
+020    aa1dbb1   lzd_tile        sign-off   +17.3               +9.8               0    SIGNOFF FAIL: the same four and
+                                                                                        levels, SLVT 3.3%, 909 ps
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -90,10 +105,11 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
 ``014-area-recovery.rst``, ``015-release-candidate.rst`` and
 ``016-release-1.2.rst``, ``017-release-1.3.rst``,
-``018-release-1.4.rst`` and ``019-release-1.5.rst``. Trial 014a ran on
+``018-release-1.4.rst``, ``019-release-1.5.rst`` and
+``020-release-1.6.rst``. Trial 014a ran on
 uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
-routed layouts of run 019, drawn from a working build whose DEFs are the
-same as run 019's, byte for byte, by
+routed layouts of run 020, drawn from a working build whose DEFs are the
+same as run 020's, byte for byte, by
 ``make picture-final-LEVEL`` and reduced to 480 pixels and 256 colours
 with ImageMagick's ``convert``.
