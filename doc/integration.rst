@@ -114,16 +114,16 @@ notch's edges, the output stream on the south edge, and the ring, clock,
 reset and scan ports on the west edge of the north arm. The pin order is
 kept in ``flow/lzd_tile.pins`` and the spans in ``flow/lzd_tile.tcl``, and
 the floorplan check (``scripts/check_floorplan.py``) holds the layout to
-both. The tables below are those that ``make handoff`` wrote in run 019
+both. The tables below are those that ``make handoff`` wrote in run 020
 (``pins.rst``), and every position in them is the same as in the tables
-written from the routed tile of run 016.
+written from the routed tiles of runs 016 and 019.
 
 .. begin pin tables
 
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 019 (commit f707f28). Each
+The tables were written from the routed tile of run 020 (commit aa1dbb1). Each
 edge gives its pin groups in the order of the pin order file, and each row one
 port or a run of bits of a bus in the order written. The order counts the pins
 of a group from the first end of its span, and the positions are the pin
