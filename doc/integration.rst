@@ -228,7 +228,7 @@ and every cell and net a derate of 5% early and late.
 ============  ===================  =================  ============================
 Clock         Functional mode      Shift mode         Contents
 ============  ===================  =================  ============================
-``clk``       1000 ps (1.0 GHz)    10000 ps           lanes, block buffer,
+``clk``       909 ps (1.1 GHz)     10000 ps           lanes, block buffer,
                                                       transposer, counters
 ``ring_clk``  5000 ps (200 MHz)    10000 ps           ring node and its half of
                                                       the crossing
@@ -247,11 +247,11 @@ signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
 partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
 signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
 commit, and each ``.txt`` file also lists the files that it read with
-their hashes. The tables here are copied from the files of release 1.5,
-run 019, written on the views of commit f707f28.
+their hashes. The tables here are copied from the files of release 1.6,
+run 020, written on the views of commit aa1dbb1.
 
 The insertion delays from the clock ports to the top's registers in run
-019 are listed in the following table. They are timed on the hand-off
+020 are listed in the following table. They are timed on the hand-off
 netlist, its SPEF and the functional hand-off SDC of each corner
 (``flow/handoff_clocks.tcl``, ``clocks.txt``). Each register's delay is
 taken midway between its early and late arrival, and the table gives the
@@ -261,16 +261,35 @@ least, the mean and the greatest over 4,641 registers of ``clk`` and 92 of
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       383.7, 396.1, 414.4     286.1, 295.1, 306.6     231.3, 239.5, 249.2
-``ring_clk``  114.1, 119.0, 122.5     82.3, 85.6, 87.8        64.8, 67.3, 69.5
+``clk``       364.5, 377.1, 399.1     271.3, 284.2, 301.4     220.6, 233.7, 250.5
+``ring_clk``  102.2, 106.8, 111.2     75.3, 77.7, 79.9        59.4, 62.0, 63.6
 ============  ======================  ======================  ======================
 
 The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1),
-412.9 ps in run 016 (release 1.2) and 476.2 ps on the views of release
-1.4 (run 018), whose trees were those of release 1.3. Release 1.5 built
-every tree again on its new base, and its mean is 396.1 ps, 80 ps less
-than release 1.4's. A chip that balanced its clock against an earlier
-release must therefore balance it again.
+412.9 ps in run 016 (release 1.2), 476.2 ps on the views of release 1.4
+(run 018), whose trees were those of release 1.3, and 396.1 ps in run 019
+(release 1.5). Release 1.6 built every tree again at 909 ps, and its mean
+is 377.1 ps, 19 ps less than release 1.5's. A chip that balanced its clock
+against an earlier release must therefore balance it again.
+
+The tile's ECO stage aligns the partitions' registers with the top's on
+the extracted routes. It takes each partition's register clock at SS as
+the arrival at its clock pin plus the mean insertion of its own tree, and
+puts a clock buffer in front of the pin of a partition whose registers
+lead the top's mean by more than 5 ps. In run 020 lanes 2 and 3 led by
+about 10 ps and were delayed, and the figures of the stage are given in
+the following table against the top's mean of 377.0 ps
+(``build/pnr/lzd_tile/5_eco.partition_clocks.rpt``).
+
+================  ========  ===========  ==========  ============
+Partition         Own tree  Pin, routed  Pin, final  Offset, final
+================  ========  ===========  ==========  ============
+``u_lane0``       170.2 ps  209.9 ps     209.9 ps    +3.1 ps
+``u_lane1``       170.2 ps  209.0 ps     209.0 ps    +2.1 ps
+``u_lane2``       170.2 ps  196.5 ps     224.2 ps    +17.3 ps
+``u_lane3``       170.2 ps  196.8 ps     221.3 ps    +14.5 ps
+``u_transposer``  186.5 ps  201.6 ps     201.6 ps    +11.1 ps
+================  ========  ===========  ==========  ============
 
 The clock check of the tile's sign-off in run 019 gives the figures of the
 following table for the functional mode (``signoff.txt``, from the
@@ -291,8 +310,8 @@ The same check reads a clock skew of 32.6 ps and a worst slew of 31.5 ps
 at TT over the 4,733 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 019 the ``clk`` pin presents 6.05 fF and the
-``ring_clk`` pin 5.00 fF (``clocks.txt`` gives every corner).
+pins. In the SS model of run 020 the ``clk`` pin presents 6.93 fF and the
+``ring_clk`` pin 4.81 fF (``clocks.txt`` gives every corner).
 
 5. Resets
 ---------
@@ -335,7 +354,8 @@ The chip's side of each interface must meet the following requirements.
   a ring reset.
 
 The reset wires need no timing against a clock. The tile bounds each one
-from its pin to the first stage of its synchronizer to 1000 ps.
+from its pin to the first stage of its synchronizer to 909 ps, one core
+cycle, in both modes.
 
 The four-state reset simulation of run 019 (``build/tests/reset_x/``)
 released ``rst_n`` alone, ``ring_rst_n`` alone and both together, on the
@@ -369,8 +389,8 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 019 the
-inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.92 fF
+port has one buffer beside its pin, so in the SS model of run 020 the
+inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.91 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
 The worst slack at each interface in run 019 is given in the following
@@ -415,19 +435,19 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 019 name are given in the following table
+files of run 020 name are given in the following table
 (``constraints.txt``). A spare flip-flop can be the reference, since the
 spares are clocked and scanned.
 
 =====  ======  =============================================  ===================================================
 Mode   Corner  ``clk``                                        ``ring_clk``
 =====  ======  =============================================  ===================================================
-func   SS      ``g_pair[13].u_pair.pair_data[36]$_DFFE_PP_``  ``u_ring_node.frame[12]$_DFFE_PP_``
-func   TT      ``u_read_net.rd_data[944]$_DFFE_PP_``          ``u_ring_node.frame[42]$_DFFE_PP_``
-func   FF      ``u_read_net.rd_data[955]$_DFFE_PP_``          ``u_ring_node.frame[5]$_DFFE_PP_``
-shift  SS      ``g_pair[4].u_pair.read_high$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
-shift  TT      ``u_read_net.pair_valid[2]$_DFF_P_``           ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
-shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.frame[41]$_DFFE_PP_``
+func   SS      ``g_pair[6].u_pair.bank_data[24]$_DFFE_PP_``   ``u_ring_node.scratch[30]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[441]$_DFFE_PP_``          ``u_ring_node.frame[23]$_DFFE_PP_``
+func   FF      ``g_pair[4].u_pair.pair_data[41]$_DFFE_PP_``   ``u_ring_node.frame[36]$_DFFE_PP_``
+shift  SS      ``u_slot_ctrl.state[5]$_DFFE_PP_``             ``u_ring_node.sending$_DFF_P_``
+shift  TT      ``u_ring_node.events[4]$_DFF_P_``              ``u_ring_node.sending$_DFF_P_``
+shift  FF      ``spare_05_sdfhx1_0``                          ``u_ring_node.waiting$_DFF_P_``
 =====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
@@ -446,19 +466,19 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 019 are given in the
+``.tsv`` beside it. The figures of the hand-off of run 020 are given in the
 following table (``constraints.txt``). No endpoint differed, and the
 largest difference at any corner and mode is 0.000 ps.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      28,064     +74.195         +25.974
-func   TT      28,064     +210.215        +14.519
-func   FF      28,064     +273.453        +3.732
-shift  SS      5,496      +665.944        +39.983
-shift  TT      5,496      +777.020        +21.507
-shift  FF      5,496      +836.282        +4.931
+func   SS      28,098     +20.160         +30.304
+func   TT      28,098     +133.633        +19.284
+func   FF      28,098     +189.450        +10.249
+shift  SS      5,560      +589.030        +45.978
+shift  TT      5,560      +691.225        +24.950
+shift  FF      5,560      +745.479        +11.527
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
@@ -468,9 +488,11 @@ netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
 handoff`` runs such an analysis of the hand-off in the functional mode at
 SS and FF (``scripts/flat_timing.tcl`` with the hand-off SDC of the
-corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
-+23.4 ps of setup slack at SS and +3.8 ps of hold slack at FF
-(``constraints.txt``).
+corner, reports ``work/flat_func_CORNER.txt``). In run 020 it gave
++10.7 ps of setup slack at SS and +5.7 ps of hold slack at FF
+(``constraints.txt``). Both lie inside a partition, the setup path in
+lane 1 and the hold path in the transposer, and the tile's own paths read
++100.1 ps and +9.2 ps (``flat_func_SS.txt``, ``flat_func_FF.txt``).
 
 6.2 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -478,14 +500,14 @@ corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 019 is given in the following table, early and late
+sessions of run 020 is given in the following table, early and late
 (``constraints.txt``, which also names the registers).
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       350.7 to 405.7          263.7 to 304.5          216.0 to 247.7
-``ring_clk``  90.8 to 108.4           68.1 to 79.2            54.4 to 64.4
+``clk``       330.4 to 384.5          252.8 to 291.6          209.1 to 241.5
+``ring_clk``  84.3 to 100.2           63.0 to 74.3            51.4 to 59.9
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -493,10 +515,10 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 019 no model slack reads more than 0.1 ps
-above the tile's (at TT), and none is more than 3.2 ps below it at SS,
-2.0 ps at TT or 1.6 ps at FF (``models.txt``). The credit itself, up to
-20.4 ps at SS, 16.8 ps at TT and 13.3 ps at FF, is lost at the chip, so
+at most 10 ps below it. In run 020 no model slack reads more than 0.4 ps
+above the tile's (at TT), and none is more than 2.6 ps below it at SS,
+1.8 ps at TT or 1.4 ps at FF (``models.txt``). The credit itself, up to
+21.1 ps at SS, 16.1 ps at TT and 14.0 ps at FF, is lost at the chip, so
 the models are pessimistic by it. The abstract and the tile's netlist
 passed their own checks against the routed tile in the same run.
 
@@ -520,14 +542,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
-``inN_tready``        0.9       0.3      0.6       0.4      0.4       0.2      019
-output stream         1.0       0.7      0.7       0.5      0.4       0.4      019
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
-ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
-ring outputs          0.4       3.2      0.2       2.0      0.3       1.6      019
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
-``scan_out`` 0 to 11  1.4       0.5      1.0       0.1      0.8       0.1      019
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      020
+``inN_tready``        0.7       0.3      0.6       0.3      0.4       0.2      020
+output stream         0.7       0.4      0.6       0.5      0.4       0.4      020
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      020
+ring inputs           2.2       0.1      1.2       0.1      0.8       0.0      020
+ring outputs          0.4       2.6      0.2       1.8      0.3       1.4      020
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      020
+``scan_out`` 0 to 11  1.3       0.4      0.8       0.2      0.7       0.1      020
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -537,33 +559,33 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
-``inN_tready``        21.3      20.8     17.3      17.0     13.8      13.4     019
-output stream         12.0      11.7     9.2       9.0      7.6       7.6      019
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
-ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
-ring outputs          17.7      17.6     11.2      11.5     10.1      10.3     019
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
-``scan_out`` 0 to 11  21.7      20.6     17.7      16.9     13.9      13.4     019
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      020
+``inN_tready``        21.7      21.4     16.7      16.3     14.5      14.2     020
+output stream         17.9      17.7     9.6       9.5      11.9      11.8     020
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      020
+ring inputs           2.2       0.1      1.2       0.1      0.8       0.0      020
+ring outputs          5.7       7.9      4.2       5.8      8.7       9.8      020
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      020
+``scan_out`` 0 to 11  21.5      21.5     16.7      16.2     14.3      14.1     020
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 3.2 ps of the tile in run 019.
-The largest figures are at the ring ports, where ``ring_out_data[33]``
-reads 3.2 ps slow for hold at SS and ``ring_out_data[32]`` 2.0 ps at TT
-and 1.6 ps at FF, and the ring inputs read up to 3.0 ps slow for setup at
-SS. With the credit, every port that a register of the tile launches
+Without the credit the models lie within 2.6 ps of the tile in run 020.
+The largest figures are at the ring ports, where ``ring_out_data[32]``
+reads 2.6 ps slow for hold at SS, 1.8 ps at TT and 1.4 ps at FF, and the
+ring inputs read up to 2.2 ps slow for setup at SS (``ring_in_valid``).
+With the credit, every port that a register of the tile launches
 (``inN_tready``, the output stream, the ring outputs and ``scan_out``)
-reads up to 21.7 ps slow at SS, 17.7 ps at TT and 13.9 ps at FF, the most
-at ``scan_out``. The chip recovers that margin by timing those ports from
+reads up to 21.7 ps slow at SS, 16.7 ps at TT and 14.5 ps at FF, the most
+at ``in1_tready`` at SS and FF and at ``scan_out[0]`` at TT. The chip recovers that margin by timing those ports from
 the tile's netlist and SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of
 the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
-closed in that mode, so those four have no arc in the models of run 019
+closed in that mode, so those four have no arc in the models of run 020
 (``models.txt``).
 
 The budgets of the partitions inside the tile are given in
@@ -575,8 +597,9 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 019, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
+abstract of run 020, which is the same, byte for byte, as the committed
+``views/lzd_tile.lef`` and as that of run 019, and whose supply pins are
+those of run 018. The
 four VDD and three VSS straps west of x = 187 um run the full height of
 372.60 um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
@@ -758,9 +781,11 @@ register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
-The views in ``views/`` were written from release 1.5's base at commit
-f5b683a, and the abstract and the three models of the hand-off of run 019
-are the same, byte for byte (``clocks.txt``). The files are given in the
+The timing models in ``views/`` were written from release 1.6's layout at
+commit aa1dbb1. The abstract is still that of commit f5b683a, since release
+1.6 moved no pin, obstruction or supply pin. The abstract and the three
+models of the hand-off of run 020 are the same as those in ``views/``, byte
+for byte (``clocks.txt``). The files are given in the
 following table.
 
 ==========================================  =====================================================
