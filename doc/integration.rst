@@ -9,7 +9,7 @@ Echinacea-LZD integration notes
 ---------
 
 Echinacea-LZD is a Bitshuffle-LZ4 block decoder tile, delivered as a hard
-block in ASAP7 for a core clock of 1.0 GHz. Compressed 8 KB blocks arrive
+block in ASAP7 for a core clock of 1.1 GHz. Compressed 8 KB blocks arrive
 from the DMA engine on four 64-bit AXI4-Stream inputs, and the unshuffled
 pixels leave on one 256-bit AXI4-Stream output towards the NoC router. A
 register ring node on its own clock holds configuration and counters. The
@@ -21,38 +21,70 @@ partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
 ``runs/runs.rst``.
 
-Release 1.5 is run 019, the ``make signoff`` of commit f707f28 in a clean
-checkout. It is revision 2 of the tile, with the ``ERR_STATUS`` register
-at ring address 0x03 and ``ID`` 0x4C5A4432 (doc/interface.rst, section
-6.2) built from the ring node's own RTL (``rtl/top/lzd_ring_node.sv``).
-Every level was synthesized, placed and routed again on a new base at the
-specification's targets, with every spare group of doc/plan.rst, section
-5.5, in place and no metal-only change selected (section 12). The run
-wrote the views and the pin positions, then ran the whole sign-off of
-each level on those layouts and the project's own checks.
+Release 1.6 is run 020, the ``make signoff`` of commit aa1dbb1 in a clean
+checkout. It is the 1.1 GHz grade of revision 2 of the tile (doc/plan.rst,
+section 7.3), with the ``ERR_STATUS`` register at ring address 0x03 and
+``ID`` 0x4C5A4432 (doc/interface.rst, section 6.2). Its function, outline,
+pins and pin orders, macros, spare plan and grid layers are those of
+release 1.5. Only the core clock changes, from 1000 ps to 909 ps, and the
+port delays keep their absolute values, so every path inside the tile has
+91 ps less. Every level was synthesized, placed and routed again at
+909 ps, with every spare group of doc/plan.rst, section 5.5, in place and
+no metal-only change selected (section 12). The run wrote the views and
+the pin positions, then ran the whole sign-off of each level on those
+layouts and the project's own checks.
 
-The earlier releases are these. Release 1.4 (run 018, commit b8a7b9d)
-made revision 2 in metal alone on the base of release 1.3 (section 12.2).
-Release 1.3 (run 017, commit 1634304) placed the spare cells, and release
-1.2 (run 016, commit 81bf0c2) preceded it. The outline, the pins, the
-supply straps and the constraints are the same in all four releases.
+The flow of release 1.6 differs from that of release 1.5 in the following
+points.
 
-The verdicts of run 019 are given in the following table, with the worst
+* Every scan chain starts at its flip-flop nearest its ``scan_in`` pin and
+  ends at the one nearest its ``scan_out`` pin, and no chain starts at a
+  spare flip-flop (section 8).
+* The ECO stage keeps 5 ps of hold on links from input ports, and the
+  tile's setup repairs aim 25 ps above the target.
+* The tile's ECO stage delays the clock pin of a partition whose registers
+  lead the top's (section 4).
+* The transposer's 256-bit output register has no clock gates, because its
+  enable follows ``out_tready`` within the cycle.
+* One more M5 VDD strap stands 0.8 um inside the row end west of lanes 0
+  and 1, where release 1.5 had its worst VDD drop (section 7).
+
+Release 1.5 (run 019, commit f707f28) remains the 1.0 GHz grade and is
+built from its own commit (README, section 3). Release 1.4 (run 018,
+commit b8a7b9d) made revision 2 in metal alone on the base of release 1.3
+(section 12.2). Release 1.3 (run 017, commit 1634304) placed the spare
+cells, release 1.2 (run 016, commit 81bf0c2) preceded it, and release 1.1
+was run 013 (commit 9b16c81). The outline, the pins and the supply pins
+are the same in releases 1.2 to 1.6, and the constraints in releases 1.2
+to 1.5.
+
+The verdicts of run 020 are given in the following table, with the worst
 setup slack at SS and hold slack at FF of each level's own sign-off
 (``build/signoff/LEVEL/report.json``).
 
-==============  ============  ========  ========  ==================
-Level           Verdict       Setup     Hold      Checks passed
-==============  ============  ========  ========  ==================
-lzd_lane        SIGNOFF PASS  +31.3 ps  +4.7 ps   27
-lzd_transposer  SIGNOFF PASS  +48.3 ps  +8.8 ps   26
-lzd_tile        SIGNOFF PASS  +56.3 ps  +3.5 ps   30
-==============  ============  ========  ========  ==================
+==============  ============  ========  ========  ======  =============================
+Level           Verdict       Setup     Hold      Passed  Failed
+==============  ============  ========  ========  ======  =============================
+lzd_lane        SIGNOFF FAIL  +30.2 ps  +6.8 ps   23      bench, coverage, mutants,
+                                                          gatesim
+lzd_transposer  SIGNOFF FAIL  +21.9 ps  +1.6 ps   22      bench, coverage, mutants,
+                                                          gatesim
+lzd_tile        SIGNOFF FAIL  +17.3 ps  +9.8 ps   25      bench, coverage, mutants,
+                                                          gatesim, levels
+==============  ============  ========  ========  ======  =============================
 
-The tile's levels check read both partitions' verdicts as PASS, and its
-rebuilt check found the committed abstract and models equal to those of
-the run. The tile's frozen check had nothing to judge, since no change
-is selected, so the tile passed one check fewer than in run 018.
+Release 1.6 is therefore not signed off. Every other check passed at
+every level, among them timing, clocks, electrical rules, the grid, the
+drop, DRC and LVS. The failures share one cause. The testbench's test
+``malformed`` fails on the RTL and on the synthesized and routed netlists
+alike, since its check of ``ERR_STATUS`` finds, at one phase between the
+clocks, that a clear at ring edge 189 lost an error event that came after
+it (``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome
+of that order is given in doc/interface.rst, section 6.4, and the same
+test passed at 1000 ps in run 019 with the same RTL and testbench. Coverage
+and mutants need every test to pass first, and the tile's levels check
+fails because both partitions fail. The rebuilt check found the committed
+abstract and models equal to those of the run.
 
 Of the project's own checks of run 019, flat timing, the read latency in
 RTL and netlist simulation, the layout targets, the bump feed, the summed
