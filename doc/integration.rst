@@ -783,7 +783,7 @@ is over its limit of 320 ps, and the worst slew of any pin at SS is
 ---------------------------
 
 The tile routes its signals on M2 to M7 and its supply grid on M1, M2 and
-M5 to M9. In run 019 the sign-off reports give signal wire on M2 to M7 in
+M5 to M9. In run 020 the sign-off reports give signal wire on M2 to M7 in
 the top and on M2 to M6 in the partitions, and none on M1, M8 or M9 at any
 level. The specification keeps M8 and M9 for power, so the chip routes
 no signal over the L. M8 is closed over the L. M9 is open between the
@@ -796,7 +796,7 @@ outside its edge, on the pin's layer.
 
 The bank and history macros have typical views only. Their power in sign-off
 is the specification's stated figure (1.5 mW a bank, 1.0 mW a history macro)
-with what their Liberty adds for each clock edge. Every figure of run 019
+with what their Liberty adds for each clock edge. Every figure of run 020
 that rests on them is therefore an estimate: the slack of every path into or
 out of a macro (each bank's read-path slack in doc/bank_table.rst, and the
 history paths inside the lanes), the power and leakage of section 7, and the
@@ -853,9 +853,9 @@ buffer, a delay cell and a tie cell, which ties every input of the group
 low. Every output is open. A late change of function can then be made in the
 metal layers alone, on a base whose masks are reused.
 
-Release 1.5 selects no change (``TILE_ECO`` is empty), so the tile's
+Release 1.6 selects no change (``TILE_ECO`` is empty), so the tile's
 final layout is its routed base (``6_final``) and every spare is free.
-The routed DEFs of run 019 hold every group of the plan in full, 114
+The routed DEFs of run 020 hold every group of the plan in full, 114
 spares in each lane, 152 in the transposer and 418 in the top, and no
 spare pin other than its clock, scan enable and scan links reaches a net
 outside its group. The spares of the top are given in the following
@@ -904,9 +904,10 @@ top, fill and taps included).
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This subsection describes release 1.4 (run 018, commit b8a7b9d) and is
-kept as the record of the one metal-only change made so far. Release 1.5
-carries the same function in its RTL, and the patch and the script of
-this change were retired with it, since they fit only release 1.3's base.
+kept as the record of the one metal-only change made so far. Releases 1.5
+and 1.6 carry the same function in their RTL, and the patch and the script
+of this change were retired with release 1.5, since they fit only release
+1.3's base.
 
 Release 1.4 made revision 2 of the tile (``ERR_STATUS`` at ring address
 0x03 and ``ID`` 0x4C5A4432, doc/interface.rst, section 6.2) in metal alone
