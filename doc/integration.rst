@@ -631,8 +631,8 @@ the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
 abstract of run 020, which is the same, byte for byte, as the committed
 ``views/lzd_tile.lef`` and as that of run 019, and whose supply pins are
-those of run 018. The
-four VDD and three VSS straps west of x = 187 um run the full height of
+those of run 018. The four VDD and three VSS straps west of x = 187 um run
+the full height of
 372.60 um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
 at y = 185.30 um.
@@ -655,7 +655,16 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 019 are given in the following table. The top is
+Inside the tile, release 1.6 adds one M5 VDD strap, 0.216 um wide, at
+x = 62.48 um over the tile's height, 0.8 um inside the row end west of
+lanes 0 and 1 (``grid_feeds`` in ``flow/lzd_tile.tcl``). The rows between
+pair 7 and lane 1 ended 5.5 um beyond their only VDD strap there, and
+their rail end under the clock buffers beside lane 1's clock pin gave the
+worst VDD drop of release 1.5 (13.9 mV, 2.21%, at x = 62.7 um and
+y = 190.4 um). The new strap feeds those rails from both sides, and the
+supply pins of the tile do not change.
+
+The drops measured in run 020 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
@@ -667,50 +676,54 @@ same run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.30%     0.33%     0.75%     019
-transposer      own M6 pins    0.27%     0.24%     0.75%     019
-tile top        bumps          2.21%     1.77%     2.25%     019
-lanes 0 and 1   top's M7 vias  0.42%     0.72%     0.75%     019
-lanes 2 and 3   top's M7 vias  0.60%     0.47%     0.75%     019
-transposer      top's M7 vias  0.31%     0.27%     0.75%     019
+lane            own M6 pins    0.50%     0.25%     0.75%     020
+transposer      own M6 pins    0.30%     0.36%     0.75%     020
+tile top        bumps          1.74%     2.11%     2.25%     020
+lanes 0 and 1   top's M7 vias  0.59%     0.73%     0.75%     020
+lanes 2 and 3   top's M7 vias  0.66%     0.38%     0.75%     020
+transposer      top's M7 vias  0.34%     0.46%     0.75%     020
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
 top's drop plus that of the partition fed at the top's vias. The sums of
 the top and the worst placement of each partition are given in the
 following table for each rail (``build/feed/ir_feed_sum.txt``), with
-those of release 1.4.
+those of release 1.5.
 
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
+VDD    2.40% (lanes 2, 3)  2.08%       3%     020
+VSS    2.84% (lanes 0, 1)  2.56%       3%     020
 VDD    2.81% (lanes 2, 3)  2.52%       3%     019
 VSS    2.49% (lanes 0, 1)  2.05%       3%     019
-VDD    2.31% (lanes 2, 3)  2.03%       3%     018
-VSS    2.56% (lanes 0, 1)  2.18%       3%     018
 =====  ==================  ==========  =====  ====
 
-The largest sum is 17.7 mV on VDD, over lanes 2 and 3. There the lane's
-worst point is a clock buffer (3.81 mV), and the top's worst VDD drop is
-13.9 mV, at a clock buffer at x = 62.7 um and y = 190.4 um. The top's VDD
-drop rose from 1.67% in run 018 to 2.21%, 0.04% below its share of 2.25%.
-The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over
-its whole M6 pins, the worst partition's worst rail and the top's worst rail
-add to 2.54% (the lane's 0.33% on VSS and the top's 2.21% on VDD,
-``build/checks/ir_sum.txt``), a bound for both rails.
+The largest sum is 17.9 mV on VSS, over lanes 0 and 1. There the lane's
+worst point is a history macro (4.62 mV), and the top's worst VSS drop is
+13.3 mV, at a clock buffer at x = 55.9 um and y = 188.5 um, the west end
+of the same rows between pair 7 and lane 1. The top's VSS drop rose from
+1.77% in run 019 to 2.11%, 0.14% below its share of 2.25%, and its VDD
+drop fell from 2.21% to 1.74% (11.0 mV, at a clock buffer at x = 33.8 um
+and y = 214.7 um). Fed over its whole M6 pins, the worst partition's worst
+rail and the top's worst rail add to 2.60% (the lane's 0.50% on VDD and
+the top's 2.11% on VSS, ``build/checks/ir_sum.txt``), a bound for both
+rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
 along each partition's M6 straps between the top's M7 straps. The chip may
 therefore take the drop from each bump pad to any cell or macro pin of the
-tile as at most 2.81% on VDD and 2.49% on VSS, and must add only the drop
+tile as at most 2.40% on VDD and 2.84% on VSS, and must add only the drop
 in its own bumps, package and supply. With the rows 25 um higher the top
 read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
-below the notch. No other bump positions were run on release 1.5.
+below the notch. No other bump positions were run on releases 1.5 and
+1.6.
 
-The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 019 is given in the following table, with the leakage at
-SS beside it. The tile's sign-off counts each partition with the figure
+The power of the testbench's detector workload at SS, 1.1 GHz, over its
+17,155 ns in run 020 is given in the following table, with the leakage at
+SS beside it. The testbench runs ``clk`` at 910 ps, which the sign-off
+power check accepts for the 909 ps of the functional mode. The tile's sign-off counts each partition with the figure
 of its own run and the banks with their stated 1.5 mW and what their
 Liberty adds for each clock edge. The top level's row is the tile's
 figure less the five partitions. The banks' row is the macro power of the
@@ -725,20 +738,21 @@ four lanes and the transposer.
 =====================================  ==========  ============  ====
 Part                                   Power (mW)  Leakage (mW)  Run
 =====================================  ==========  ============  ====
-top level with 32 banks                78.6        4.19          019
-banks of the top level                 71.2        4.12          019
-standard cells of the top level        7.4         0.06          019
-lane, each of four                     16.1        1.08          019
-transposer                             4.4         0.07          019
-tile                                   147.4       8.57          019
+top level with 32 banks                81.6        4.22          020
+banks of the top level                 73.0        4.12          020
+standard cells of the top level        8.6         0.10          020
+lane, each of four                     16.8        1.09          020
+transposer                             5.4         0.13          020
+tile                                   154.2       8.70          020
 =====================================  ==========  ============  ====
 
-The tile took 147.3 mW in run 016, 147.8 mW in runs 017 and 018 and
-147.4 mW in run 019. The spares add little, since their inputs are tied
-and only their flip-flops are clocked. Of the 8.57 mW of leakage, 8.25 mW
-is that of the banks and history macros by their typical views (the
-instance tables of the tile and the lane), so the leakage, like the
-power, is an estimate (section 10).
+At 1.0 GHz the tile took 147.3 mW in run 016, 147.8 mW in runs 017 and
+018 and 147.4 mW in run 019. At 1.1 GHz it takes 154.2 mW, 4.6% more than
+release 1.5. The spares add little, since their inputs are tied and only
+their flip-flops are clocked. Of the 8.70 mW of leakage, 8.25 mW is that
+of the banks and history macros by their typical views (the instance
+tables of the tile and the lane), so the leakage, like the power, is an
+estimate (section 10).
 
 8. Scan
 -------
