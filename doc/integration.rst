@@ -86,14 +86,18 @@ and mutants need every test to pass first, and the tile's levels check
 fails because both partitions fail. The rebuilt check found the committed
 abstract and models equal to those of the run.
 
-Of the project's own checks of run 019, flat timing, the read latency in
-RTL and netlist simulation, the layout targets, the bump feed, the summed
+Every one of the project's own checks of run 020 passed: flat timing
+(+18.3 ps of setup at SS and +4.7 ps of hold at FF,
+``build/checks/flat_timing.txt``), the read latency in RTL and netlist
+simulation, the bank table, the layout targets, the bump feed, the summed
 drop, the partition feed points, the drop of every placement fed at the
 top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
 (in the simulator and in Verilator), the base fingerprint and the scan
-shift of every level passed, and the figures of sign-off and the budgets
-were written (``make signoff-figures``). ``signoff run --release`` then
-passed at every level on the same files (28, 27 and 31 checks).
+shift of every level. The figures of sign-off and the budgets were written
+(``make signoff-figures``). Note that the probe testbench runs the core
+clock at 1000 ps (``STATUS_ARGS`` in ``tests/tests.mk``), so its pass does
+not cover the 909 ps of this grade. ``signoff run --release`` was not run
+on release 1.6, since its sign-off fails.
 
 2. Outline and keep-outs
 ------------------------
@@ -116,7 +120,7 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, and the routed DEF of run 019 has the corners above, but the
+c091d89, and the routed DEF of run 020 has the corners above, but the
 floorplan inside has changed. Bank pairs 10 and 11 now stand between the
 transposer and lane 1, and the transposer stands on a strip of rows along
 the south edge that holds the port buffers of the output stream
@@ -323,7 +327,7 @@ Partition         Own tree  Pin, routed  Pin, final  Offset, final
 ``u_transposer``  186.5 ps  201.6 ps     201.6 ps    +11.1 ps
 ================  ========  ===========  ==========  ============
 
-The clock check of the tile's sign-off in run 019 gives the figures of the
+The clock check of the tile's sign-off in run 020 gives the figures of the
 following table for the functional mode (``signoff.txt``, from the
 tile's sign-off report and timing tables). The mean arrival is taken over
 the top's register clock pins, each midway between its early and late
@@ -334,11 +338,11 @@ clock from that mean at any corner, which sign-off holds to 50 ps for
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       396.0           295.6           240.5           7.3 ps
-``ring_clk``  120.4           86.5            68.0            4.5 ps
+``clk``       379.2           286.2           235.7           8.0 ps
+``ring_clk``  106.6           77.6            62.0            4.3 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 32.6 ps and a worst slew of 31.5 ps
+The same check reads a clock skew of 33.4 ps and a worst slew of 36.7 ps
 at TT over the 4,733 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
@@ -389,7 +393,7 @@ The reset wires need no timing against a clock. The tile bounds each one
 from its pin to the first stage of its synchronizer to 909 ps, one core
 cycle, in both modes.
 
-The four-state reset simulation of run 019 (``build/tests/reset_x/``)
+The four-state reset simulation of run 020 (``build/tests/reset_x/``)
 released ``rst_n`` alone, ``ring_rst_n`` alone and both together, on the
 RTL and on the routed netlists of every level, and found no control
 output unknown after any of them.
@@ -425,7 +429,7 @@ port has one buffer beside its pin, so in the SS model of run 020 the
 inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.91 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
-The worst slack at each interface in run 019 is given in the following
+The worst slack at each interface in run 020 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port (``ports.txt``, from ``make handoff``).
@@ -433,21 +437,21 @@ Sign-off reports the worst path at each endpoint (``signoff.txt``, from
 ``make signoff-figures``), so its figure for an input interface can hide a
 port path behind a worse path from a register at the same endpoint. The
 two analyses pick different reference registers (for ``clk`` at SS,
-sign-off's is clocked at 396.0 ps midway, the models' at 350.7 ps early
-and 405.7 ps late), which moves the output slacks most.
+sign-off's is clocked at 379.2 ps midway, the models' at 330.4 ps early
+and 384.5 ps late), which moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +84.6 ps    +56.3 ps    +14.1 ps    +14.3 ps
-``inN_tready``                 +218.0 ps   +248.3 ps   +71.6 ps    +95.3 ps
-output stream                  +94.1 ps    +138.4 ps   +64.8 ps    +89.1 ps
-``out_tready``                 +104.5 ps   +95.5 ps    +2.4 ps     +3.5 ps
-ring inputs                    +2094.8 ps  +2091.0 ps  +4.0 ps     +5.0 ps
-ring outputs                   +2485.4 ps  +2498.3 ps  +49.1 ps    +53.6 ps
-``scan_in``                    +134.3 ps   +121.9 ps   +9.6 ps     +10.4 ps
-``scan_out`` 0 to 11           +90.2 ps    +124.4 ps   +113.8 ps   +132.2 ps
+lane inputs                    +64.4 ps    +41.3 ps    +12.7 ps    +15.7 ps
+``inN_tready``                 +200.1 ps   +252.7 ps   +46.3 ps    +70.0 ps
+output stream                  +54.9 ps    +94.6 ps    +66.2 ps    +84.9 ps
+``out_tready``                 +29.2 ps    +17.3 ps    +9.2 ps     +12.4 ps
+ring inputs                    +2111.9 ps  +2110.5 ps  +7.5 ps     +10.1 ps
+ring outputs                   +2491.7 ps  +2507.0 ps  +50.1 ps    +54.7 ps
+``scan_in``                    +116.6 ps   +95.4 ps    +18.9 ps    +20.1 ps
+``scan_out`` 0 to 11           +69.3 ps    +117.0 ps   +90.2 ps    +109.9 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -483,8 +487,8 @@ shift  FF      ``spare_05_sdfhx1_0``                          ``u_ring_node.wait
 =====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 019 (for ``clk`` at SS in both modes,
-``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as ``signoff.txt`` lists
+other registers in run 020 (for ``clk`` at SS in both modes,
+``u_read_net.rd_data[472]$_DFFE_PP_``, as ``signoff.txt`` lists
 for every mode and corner). The hand-off files follow the SPEF that is
 handed off with them.
 
@@ -514,7 +518,7 @@ shift  FF      5,560      +745.479        +11.527
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +56.3 ps at SS, hold +3.5 ps at FF).
+of sign-off's own extraction (setup +17.3 ps at SS, hold +9.8 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
@@ -759,11 +763,13 @@ estimate (section 10).
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the chain reports of the
-routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
+routed levels of run 020 (``build/pnr/LEVEL/scan_chains.txt``). Each chain
+starts at its flip-flop nearest its ``scan_in`` pin and ends at the one
+nearest its ``scan_out`` pin, and no chain starts at a spare flip-flop. Every
 level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16 in
 the transposer and 44 in the top's core chains, and the four ``ERR_STATUS``
 flip-flops of the ring node stand in chain 14. The scan shift simulation of
-run 019 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
+run 020 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
 each chain's length and inversion from those reports, and found a 256-bit
 pattern at every ``scan_out`` exactly that many edges after it entered, with
 that inversion, at each level and in the tile. Every scan flip-flop is an
@@ -789,9 +795,10 @@ functional mode and at 1 in the shift mode, so no path from it is timed and
 the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
-electrical check does read the tree's slew. In run 019 no pin of the tile
+electrical check does read the tree's slew. In run 020 no pin of the tile
 is over its limit of 320 ps, and the worst slew of any pin at SS is
-273.1 ps (``_26438_/B1``), which bounds that of the tree.
+276.2 ps (``g_pair[2].u_pair.bank_row[10]$_DFFE_PP_/SE``), which bounds
+that of the tree.
 
 9. Routing left to the chip
 ---------------------------
@@ -904,14 +911,14 @@ layers that its longest nets take, are derived in doc/plan.rst, section
 12.1 Base fingerprint
 ~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/base/LEVEL.base.txt`` records the base layers of release 1.5
+``signoff/base/LEVEL.base.txt`` records the base layers of release 1.6
 at each level: the SHA-256 of every component's name, master, place and
 orientation, fill and tap cells included, and for each partition the
 SHA-256 of its GDS, LEF and three timing models. ``make check-base``
 compares a build with them and runs in every ``make signoff``. A change
-starts only from a base that passes. In run 019 every level's routed DEF,
-and each partition's GDS and views, matched the records (95,308
-components in the lane, 179,990 in the transposer and 838,403 in the
+starts only from a base that passes. In run 020 every level's routed DEF,
+and each partition's GDS and views, matched the records (95,018
+components in the lane, 178,887 in the transposer and 837,777 in the
 top, fill and taps included).
 
 12.2 Release 1.4: ERR_STATUS in metal
