@@ -73,17 +73,18 @@ lzd_tile        SIGNOFF FAIL  +17.3 ps  +9.8 ps   25      bench, coverage, mutan
                                                           gatesim, levels
 ==============  ============  ========  ========  ======  =============================
 
-Release 1.6 is therefore not signed off. Every other check passed at
-every level, among them timing, clocks, electrical rules, the grid, the
-drop, DRC and LVS. The failures share one cause. The testbench's test
-``malformed`` fails on the RTL and on the synthesized and routed netlists
-alike, since its check of ``ERR_STATUS`` finds, at one phase between the
-clocks, that a clear at ring edge 189 lost an error event that came after
-it (``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome
-of that order is given in doc/interface.rst, section 6.4, and the same
-test passed at 1000 ps in run 019 with the same RTL and testbench. Coverage
-and mutants need every test to pass first, and the tile's levels check
-fails because both partitions fail. The rebuilt check found the committed
+Release 1.6 is therefore not signed off. Every other check passed, or did
+not apply, at every level, among them timing, clocks, electrical rules,
+the grid, the drop, DRC and LVS. The failures share one cause. The
+testbench's test ``malformed`` fails on the RTL and on the synthesized and
+routed netlists alike, since its check of ``ERR_STATUS`` finds, at one
+phase between the clocks, that a clear at ring edge 189 lost an error
+event that came after it
+(``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome of
+that order is given in doc/interface.rst, section 6.4, and the same test
+passed at 1000 ps in run 019 with the same RTL and testbench. Coverage and
+mutants need every test to pass first, and the tile's levels check fails
+because both partitions fail. The rebuilt check found the committed
 abstract and models equal to those of the run.
 
 Every one of the project's own checks of run 020 passed: flat timing
@@ -835,10 +836,10 @@ levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
 The timing models in ``views/`` were written from release 1.6's layout at
-commit aa1dbb1. The abstract is still that of commit f5b683a, since release
-1.6 moved no pin, obstruction or supply pin. The abstract and the three
-models of the hand-off of run 020 are the same as those in ``views/``, byte
-for byte (``clocks.txt``). The files are given in the
+commit aa1dbb1. The abstract was last written at commit 7cc727d, since no
+later layout moved a pin, obstruction or supply pin. The abstract and the
+three models of the hand-off of run 020 are the same as those in
+``views/``, byte for byte (``clocks.txt``). The files are given in the
 following table.
 
 ==========================================  =====================================================
