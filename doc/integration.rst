@@ -836,8 +836,8 @@ levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
 The timing models in ``views/`` were written from release 1.6's layout at
-commit aa1dbb1. The abstract was last written at commit 7cc727d, since no
-later layout moved a pin, obstruction or supply pin. The abstract and the
+commit aa1dbb1. The abstract was last committed at commit 7cc727d, since
+the abstracts written from later layouts are the same. The abstract and the
 three models of the hand-off of run 020 are the same as those in
 ``views/``, byte for byte (``clocks.txt``). The files are given in the
 following table.
