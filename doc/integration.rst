@@ -275,8 +275,9 @@ Clock         Functional mode      Shift mode         Contents
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
 
-Every figure of this section and of section 6 is measured on the views
-that are handed off. ``make handoff`` writes the figures of the views into
+Every figure of this section and of section 6, except the partitions'
+clock offsets from the ECO stage, is measured on the views that are
+handed off. ``make handoff`` writes the figures of the views into
 ``build/handoff/figures/`` (``clocks.txt``, ``ports.txt``,
 ``constraints.txt`` and ``models.txt``, by ``scripts/handoff_figures.py``,
 and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
