@@ -616,8 +616,9 @@ ring inputs read up to 2.2 ps slow for setup at SS (``ring_in_valid``).
 With the credit, every port that a register of the tile launches
 (``inN_tready``, the output stream, the ring outputs and ``scan_out``)
 reads up to 21.7 ps slow at SS, 16.7 ps at TT and 14.5 ps at FF, the most
-at ``in1_tready`` at SS and FF and at ``scan_out[0]`` at TT. The chip recovers that margin by timing those ports from
-the tile's netlist and SPEF instead of the model. The inputs carry no
+at ``in1_tready`` at SS and FF and at ``scan_out[0]`` at TT. The chip
+recovers that margin by timing those ports from the tile's netlist and
+SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
