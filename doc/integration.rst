@@ -9,7 +9,7 @@ Echinacea-LZD integration notes
 ---------
 
 Echinacea-LZD is a Bitshuffle-LZ4 block decoder tile, delivered as a hard
-block in ASAP7 for a core clock of 1.0 GHz. Compressed 8 KB blocks arrive
+block in ASAP7 for a core clock of 1.1 GHz. Compressed 8 KB blocks arrive
 from the DMA engine on four 64-bit AXI4-Stream inputs, and the unshuffled
 pixels leave on one 256-bit AXI4-Stream output towards the NoC router. A
 register ring node on its own clock holds configuration and counters. The
@@ -21,47 +21,84 @@ partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
 ``runs/runs.rst``.
 
-Release 1.5 is run 019, the ``make signoff`` of commit f707f28 in a clean
-checkout. It is revision 2 of the tile, with the ``ERR_STATUS`` register
-at ring address 0x03 and ``ID`` 0x4C5A4432 (doc/interface.rst, section
-6.2) built from the ring node's own RTL (``rtl/top/lzd_ring_node.sv``).
-Every level was synthesized, placed and routed again on a new base at the
-specification's targets, with every spare group of doc/plan.rst, section
-5.5, in place and no metal-only change selected (section 12). The run
-wrote the views and the pin positions, then ran the whole sign-off of
-each level on those layouts and the project's own checks.
+Release 1.6 is run 020, the ``make signoff`` of commit aa1dbb1 in a clean
+checkout. It is the 1.1 GHz grade of revision 2 of the tile (doc/plan.rst,
+section 7.3), with the ``ERR_STATUS`` register at ring address 0x03 and
+``ID`` 0x4C5A4432 (doc/interface.rst, section 6.2). Its function, outline,
+pins and pin orders, macros, spare plan and grid layers are those of
+release 1.5. Only the core clock changes, from 1000 ps to 909 ps, and the
+port delays keep their absolute values, so every path inside the tile has
+91 ps less. Every level was synthesized, placed and routed again at
+909 ps, with every spare group of doc/plan.rst, section 5.5, in place and
+no metal-only change selected (section 12). The run wrote the views and
+the pin positions, then ran the whole sign-off of each level on those
+layouts and the project's own checks.
 
-The earlier releases are these. Release 1.4 (run 018, commit b8a7b9d)
-made revision 2 in metal alone on the base of release 1.3 (section 12.2).
-Release 1.3 (run 017, commit 1634304) placed the spare cells, and release
-1.2 (run 016, commit 81bf0c2) preceded it. The outline, the pins, the
-supply straps and the constraints are the same in all four releases.
+The flow of release 1.6 differs from that of release 1.5 in the following
+points.
 
-The verdicts of run 019 are given in the following table, with the worst
+* Every scan chain starts at its flip-flop nearest its ``scan_in`` pin and
+  ends at the one nearest its ``scan_out`` pin, and no chain starts at a
+  spare flip-flop (section 8).
+* The ECO stage keeps 5 ps of hold on links from input ports, and the
+  tile's setup repairs aim 25 ps above the target.
+* The tile's ECO stage delays the clock pin of a partition whose registers
+  lead the top's (section 4).
+* The transposer's 256-bit output register has no clock gates, because its
+  enable follows ``out_tready`` within the cycle.
+* One more M5 VDD strap stands 0.8 um inside the row end west of lanes 0
+  and 1, where release 1.5 had its worst VDD drop (section 7).
+
+Release 1.5 (run 019, commit f707f28) remains the 1.0 GHz grade and is
+built from its own commit (README, section 3). Release 1.4 (run 018,
+commit b8a7b9d) made revision 2 in metal alone on the base of release 1.3
+(section 12.2). Release 1.3 (run 017, commit 1634304) placed the spare
+cells, release 1.2 (run 016, commit 81bf0c2) preceded it, and release 1.1
+was run 013 (commit 9b16c81). The outline, the pins and the supply pins
+are the same in releases 1.2 to 1.6, and the constraints in releases 1.2
+to 1.5.
+
+The verdicts of run 020 are given in the following table, with the worst
 setup slack at SS and hold slack at FF of each level's own sign-off
 (``build/signoff/LEVEL/report.json``).
 
-==============  ============  ========  ========  ==================
-Level           Verdict       Setup     Hold      Checks passed
-==============  ============  ========  ========  ==================
-lzd_lane        SIGNOFF PASS  +31.3 ps  +4.7 ps   27
-lzd_transposer  SIGNOFF PASS  +48.3 ps  +8.8 ps   26
-lzd_tile        SIGNOFF PASS  +56.3 ps  +3.5 ps   30
-==============  ============  ========  ========  ==================
+==============  ============  ========  ========  ======  =============================
+Level           Verdict       Setup     Hold      Passed  Failed
+==============  ============  ========  ========  ======  =============================
+lzd_lane        SIGNOFF FAIL  +30.2 ps  +6.8 ps   23      bench, coverage, mutants,
+                                                          gatesim
+lzd_transposer  SIGNOFF FAIL  +21.9 ps  +1.6 ps   22      bench, coverage, mutants,
+                                                          gatesim
+lzd_tile        SIGNOFF FAIL  +17.3 ps  +9.8 ps   25      bench, coverage, mutants,
+                                                          gatesim, levels
+==============  ============  ========  ========  ======  =============================
 
-The tile's levels check read both partitions' verdicts as PASS, and its
-rebuilt check found the committed abstract and models equal to those of
-the run. The tile's frozen check had nothing to judge, since no change
-is selected, so the tile passed one check fewer than in run 018.
+Release 1.6 is therefore not signed off. Every other check passed, or did
+not apply, at every level, among them timing, clocks, electrical rules,
+the grid, the drop, DRC and LVS. The failures share one cause. The
+testbench's test ``malformed`` fails on the RTL and on the synthesized and
+routed netlists alike, since its check of ``ERR_STATUS`` finds, at one
+phase between the clocks, that a clear at ring edge 189 lost an error
+event that came after it
+(``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome of
+that order is given in doc/interface.rst, section 6.4, and the same test
+passed at 1000 ps in run 019 with the same RTL and testbench. Coverage and
+mutants need every test to pass first, and the tile's levels check fails
+because both partitions fail. The rebuilt check found the committed
+abstract and models equal to those of the run.
 
-Of the project's own checks of run 019, flat timing, the read latency in
-RTL and netlist simulation, the layout targets, the bump feed, the summed
+Every one of the project's own checks of run 020 passed: flat timing
+(+18.3 ps of setup at SS and +4.7 ps of hold at FF,
+``build/checks/flat_timing.txt``), the read latency in RTL and netlist
+simulation, the bank table, the layout targets, the bump feed, the summed
 drop, the partition feed points, the drop of every placement fed at the
 top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
 (in the simulator and in Verilator), the base fingerprint and the scan
-shift of every level passed, and the figures of sign-off and the budgets
-were written (``make signoff-figures``). ``signoff run --release`` then
-passed at every level on the same files (28, 27 and 31 checks).
+shift of every level. The figures of sign-off and the budgets were written
+(``make signoff-figures``). Note that the probe testbench runs the core
+clock at 1000 ps (``STATUS_ARGS`` in ``tests/tests.mk``), so its pass does
+not cover the 909 ps of this grade. ``signoff run --release`` was not run
+on release 1.6, since its sign-off fails.
 
 2. Outline and keep-outs
 ------------------------
@@ -84,7 +121,7 @@ Corner  x (um)        y (um)
 ======  ============  ============
 
 The outline, the notch and the pin order have not changed since commit
-c091d89, and the routed DEF of run 019 has the corners above, but the
+c091d89, and the routed DEF of run 020 has the corners above, but the
 floorplan inside has changed. Bank pairs 10 and 11 now stand between the
 transposer and lane 1, and the transposer stands on a strip of rows along
 the south edge that holds the port buffers of the output stream
@@ -114,16 +151,16 @@ notch's edges, the output stream on the south edge, and the ring, clock,
 reset and scan ports on the west edge of the north arm. The pin order is
 kept in ``flow/lzd_tile.pins`` and the spans in ``flow/lzd_tile.tcl``, and
 the floorplan check (``scripts/check_floorplan.py``) holds the layout to
-both. The tables below are those that ``make handoff`` wrote in run 019
+both. The tables below are those that ``make handoff`` wrote in run 020
 (``pins.rst``), and every position in them is the same as in the tables
-written from the routed tile of run 016.
+written from the routed tiles of runs 016 and 019.
 
 .. begin pin tables
 
 .. The pin tables are written by scripts/pin_table.py (make pin-table) from
 .. the routed tile. Change the pin order file or the script, not the tables.
 
-The tables were written from the routed tile of run 019 (commit f707f28). Each
+The tables were written from the routed tile of run 020 (commit aa1dbb1). Each
 edge gives its pin groups in the order of the pin order file, and each row one
 port or a run of bits of a bus in the order written. The order counts the pins
 of a group from the first end of its span, and the positions are the pin
@@ -228,7 +265,7 @@ and every cell and net a derate of 5% early and late.
 ============  ===================  =================  ============================
 Clock         Functional mode      Shift mode         Contents
 ============  ===================  =================  ============================
-``clk``       1000 ps (1.0 GHz)    10000 ps           lanes, block buffer,
+``clk``       909 ps (1.1 GHz)     10000 ps           lanes, block buffer,
                                                       transposer, counters
 ``ring_clk``  5000 ps (200 MHz)    10000 ps           ring node and its half of
                                                       the crossing
@@ -238,8 +275,9 @@ Clock         Functional mode      Shift mode         Contents
 cross between them through 3-flop synchronizers, so the chip can take
 ``ring_clk`` from any source. The clock trees are built inside the tile.
 
-Every figure of this section and of section 6 is measured on the views
-that are handed off. ``make handoff`` writes the figures of the views into
+Every figure of this section and of section 6, except the partitions'
+clock offsets from the ECO stage, is measured on the views that are
+handed off. ``make handoff`` writes the figures of the views into
 ``build/handoff/figures/`` (``clocks.txt``, ``ports.txt``,
 ``constraints.txt`` and ``models.txt``, by ``scripts/handoff_figures.py``,
 and the pin tables of section 3 as ``pins.rst``). The own checks of ``make
@@ -247,11 +285,11 @@ signoff`` add those of the tile's sign-off run (``signoff.txt``) and the
 partition budgets of doc/budgets.rst (``budgets.rst``), by ``make
 signoff-figures``. Each file names its run (``HANDOFF_RUN``) and the
 commit, and each ``.txt`` file also lists the files that it read with
-their hashes. The tables here are copied from the files of release 1.5,
-run 019, written on the views of commit f707f28.
+their hashes. The tables here are copied from the files of release 1.6,
+run 020, written on the views of commit aa1dbb1.
 
 The insertion delays from the clock ports to the top's registers in run
-019 are listed in the following table. They are timed on the hand-off
+020 are listed in the following table. They are timed on the hand-off
 netlist, its SPEF and the functional hand-off SDC of each corner
 (``flow/handoff_clocks.tcl``, ``clocks.txt``). Each register's delay is
 taken midway between its early and late arrival, and the table gives the
@@ -261,18 +299,37 @@ least, the mean and the greatest over 4,641 registers of ``clk`` and 92 of
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       383.7, 396.1, 414.4     286.1, 295.1, 306.6     231.3, 239.5, 249.2
-``ring_clk``  114.1, 119.0, 122.5     82.3, 85.6, 87.8        64.8, 67.3, 69.5
+``clk``       364.5, 377.1, 399.1     271.3, 284.2, 301.4     220.6, 233.7, 250.5
+``ring_clk``  102.2, 106.8, 111.2     75.3, 77.7, 79.9        59.4, 62.0, 63.6
 ============  ======================  ======================  ======================
 
 The mean ``clk`` delay at SS was 633.4 ps in run 013 (release 1.1),
-412.9 ps in run 016 (release 1.2) and 476.2 ps on the views of release
-1.4 (run 018), whose trees were those of release 1.3. Release 1.5 built
-every tree again on its new base, and its mean is 396.1 ps, 80 ps less
-than release 1.4's. A chip that balanced its clock against an earlier
-release must therefore balance it again.
+412.9 ps in run 016 (release 1.2), 476.2 ps on the views of release 1.4
+(run 018), whose trees were those of release 1.3, and 396.1 ps in run 019
+(release 1.5). Release 1.6 built every tree again at 909 ps, and its mean
+is 377.1 ps, 19 ps less than release 1.5's. A chip that balanced its clock
+against an earlier release must therefore balance it again.
 
-The clock check of the tile's sign-off in run 019 gives the figures of the
+The tile's ECO stage aligns the partitions' registers with the top's on
+the extracted routes. It takes each partition's register clock at SS as
+the arrival at its clock pin plus the mean insertion of its own tree, and
+puts a clock buffer in front of the pin of a partition whose registers
+lead the top's mean by more than 5 ps. In run 020 lanes 2 and 3 led by
+about 10 ps and were delayed, and the figures of the stage are given in
+the following table against the top's mean of 377.0 ps
+(``build/pnr/lzd_tile/5_eco.partition_clocks.rpt``).
+
+================  ========  ===========  ==========  ============
+Partition         Own tree  Pin, routed  Pin, final  Offset, final
+================  ========  ===========  ==========  ============
+``u_lane0``       170.2 ps  209.9 ps     209.9 ps    +3.1 ps
+``u_lane1``       170.2 ps  209.0 ps     209.0 ps    +2.1 ps
+``u_lane2``       170.2 ps  196.5 ps     224.2 ps    +17.3 ps
+``u_lane3``       170.2 ps  196.8 ps     221.3 ps    +14.5 ps
+``u_transposer``  186.5 ps  201.6 ps     201.6 ps    +11.1 ps
+================  ========  ===========  ==========  ============
+
+The clock check of the tile's sign-off in run 020 gives the figures of the
 following table for the functional mode (``signoff.txt``, from the
 tile's sign-off report and timing tables). The mean arrival is taken over
 the top's register clock pins, each midway between its early and late
@@ -283,16 +340,16 @@ clock from that mean at any corner, which sign-off holds to 50 ps for
 ============  ==============  ==============  ==============  ===========
 Clock         Mean SS (ps)    Mean TT (ps)    Mean FF (ps)    Port offset
 ============  ==============  ==============  ==============  ===========
-``clk``       396.0           295.6           240.5           7.3 ps
-``ring_clk``  120.4           86.5            68.0            4.5 ps
+``clk``       379.2           286.2           235.7           8.0 ps
+``ring_clk``  106.6           77.6            62.0            4.3 ps
 ============  ==============  ==============  ==============  ===========
 
-The same check reads a clock skew of 32.6 ps and a worst slew of 31.5 ps
+The same check reads a clock skew of 33.4 ps and a worst slew of 36.7 ps
 at TT over the 4,733 register clock pins, against its limit of 60 ps.
 
 The timing models carry the trees as clock tree path arcs of the clock
-pins. In the SS model of run 019 the ``clk`` pin presents 6.05 fF and the
-``ring_clk`` pin 5.00 fF (``clocks.txt`` gives every corner).
+pins. In the SS model of run 020 the ``clk`` pin presents 6.93 fF and the
+``ring_clk`` pin 4.81 fF (``clocks.txt`` gives every corner).
 
 5. Resets
 ---------
@@ -335,9 +392,10 @@ The chip's side of each interface must meet the following requirements.
   a ring reset.
 
 The reset wires need no timing against a clock. The tile bounds each one
-from its pin to the first stage of its synchronizer to 1000 ps.
+from its pin to the first stage of its synchronizer to 909 ps, one core
+cycle, in both modes.
 
-The four-state reset simulation of run 019 (``build/tests/reset_x/``)
+The four-state reset simulation of run 020 (``build/tests/reset_x/``)
 released ``rst_n`` alone, ``ring_rst_n`` alone and both together, on the
 RTL and on the routed netlists of every level, and found no control
 output unknown after any of them.
@@ -369,11 +427,11 @@ Ports                                    Clock     Dir    Delay (ps)  Chip side
 
 Every input is taken as driven by a ``BUFx4_ASAP7_75t_R``, and every
 output as loaded with 5 fF, the output stream with 10 fF. Every switching
-port has one buffer beside its pin, so in the SS model of run 019 the
-inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.92 fF
+port has one buffer beside its pin, so in the SS model of run 020 the
+inputs present only 0.60 fF (``ring_in_data`` and ``scan_in``) to 0.91 fF
 (lane 3's inputs). ``ports.txt`` gives the range of each interface.
 
-The worst slack at each interface in run 019 is given in the following
+The worst slack at each interface in run 020 is given in the following
 table, for setup at SS and hold at FF, from two analyses of the routed tile
 with its parasitics. The model sessions, which write the timing models,
 time every path of every port (``ports.txt``, from ``make handoff``).
@@ -381,21 +439,21 @@ Sign-off reports the worst path at each endpoint (``signoff.txt``, from
 ``make signoff-figures``), so its figure for an input interface can hide a
 port path behind a worse path from a register at the same endpoint. The
 two analyses pick different reference registers (for ``clk`` at SS,
-sign-off's is clocked at 396.0 ps midway, the models' at 350.7 ps early
-and 405.7 ps late), which moves the output slacks most.
+sign-off's is clocked at 379.2 ps midway, the models' at 330.4 ps early
+and 384.5 ps late), which moves the output slacks most.
 
 =============================  ==========  ==========  ==========  ==========
 Ports                          Setup SS,   Setup SS,   Hold FF,    Hold FF,
                                models      sign-off    models      sign-off
 =============================  ==========  ==========  ==========  ==========
-lane inputs                    +84.6 ps    +56.3 ps    +14.1 ps    +14.3 ps
-``inN_tready``                 +218.0 ps   +248.3 ps   +71.6 ps    +95.3 ps
-output stream                  +94.1 ps    +138.4 ps   +64.8 ps    +89.1 ps
-``out_tready``                 +104.5 ps   +95.5 ps    +2.4 ps     +3.5 ps
-ring inputs                    +2094.8 ps  +2091.0 ps  +4.0 ps     +5.0 ps
-ring outputs                   +2485.4 ps  +2498.3 ps  +49.1 ps    +53.6 ps
-``scan_in``                    +134.3 ps   +121.9 ps   +9.6 ps     +10.4 ps
-``scan_out`` 0 to 11           +90.2 ps    +124.4 ps   +113.8 ps   +132.2 ps
+lane inputs                    +64.4 ps    +41.3 ps    +12.7 ps    +15.7 ps
+``inN_tready``                 +200.1 ps   +252.7 ps   +46.3 ps    +70.0 ps
+output stream                  +54.9 ps    +94.6 ps    +66.2 ps    +84.9 ps
+``out_tready``                 +29.2 ps    +17.3 ps    +9.2 ps     +12.4 ps
+ring inputs                    +2111.9 ps  +2110.5 ps  +7.5 ps     +10.1 ps
+ring outputs                   +2491.7 ps  +2507.0 ps  +50.1 ps    +54.7 ps
+``scan_in``                    +116.6 ps   +95.4 ps    +18.9 ps    +20.1 ps
+``scan_out`` 0 to 11           +69.3 ps    +117.0 ps   +90.2 ps    +109.9 ps
 =============================  ==========  ==========  ==========  ==========
 
 6.1 Constraints
@@ -415,24 +473,24 @@ Times are in ps and capacitances in fF, as its ``set_units`` line states.
 The reference register is the one whose clock arrival lies nearest the mean
 at that corner in that mode, so it moves between corners and modes, and
 each pair has its own file. The registers whose clock pins (``CLK``) the
-files of run 019 name are given in the following table
+files of run 020 name are given in the following table
 (``constraints.txt``). A spare flip-flop can be the reference, since the
 spares are clocked and scanned.
 
 =====  ======  =============================================  ===================================================
 Mode   Corner  ``clk``                                        ``ring_clk``
 =====  ======  =============================================  ===================================================
-func   SS      ``g_pair[13].u_pair.pair_data[36]$_DFFE_PP_``  ``u_ring_node.frame[12]$_DFFE_PP_``
-func   TT      ``u_read_net.rd_data[944]$_DFFE_PP_``          ``u_ring_node.frame[42]$_DFFE_PP_``
-func   FF      ``u_read_net.rd_data[955]$_DFFE_PP_``          ``u_ring_node.frame[5]$_DFFE_PP_``
-shift  SS      ``g_pair[4].u_pair.read_high$_DFFE_PP_``       ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
-shift  TT      ``u_read_net.pair_valid[2]$_DFF_P_``           ``u_ring_node.u_acknowledge_sync.stage[2]$_DFF_P_``
-shift  FF      ``u_write_net.edge_data[40]$_DFFE_PP_``        ``u_ring_node.frame[41]$_DFFE_PP_``
+func   SS      ``g_pair[6].u_pair.bank_data[24]$_DFFE_PP_``   ``u_ring_node.scratch[30]$_DFFE_PP_``
+func   TT      ``u_read_net.rd_data[441]$_DFFE_PP_``          ``u_ring_node.frame[23]$_DFFE_PP_``
+func   FF      ``g_pair[4].u_pair.pair_data[41]$_DFFE_PP_``   ``u_ring_node.frame[36]$_DFFE_PP_``
+shift  SS      ``u_slot_ctrl.state[5]$_DFFE_PP_``             ``u_ring_node.sending$_DFF_P_``
+shift  TT      ``u_ring_node.events[4]$_DFF_P_``              ``u_ring_node.sending$_DFF_P_``
+shift  FF      ``spare_05_sdfhx1_0``                          ``u_ring_node.waiting$_DFF_P_``
 =====  ======  =============================================  ===================================================
 
 Sign-off extracts the parasitics afresh, and on its own extraction it chose
-other registers in run 019 (for ``clk`` at SS in both modes,
-``g_pair[3].u_pair.pair_data[56]$_DFFE_PP_``, as ``signoff.txt`` lists
+other registers in run 020 (for ``clk`` at SS in both modes,
+``u_read_net.rd_data[472]$_DFFE_PP_``, as ``signoff.txt`` lists
 for every mode and corner). The hand-off files follow the SPEF that is
 handed off with them.
 
@@ -446,31 +504,33 @@ must print the same to 0.001 ps, every object that the file names must
 match exactly one, and the file may hold no Tcl command other than SDC.
 The verdict is written to ``work/sdc_check_MODE_CORNER.txt``, and the
 worst slack of each endpoint group (ports and register groups) to the
-``.tsv`` beside it. The figures of the hand-off of run 019 are given in the
+``.tsv`` beside it. The figures of the hand-off of run 020 are given in the
 following table (``constraints.txt``). No endpoint differed, and the
 largest difference at any corner and mode is 0.000 ps.
 
 =====  ======  =========  ==============  =============
 Mode   Corner  Endpoints  Setup (ps)      Hold (ps)
 =====  ======  =========  ==============  =============
-func   SS      28,064     +74.195         +25.974
-func   TT      28,064     +210.215        +14.519
-func   FF      28,064     +273.453        +3.732
-shift  SS      5,496      +665.944        +39.983
-shift  TT      5,496      +777.020        +21.507
-shift  FF      5,496      +836.282        +4.931
+func   SS      28,098     +20.160         +30.304
+func   TT      28,098     +133.633        +19.284
+func   FF      28,098     +189.450        +10.249
+shift  SS      5,560      +589.030        +45.978
+shift  TT      5,560      +691.225        +24.950
+shift  FF      5,560      +745.479        +11.527
 =====  ======  =========  ==============  =============
 
 These figures rest on the hand-off SPEF, so they differ slightly from those
-of sign-off's own extraction (setup +56.3 ps at SS, hold +3.5 ps at FF).
+of sign-off's own extraction (setup +17.3 ps at SS, hold +9.8 ps at FF).
 The files also read without a warning in a flat analysis of the hand-off
 netlist with the SPEF of every level, because they name only ports,
 clocks, library cells and clock pins of the top's own registers. ``make
 handoff`` runs such an analysis of the hand-off in the functional mode at
 SS and FF (``scripts/flat_timing.tcl`` with the hand-off SDC of the
-corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
-+23.4 ps of setup slack at SS and +3.8 ps of hold slack at FF
-(``constraints.txt``).
+corner, reports ``work/flat_func_CORNER.txt``). In run 020 it gave
++10.7 ps of setup slack at SS and +5.7 ps of hold slack at FF
+(``constraints.txt``). Both lie inside a partition, the setup path in
+lane 1 and the hold path in the transposer, and the tile's own paths read
++100.1 ps and +9.2 ps (``flat_func_SS.txt``, ``flat_func_FF.txt``).
 
 6.2 Timing models
 ~~~~~~~~~~~~~~~~~
@@ -478,14 +538,14 @@ corner, reports ``work/flat_func_CORNER.txt``). In run 019 it gave
 The timing models (``views/lzd_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``)
 count from the clock ports, so a budget at the chip must add the reference
 register's clock arrival to the delays above. That arrival in the model
-sessions of run 019 is given in the following table, early and late
+sessions of run 020 is given in the following table, early and late
 (``constraints.txt``, which also names the registers).
 
 ============  ======================  ======================  ======================
 Clock         SS (ps)                 TT (ps)                 FF (ps)
 ============  ======================  ======================  ======================
-``clk``       350.7 to 405.7          263.7 to 304.5          216.0 to 247.7
-``ring_clk``  90.8 to 108.4           68.1 to 79.2            54.4 to 64.4
+``clk``       330.4 to 384.5          252.8 to 291.6          209.1 to 241.5
+``ring_clk``  84.3 to 100.2           63.0 to 74.3            51.4 to 59.9
 ============  ======================  ======================  ======================
 
 Each model is checked in the static timing tool against the tile's own port
@@ -493,10 +553,10 @@ timing, with the tile's constraints and the reference arrival added, over
 1,392 port checks at each corner. A model cannot carry the tile's credit
 for clock reconvergence pessimism, so the check holds it to the tile's
 slack without that credit. It may read at most 2 ps above that slack and
-at most 10 ps below it. In run 019 no model slack reads more than 0.1 ps
-above the tile's (at TT), and none is more than 3.2 ps below it at SS,
-2.0 ps at TT or 1.6 ps at FF (``models.txt``). The credit itself, up to
-20.4 ps at SS, 16.8 ps at TT and 13.3 ps at FF, is lost at the chip, so
+at most 10 ps below it. In run 020 no model slack reads more than 0.4 ps
+above the tile's (at TT), and none is more than 2.6 ps below it at SS,
+1.8 ps at TT or 1.4 ps at FF (``models.txt``). The credit itself, up to
+21.1 ps at SS, 16.1 ps at TT and 14.0 ps at FF, is lost at the chip, so
 the models are pessimistic by it. The abstract and the tile's netlist
 passed their own checks against the routed tile in the same run.
 
@@ -520,14 +580,14 @@ interface in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
-``inN_tready``        0.9       0.3      0.6       0.4      0.4       0.2      019
-output stream         1.0       0.7      0.7       0.5      0.4       0.4      019
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
-ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
-ring outputs          0.4       3.2      0.2       2.0      0.3       1.6      019
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
-``scan_out`` 0 to 11  1.4       0.5      1.0       0.1      0.8       0.1      019
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      020
+``inN_tready``        0.7       0.3      0.6       0.3      0.4       0.2      020
+output stream         0.7       0.4      0.6       0.5      0.4       0.4      020
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      020
+ring inputs           2.2       0.1      1.2       0.1      0.8       0.0      020
+ring outputs          0.4       2.6      0.2       1.8      0.3       1.4      020
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      020
+``scan_out`` 0 to 11  1.3       0.4      0.8       0.2      0.7       0.1      020
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 The largest amount by which a model reads below the tile's own slack, credit
@@ -537,33 +597,34 @@ ps in the following table.
 ====================  ========  =======  ========  =======  ========  =======  ===
 Ports                 SS setup  SS hold  TT setup  TT hold  FF setup  FF hold  Run
 ====================  ========  =======  ========  =======  ========  =======  ===
-lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      019
-``inN_tready``        21.3      20.8     17.3      17.0     13.8      13.4     019
-output stream         12.0      11.7     9.2       9.0      7.6       7.6      019
-``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      019
-ring inputs           3.0       0.1      1.6       0.1      0.8       0.0      019
-ring outputs          17.7      17.6     11.2      11.5     10.1      10.3     019
-``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      019
-``scan_out`` 0 to 11  21.7      20.6     17.7      16.9     13.9      13.4     019
+lane inputs           0.0       0.0      0.0       0.0      0.0       0.0      020
+``inN_tready``        21.7      21.4     16.7      16.3     14.5      14.2     020
+output stream         17.9      17.7     9.6       9.5      11.9      11.8     020
+``out_tready``        0.0       0.0      0.0       0.0      0.0       0.0      020
+ring inputs           2.2       0.1      1.2       0.1      0.8       0.0      020
+ring outputs          5.7       7.9      4.2       5.8      8.7       9.8      020
+``scan_in``           0.0       0.0      0.0       0.0      0.0       0.0      020
+``scan_out`` 0 to 11  21.5      21.5     16.7      16.2     14.3      14.1     020
 ====================  ========  =======  ========  =======  ========  =======  ===
 
 .. end model margin tables
 
-Without the credit the models lie within 3.2 ps of the tile in run 019.
-The largest figures are at the ring ports, where ``ring_out_data[33]``
-reads 3.2 ps slow for hold at SS and ``ring_out_data[32]`` 2.0 ps at TT
-and 1.6 ps at FF, and the ring inputs read up to 3.0 ps slow for setup at
-SS. With the credit, every port that a register of the tile launches
+Without the credit the models lie within 2.6 ps of the tile in run 020.
+The largest figures are at the ring ports, where ``ring_out_data[32]``
+reads 2.6 ps slow for hold at SS, 1.8 ps at TT and 1.4 ps at FF, and the
+ring inputs read up to 2.2 ps slow for setup at SS (``ring_in_valid``).
+With the credit, every port that a register of the tile launches
 (``inN_tready``, the output stream, the ring outputs and ``scan_out``)
-reads up to 21.7 ps slow at SS, 17.7 ps at TT and 13.9 ps at FF, the most
-at ``scan_out``. The chip recovers that margin by timing those ports from
-the tile's netlist and SPEF instead of the model. The inputs carry no
+reads up to 21.7 ps slow at SS, 16.7 ps at TT and 14.5 ps at FF, the most
+at ``in1_tready`` at SS and FF and at ``scan_out[0]`` at TT. The chip
+recovers that margin by timing those ports from the tile's netlist and
+SPEF instead of the model. The inputs carry no
 credit in the tile's own analysis, so for them the two tables agree.
 
 The models describe the functional mode. Scan outputs 0 to 11 come
 straight from the partitions' last scan flip-flops and have arcs. Each of
 the top's own scan outputs (12 to 15) passes a gate that ``scan_en`` holds
-closed in that mode, so those four have no arc in the models of run 019
+closed in that mode, so those four have no arc in the models of run 020
 (``models.txt``).
 
 The budgets of the partitions inside the tile are given in
@@ -575,9 +636,10 @@ doc/budgets.rst.
 The tile has one supply, VDD at 0.63 V at SS, with VSS. Its supply pins are
 the tile's own M9 straps, 1.6 um wide and vertical, at the chip's bump pitch
 of 50 um per rail. They are given in the following table, from the LEF
-abstract of run 019, which is the same, byte for byte, as the committed
-``views/lzd_tile.lef``, and whose supply pins are those of run 018. The
-four VDD and three VSS straps west of x = 187 um run the full height of
+abstract of run 020, which is the same, byte for byte, as the committed
+``views/lzd_tile.lef`` and as that of run 019, and whose supply pins are
+those of run 018. The four VDD and three VSS straps west of x = 187 um run
+the full height of
 372.60 um. The VSS strap at 187.78 um, 0.70 um west of the notch, ends at
 y = 186.455 um, and the four straps east of the notch end 1.0 um below it,
 at y = 185.30 um.
@@ -600,7 +662,16 @@ specification's static drop of 3% per rail is split between the levels,
 since their drops add. A partition gets 0.75% (4.7 mV) and the top 2.25%
 (14.2 mV).
 
-The drops measured in run 019 are given in the following table. The top is
+Inside the tile, release 1.6 adds one M5 VDD strap, 0.216 um wide, at
+x = 62.48 um over the tile's height, 0.8 um inside the row end west of
+lanes 0 and 1 (``grid_feeds`` in ``flow/lzd_tile.tcl``). The rows between
+pair 7 and lane 1 ended 5.5 um beyond their only VDD strap there, and
+their rail end under the clock buffers beside lane 1's clock pin gave the
+worst VDD drop of release 1.5 (13.9 mV, 2.21%, at x = 62.7 um and
+y = 190.4 um). The new strap feeds those rails from both sides, and the
+supply pins of the tile do not change.
+
+The drops measured in run 020 are given in the following table. The top is
 fed at the bumps above. A partition's own sign-off feeds it over its whole
 M6 supply pins, but in the tile those pins are fed only where the top's M7
 straps cross them, so ``make signoff`` also runs the partition's ir check
@@ -612,50 +683,54 @@ same run. Lanes 0 and 1 read the same, and so do lanes 2 and 3.
 ==============  =============  ========  ========  ========  ====
 Level           Feed           VDD       VSS       Limit     Run
 ==============  =============  ========  ========  ========  ====
-lane            own M6 pins    0.30%     0.33%     0.75%     019
-transposer      own M6 pins    0.27%     0.24%     0.75%     019
-tile top        bumps          2.21%     1.77%     2.25%     019
-lanes 0 and 1   top's M7 vias  0.42%     0.72%     0.75%     019
-lanes 2 and 3   top's M7 vias  0.60%     0.47%     0.75%     019
-transposer      top's M7 vias  0.31%     0.27%     0.75%     019
+lane            own M6 pins    0.50%     0.25%     0.75%     020
+transposer      own M6 pins    0.30%     0.36%     0.75%     020
+tile top        bumps          1.74%     2.11%     2.25%     020
+lanes 0 and 1   top's M7 vias  0.59%     0.73%     0.75%     020
+lanes 2 and 3   top's M7 vias  0.66%     0.38%     0.75%     020
+transposer      top's M7 vias  0.34%     0.46%     0.75%     020
 ==============  =============  ========  ========  ========  ====
 
 The drop from a bump to a cell or macro pin inside a partition is the
 top's drop plus that of the partition fed at the top's vias. The sums of
 the top and the worst placement of each partition are given in the
 following table for each rail (``build/feed/ir_feed_sum.txt``), with
-those of release 1.4.
+those of release 1.5.
 
 =====  ==================  ==========  =====  ====
 Rail   Worst lane          Transposer  Limit  Run
 =====  ==================  ==========  =====  ====
+VDD    2.40% (lanes 2, 3)  2.08%       3%     020
+VSS    2.84% (lanes 0, 1)  2.56%       3%     020
 VDD    2.81% (lanes 2, 3)  2.52%       3%     019
 VSS    2.49% (lanes 0, 1)  2.05%       3%     019
-VDD    2.31% (lanes 2, 3)  2.03%       3%     018
-VSS    2.56% (lanes 0, 1)  2.18%       3%     018
 =====  ==================  ==========  =====  ====
 
-The largest sum is 17.7 mV on VDD, over lanes 2 and 3. There the lane's
-worst point is a clock buffer (3.81 mV), and the top's worst VDD drop is
-13.9 mV, at a clock buffer at x = 62.7 um and y = 190.4 um. The top's VDD
-drop rose from 1.67% in run 018 to 2.21%, 0.04% below its share of 2.25%.
-The top's worst VSS drop is 11.2 mV, at the supply pins of lane 1. Fed over
-its whole M6 pins, the worst partition's worst rail and the top's worst rail
-add to 2.54% (the lane's 0.33% on VSS and the top's 2.21% on VDD,
-``build/checks/ir_sum.txt``), a bound for both rails.
+The largest sum is 17.9 mV on VSS, over lanes 0 and 1. There the lane's
+worst point is a history macro (4.62 mV), and the top's worst VSS drop is
+13.3 mV, at a clock buffer at x = 55.9 um and y = 188.5 um, the west end
+of the same rows between pair 7 and lane 1. The top's VSS drop rose from
+1.77% in run 019 to 2.11%, 0.14% below its share of 2.25%, and its VDD
+drop fell from 2.21% to 1.74% (11.0 mV, at a clock buffer at x = 33.8 um
+and y = 214.7 um). Fed over its whole M6 pins, the worst partition's worst
+rail and the top's worst rail add to 2.60% (the lane's 0.50% on VDD and
+the top's 2.11% on VSS, ``build/checks/ir_sum.txt``), a bound for both
+rails.
 
 The tile's figure includes the drop along its M9 straps between the bumps,
 under the bump positions above, and the placement runs include the drop
 along each partition's M6 straps between the top's M7 straps. The chip may
 therefore take the drop from each bump pad to any cell or macro pin of the
-tile as at most 2.81% on VDD and 2.49% on VSS, and must add only the drop
+tile as at most 2.40% on VDD and 2.84% on VSS, and must add only the drop
 in its own bumps, package and supply. With the rows 25 um higher the top
 read 1.89% and 2.09% on the layout of run 012, worst at the strap ends
-below the notch. No other bump positions were run on release 1.5.
+below the notch. No other bump positions were run on releases 1.5 and
+1.6.
 
-The power of the testbench's detector workload at SS, 1.0 GHz, over its
-18,780 ns in run 019 is given in the following table, with the leakage at
-SS beside it. The tile's sign-off counts each partition with the figure
+The power of the testbench's detector workload at SS, 1.1 GHz, over its
+17,155 ns in run 020 is given in the following table, with the leakage at
+SS beside it. The testbench runs ``clk`` at 910 ps, which the sign-off
+power check accepts for the 909 ps of the functional mode. The tile's sign-off counts each partition with the figure
 of its own run and the banks with their stated 1.5 mW and what their
 Liberty adds for each clock edge. The top level's row is the tile's
 figure less the five partitions. The banks' row is the macro power of the
@@ -670,31 +745,34 @@ four lanes and the transposer.
 =====================================  ==========  ============  ====
 Part                                   Power (mW)  Leakage (mW)  Run
 =====================================  ==========  ============  ====
-top level with 32 banks                78.6        4.19          019
-banks of the top level                 71.2        4.12          019
-standard cells of the top level        7.4         0.06          019
-lane, each of four                     16.1        1.08          019
-transposer                             4.4         0.07          019
-tile                                   147.4       8.57          019
+top level with 32 banks                81.6        4.22          020
+banks of the top level                 73.0        4.12          020
+standard cells of the top level        8.6         0.10          020
+lane, each of four                     16.8        1.09          020
+transposer                             5.4         0.13          020
+tile                                   154.2       8.70          020
 =====================================  ==========  ============  ====
 
-The tile took 147.3 mW in run 016, 147.8 mW in runs 017 and 018 and
-147.4 mW in run 019. The spares add little, since their inputs are tied
-and only their flip-flops are clocked. Of the 8.57 mW of leakage, 8.25 mW
-is that of the banks and history macros by their typical views (the
-instance tables of the tile and the lane), so the leakage, like the
-power, is an estimate (section 10).
+At 1.0 GHz the tile took 147.3 mW in run 016, 147.8 mW in runs 017 and
+018 and 147.4 mW in run 019. At 1.1 GHz it takes 154.2 mW, 4.6% more than
+release 1.5. The spares add little, since their inputs are tied and only
+their flip-flops are clocked. Of the 8.70 mW of leakage, 8.25 mW is that
+of the banks and history macros by their typical views (the instance
+tables of the tile and the lane), so the leakage, like the power, is an
+estimate (section 10).
 
 8. Scan
 -------
 
 The tile has 16 scan chains, which shift at 100 MHz in the shift mode. The
 chains are given in the following table, from the chain reports of the
-routed levels of run 019 (``build/pnr/LEVEL/scan_chains.txt``). Every
+routed levels of run 020 (``build/pnr/LEVEL/scan_chains.txt``). Each chain
+starts at its flip-flop nearest its ``scan_in`` pin and ends at the one
+nearest its ``scan_out`` pin, and no chain starts at a spare flip-flop. Every
 level's chains hold its spare flip-flops (2 a group), 12 in each lane, 16 in
 the transposer and 44 in the top's core chains, and the four ``ERR_STATUS``
 flip-flops of the ring node stand in chain 14. The scan shift simulation of
-run 019 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
+run 020 on the routed netlists (``build/tests/scan/LEVEL/chains.txt``) takes
 each chain's length and inversion from those reports, and found a 256-bit
 pattern at every ``scan_out`` exactly that many edges after it entered, with
 that inversion, at each level and in the tile. Every scan flip-flop is an
@@ -720,15 +798,16 @@ functional mode and at 1 in the shift mode, so no path from it is timed and
 the delay of its buffer tree has not been measured. The chip must
 therefore change ``scan_en`` only while both clocks are stopped, or a full
 shift period of 10 ns before the next edge of either clock. Sign-off's
-electrical check does read the tree's slew. In run 019 no pin of the tile
+electrical check does read the tree's slew. In run 020 no pin of the tile
 is over its limit of 320 ps, and the worst slew of any pin at SS is
-273.1 ps (``_26438_/B1``), which bounds that of the tree.
+276.2 ps (``g_pair[2].u_pair.bank_row[10]$_DFFE_PP_/SE``), which bounds
+that of the tree.
 
 9. Routing left to the chip
 ---------------------------
 
 The tile routes its signals on M2 to M7 and its supply grid on M1, M2 and
-M5 to M9. In run 019 the sign-off reports give signal wire on M2 to M7 in
+M5 to M9. In run 020 the sign-off reports give signal wire on M2 to M7 in
 the top and on M2 to M6 in the partitions, and none on M1, M8 or M9 at any
 level. The specification keeps M8 and M9 for power, so the chip routes
 no signal over the L. M8 is closed over the L. M9 is open between the
@@ -741,7 +820,7 @@ outside its edge, on the pin's layer.
 
 The bank and history macros have typical views only. Their power in sign-off
 is the specification's stated figure (1.5 mW a bank, 1.0 mW a history macro)
-with what their Liberty adds for each clock edge. Every figure of run 019
+with what their Liberty adds for each clock edge. Every figure of run 020
 that rests on them is therefore an estimate: the slack of every path into or
 out of a macro (each bank's read-path slack in doc/bank_table.rst, and the
 history paths inside the lanes), the power and leakage of section 7, and the
@@ -758,9 +837,11 @@ register clock passes through a macro.
 levels, and ``make handoff-views`` also copies the LEF abstract and the
 timing models into ``views/``, where they are committed. Every whole
 sign-off of the tile compares the committed views with the ones just built.
-The views in ``views/`` were written from release 1.5's base at commit
-f5b683a, and the abstract and the three models of the hand-off of run 019
-are the same, byte for byte (``clocks.txt``). The files are given in the
+The timing models in ``views/`` were written from release 1.6's layout at
+commit aa1dbb1. The abstract was last committed at commit 7cc727d, since
+the abstracts written from later layouts are the same. The abstract and the
+three models of the hand-off of run 020 are the same as those in
+``views/``, byte for byte (``clocks.txt``). The files are given in the
 following table.
 
 ==========================================  =====================================================
@@ -796,9 +877,9 @@ buffer, a delay cell and a tie cell, which ties every input of the group
 low. Every output is open. A late change of function can then be made in the
 metal layers alone, on a base whose masks are reused.
 
-Release 1.5 selects no change (``TILE_ECO`` is empty), so the tile's
+Release 1.6 selects no change (``TILE_ECO`` is empty), so the tile's
 final layout is its routed base (``6_final``) and every spare is free.
-The routed DEFs of run 019 hold every group of the plan in full, 114
+The routed DEFs of run 020 hold every group of the plan in full, 114
 spares in each lane, 152 in the transposer and 418 in the top, and no
 spare pin other than its clock, scan enable and scan links reaches a net
 outside its group. The spares of the top are given in the following
@@ -833,23 +914,24 @@ layers that its longest nets take, are derived in doc/plan.rst, section
 12.1 Base fingerprint
 ~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/base/LEVEL.base.txt`` records the base layers of release 1.5
+``signoff/base/LEVEL.base.txt`` records the base layers of release 1.6
 at each level: the SHA-256 of every component's name, master, place and
 orientation, fill and tap cells included, and for each partition the
 SHA-256 of its GDS, LEF and three timing models. ``make check-base``
 compares a build with them and runs in every ``make signoff``. A change
-starts only from a base that passes. In run 019 every level's routed DEF,
-and each partition's GDS and views, matched the records (95,308
-components in the lane, 179,990 in the transposer and 838,403 in the
+starts only from a base that passes. In run 020 every level's routed DEF,
+and each partition's GDS and views, matched the records (95,018
+components in the lane, 178,887 in the transposer and 837,777 in the
 top, fill and taps included).
 
 12.2 Release 1.4: ERR_STATUS in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This subsection describes release 1.4 (run 018, commit b8a7b9d) and is
-kept as the record of the one metal-only change made so far. Release 1.5
-carries the same function in its RTL, and the patch and the script of
-this change were retired with it, since they fit only release 1.3's base.
+kept as the record of the one metal-only change made so far. Releases 1.5
+and 1.6 carry the same function in their RTL, and the patch and the script
+of this change were retired with release 1.5, since they fit only release
+1.3's base.
 
 Release 1.4 made revision 2 of the tile (``ERR_STATUS`` at ring address
 0x03 and ``ID`` 0x4C5A4432, doc/interface.rst, section 6.2) in metal alone
