@@ -21,8 +21,8 @@ partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
 ``runs/runs.rst``.
 
-Release 1.6 is run 020, the ``make signoff`` of commit aa1dbb1 in a clean
-checkout. It is the 1.1 GHz grade of revision 2 of the tile (doc/plan.rst,
+Release 1.6 is to be run 020, the ``make signoff`` of commit aa1dbb1 in a
+clean checkout. It is the 1.1 GHz grade of revision 2 of the tile (doc/plan.rst,
 section 7.3), with the ``ERR_STATUS`` register at ring address 0x03 and
 ``ID`` 0x4C5A4432 (doc/interface.rst, section 6.2). Its function, outline,
 pins and pin orders, macros, spare plan and grid layers are those of
@@ -81,8 +81,14 @@ routed netlists alike, since its check of ``ERR_STATUS`` finds, at one
 phase between the clocks, that a clear at ring edge 189 lost an error
 event that came after it
 (``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome of
-that order is given in doc/interface.rst, section 6.4, and the same test
-passed at 1000 ps in run 019 with the same RTL and testbench. Coverage and
+that order is given in doc/interface.rst, section 6.4. The test's sweep
+takes a clear trial and a ``CONTROL`` trial at the same ring edge to be
+served at the same core edge, and starts each trial on a cycle of a
+40-cycle ``clk`` grid that it takes to be 8 ring cycles, which holds only
+at 1000 ps. The same test fails release 1.5's RTL with a ring clock of
+5.5 ns and passes it at 5.0 ns (``runs/020-release-1.6.rst``, section
+3.4), so the miss follows the clock pair, and the ring node serves both
+trials alike. The four items stand open in ``tb/pending``. Coverage and
 mutants need every test to pass first, and the tile's levels check fails
 because both partitions fail. The rebuilt check found the committed
 abstract and models equal to those of the run.

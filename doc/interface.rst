@@ -309,13 +309,14 @@ The tile has had two revisions, which ``ID`` tells apart as the following
 table gives. Revision 2 was first made as a metal-only change in release
 1.4, at the chip team's request for a sticky record of which lane saw a
 malformed block, and from release 1.5 on it is built from its own RTL on
-a new base. Both releases of revision 2 behave the same at the ports.
+a new base. Release 1.6 is its 1.1 GHz grade, with the same RTL. Every
+release of revision 2 behaves the same at the ports.
 
 ========  ==============  ==============  ======================================
 Revision  Releases        ``ID``          Address 0x03
 ========  ==============  ==============  ======================================
 1         up to 1.3       0x4C5A4431      not listed, reads 0 and ignores writes
-2         1.4, 1.5        0x4C5A4432      ``ERR_STATUS``
+2         1.4 to 1.6      0x4C5A4432      ``ERR_STATUS``
 ========  ==============  ==============  ======================================
 
 6.3 Core registers during a core reset
