@@ -103,7 +103,10 @@ top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
 shift of every level. The figures of sign-off and the budgets were written
 (``make signoff-figures``). Note that the probe testbench runs the core
 clock at 1000 ps (``STATUS_ARGS`` in ``tests/tests.mk``), so its pass does
-not cover the 909 ps of this grade. ``signoff run --release`` was not run
+not cover the 909 ps of this grade. ``make check-grade-race``, run after
+run 020 on the same RTL, runs the bench and the probe at 909 ps with a
+ring clock of 4.55 ns, on which the sweep's grid holds (README, section
+1). ``signoff run --release`` was not run
 on release 1.6, since its sign-off fails.
 
 2. Outline and keep-outs

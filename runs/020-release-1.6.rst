@@ -289,9 +289,38 @@ The bench binary of the run (built by sign-off from the RTL of release
 Release 1.5's own design thus fails the sweep with a ring clock of
 5.5 ns, so the miss follows the clock pair and not the grade's layout. The
 bench is locked, so the four items stand in ``tb/pending`` and
-``signoff/pending`` is removed, since sign-off keeps one list. A check of
-the race that the grade needs, with the serving edge and the event edge
-read inside the tile for each trial, was not written in this run.
+``signoff/pending`` is removed, since sign-off keeps one list.
+
+The grade's check of the race is ``make check-grade-race``
+(``tests/grade.mk``), which runs the bench of record and its probe
+(``tb/lzd_status_tb.sv``) unchanged at 909 ps with a ring clock of
+4.55 ns, on which 40 ``clk`` cycles are 8 ring cycles again. The ring
+clock is asynchronous, so its period only sets the phases that the sweep
+meets. Sign-off's seed must pass there. The bench's ``+seed`` also moves
+the ring's start phase, and seeds 1 and 2 miss the sweep's same-edge
+cover at 1.0 ns and 5.0 ns as well (tb/README.rst, section 9.6), so every
+seed's errors at 909 ps must equal its errors at 1.0 ns and 5.0 ns. The
+target also runs the spec's 5.0 ns ring at 909 ps, and fails if the sweep
+passes there. It ran after run 020, on the same RTL and bench, with the
+results of the following table.
+
+=====================  ==================  ==================  ===============================
+Run                    909 ps, 4.55 ns     1.0 ns, 5.0 ns      Errors
+=====================  ==================  ==================  ===============================
+sign-off's seed        pass                pass (run 019)      none
+seed 1                 fail                fail                no clear met the event at its
+                                                               own edge (lane 0), at both
+seed 2                 fail                fail                the same, at both
+seed 3                 pass                pass                none
+seed 4                 pass                pass                none
+spec's ring at 909 ps  fail (5.0 ns ring)                      a clear at ring edge 189 lost
+                                                               an event that came after it
+=====================  ==================  ==================  ===============================
+
+With sign-off's seed the sweep met the same-edge race once in every lane
+and the probe counted 4 such edges at ``ERR_STATUS``. The target was also
+run with its grade clocks set to the 5.0 ns ring, where it failed as it
+must.
 
 4. Run of record
 ----------------
@@ -410,10 +439,9 @@ share of 2.25%.
 - The grade is not signed off. The bench of record fails
   ``test=malformed`` at 909 ps (section 3.4), so bench, gatesim, coverage
   and mutants fail at every level and the tile's levels check with them.
-  The four items stand in ``tb/pending``. The grade's own check of the
-  ``ERR_STATUS`` race, with the serving and event edges read inside the
-  tile for every trial, was not written, and no mutant or coverage figure
-  was measured at 909 ps.
+  The four items stand in ``tb/pending``. No mutant or coverage figure was
+  measured at 909 ps. ``make check-grade-race`` ran after run 020 and not
+  inside it, on RTL only, not on the netlists.
 - ``make signoff`` was not run again with ``tb/pending`` in place, so
   whether the tile's levels check passes on partition verdicts of SIGNOFF
   OPEN was not seen. ``signoff run --release`` was not run.
