@@ -184,8 +184,11 @@ In the run of record the stage read lanes 2 and 3
 BUFx4 in front of each, after which they stood 17.3 ps and 14.5 ps behind
 it. Lanes 0 and 1 stood 3.1 ps and 2.1 ps behind, and the transposer
 11.1 ps behind. The same step at the tree
-stage (trial g) read the transposer 19 ps late on placement estimates
-where sign-off read it ahead, and was moved.
+stage (trial g) judged the partitions on placement estimates and put a
+buffer before every lane. On trial h's extracted routes the lanes stood
+within 7 ps of the top's mean and the transposer 35 ps behind it, so the
+step was moved to the ECO stage. Sign-off had read the transposer's
+registers 12 ps ahead of the top's mean in trial d.
 
 2.5 Tried and not taken
 ~~~~~~~~~~~~~~~~~~~~~~~
