@@ -88,7 +88,9 @@ served at the same core edge, and starts each trial on a cycle of a
 at 1000 ps. The same test fails release 1.5's RTL with a ring clock of
 5.5 ns and passes it at 5.0 ns (``runs/020-release-1.6.rst``, section
 3.4), so the miss follows the clock pair, and the ring node serves both
-trials alike. The four items stand open in ``tb/pending``. Coverage and
+trials alike. The four items stand open in ``tb/pending``, and run 021
+repeated the run on the same layouts with them listed and gave SIGNOFF
+OPEN at every level (``runs/021-open-items.rst``). Coverage and
 mutants need every test to pass first, and the tile's levels check fails
 because both partitions fail. The rebuilt check found the committed
 abstract and models equal to those of the run.

@@ -443,11 +443,12 @@ share of 2.25%.
   ``test=malformed`` at 909 ps (section 3.4), so bench, gatesim, coverage
   and mutants fail at every level and the tile's levels check with them.
   The four items stand in ``tb/pending``. No mutant or coverage figure was
-  measured at 909 ps. ``make check-grade-race`` ran after run 020 and not
-  inside it, on RTL only, not on the netlists.
-- ``make signoff`` was not run again with ``tb/pending`` in place, so
-  whether the tile's levels check passes on partition verdicts of SIGNOFF
-  OPEN was not seen. ``signoff run --release`` was not run.
+  measured at 909 ps. ``make check-grade-race`` ran after run 020 and in
+  run 021, on RTL only, not on the netlists.
+- Run 021 repeated ``make signoff`` with ``tb/pending`` in place and gave
+  SIGNOFF OPEN at every level, the tile's levels check open on the
+  partitions' listed items (``runs/021-open-items.rst``).
+  ``signoff run --release`` was not run.
 - The transposer's hold is +1.6 ps at ``rd_data[149]``, a port link that
   the flow read at +5.7 ps. The port links' 5 ps in the ECO stage rests on
   the 3.3 ps seen at the lane, and the transposer's link differs by 4.1 ps.

@@ -95,6 +95,9 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
                                                                                         SLVT 2.4%
 020    aa1dbb1   lzd_tile        sign-off   +17.3               +9.8               0    SIGNOFF FAIL: the same four and
                                                                                         levels, SLVT 3.3%, 909 ps
+021    692e027   lzd_lane        sign-off   +30.2               +6.8               0    SIGNOFF OPEN, tb/pending
+021    692e027   lzd_transposer  sign-off   +21.9               +1.6               0    SIGNOFF OPEN
+021    692e027   lzd_tile        sign-off   +17.3               +9.8               0    SIGNOFF OPEN, levels open
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -105,8 +108,8 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
 ``014-area-recovery.rst``, ``015-release-candidate.rst`` and
 ``016-release-1.2.rst``, ``017-release-1.3.rst``,
-``018-release-1.4.rst``, ``019-release-1.5.rst`` and
-``020-release-1.6.rst``. Trial 014a ran on
+``018-release-1.4.rst``, ``019-release-1.5.rst``,
+``020-release-1.6.rst`` and ``021-open-items.rst``. Trial 014a ran on
 uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
 routed layouts of run 020, drawn from a working build whose DEFs are the
