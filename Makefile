@@ -59,7 +59,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include tests/tests.mk
-include tests/grade.mk
 include scripts/checks.mk
 include scripts/causes.mk
 include scripts/feed.mk
@@ -85,7 +84,7 @@ place: $(addprefix place-,$(LEVELS))
 # them.
 SIGNOFF_CHECKS := flat-timing check-latency-rtl check-latency-netlist bank-table \
                   check-targets check-bumps ir-sum ir-feed ir-feed-sum check-reset-x check-status \
-                  check-grade-race check-base \
+                  check-base \
                   $(addprefix check-scan-,$(LEVELS)) signoff-figures
 
 .PHONY: signoff

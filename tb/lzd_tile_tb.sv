@@ -810,6 +810,45 @@ module lzd_tile_tb;
     expect_counters(0, sink.blocks(), "backpressure");
 
     test_paused();
+    stall_phases();
+  endtask
+
+  // A lane's write-window stalls depend on the phase of the bank schedule
+  // at its first word, which the start above meets at one phase only. Two
+  // blocks a lane therefore go into free slots again at each of the
+  // schedule's 8 phases, each after a core reset.
+  task automatic stall_phases();
+    logic [31:0] stalls [LANES];
+    int          packet;
+
+    packet = lane_packet_count;
+    load_case("held");
+    sink.ready_mode = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      core_reset(CORE_RESET_CYCLES, packet);
+      repeat (offset) @(negedge clk);
+      start_lanes(packet + 2, 0);
+
+      // Core registers are served again once the node's view of the reset
+      // has settled
+      repeat (CORE_VIEW_CYCLES + 1) @(posedge ring_clk);
+      wait_lane_blocks(2);
+      read_stalls(stalls);
+      for (int n = 0; n < LANES; n++) begin
+        if (stalls[n] > 2 * BANK_STALLS) begin
+          fail($sformatf("STALLS_%0d reads %0d after two blocks into free slots started %0d cycles after a core reset, want at most %0d",
+                         n, stalls[n], offset, 2 * BANK_STALLS));
+        end
+      end
+      $display("NOTE  two blocks into free slots %0d cycles after a core reset: STALLS %0d %0d %0d %0d",
+               offset, stalls[0], stalls[1], stalls[2], stalls[3]);
+      wait_output((packet + 2) * LANES * BLOCK_BEATS);
+    end
+
+    start_lanes(lane_packet_count, 0);
+    wait_output(sink.count);
+    wait_cycles(100);
+    expect_counters(packet * LANES, sink.blocks(), "stall phases");
   endtask
 
   task automatic wait_inputs_paused();
@@ -1764,11 +1803,19 @@ module lzd_tile_tb;
   localparam int STATUS_ROUNDS = 9;
   localparam int SWEEP_ROUND   = 9;
 
-  // The grid of 40 clk cycles is 8 ring cycles and 5 turns of the bank
-  // schedule, so the tile meets every trial of one phase in the same state
-  localparam int GRID_CYCLES   = 40;
-  localparam int SWEEP_PHASES  = 5;
+  // Trials start on a grid of clk cycles that is a whole number of ring
+  // cycles and of 8-cycle turns of the bank schedule, so the tile meets
+  // every trial of one phase in the same state. A phase is the cycle of the
+  // grid at which its trials start, which moves the ring edges against the
+  // round. The phases cover one ring cycle in steps shorter than a clk
+  // cycle, so the writes of some phase are served at the event's own edge.
+  localparam int GRID_LIMIT    = 5000;
+  localparam int SWEEP_PHASES  = 8;
   localparam int SWEEP_SPAN    = 24;
+
+  int grid_cycles = 0;
+  int phase_count = 0;
+  int phase_cycle [SWEEP_PHASES];
 
   function automatic logic [3:0] round_errors(input int round);
     logic [3:0] bits;
@@ -1882,6 +1929,93 @@ module lzd_tile_tb;
   // Race of a clear and a set
   // --------------------------------------------------------------------------
 
+  function automatic longint common_divisor(input longint a, input longint b);
+    longint rest;
+
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
+
+  // Grid and phases from the periods as simulated
+  task automatic sweep_grid();
+    realtime edge_time;
+    longint  clk_ps;
+    longint  ring_ps;
+    longint  shift [SWEEP_PHASES];
+    longint  target;
+    longint  distance;
+    longint  best;
+    longint  gap;
+    int      targets;
+    int      pick;
+    bit      taken;
+
+    @(posedge clk);
+    edge_time = $realtime;
+    @(posedge clk);
+    clk_ps = longint'(($realtime - edge_time) * 1000.0);
+    @(posedge ring_clk);
+    edge_time = $realtime;
+    @(posedge ring_clk);
+    ring_ps = longint'(($realtime - edge_time) * 1000.0);
+
+    grid_cycles = int'(ring_ps / common_divisor(clk_ps, ring_ps));
+    grid_cycles = grid_cycles * 8 / int'(common_divisor(longint'(grid_cycles), 8));
+    if (grid_cycles > GRID_LIMIT) begin
+      fail($sformatf("clk %0d ps and ring_clk %0d ps have no common grid within %0d clk cycles",
+                     clk_ps, ring_ps, GRID_LIMIT));
+      grid_cycles = 8;
+    end
+
+    // Start cycles 8m of the grid whose ring edges lie nearest to evenly
+    // spaced points of one ring cycle
+    targets     = int'((ring_ps + clk_ps - 1) / clk_ps) + 1;
+    phase_count = 0;
+    for (int p = 0; p < targets && p < SWEEP_PHASES; p++) begin
+      target = longint'(p) * ring_ps / longint'(targets);
+      best   = ring_ps;
+      pick   = 0;
+      for (int m = 0; m < grid_cycles / 8; m++) begin
+        distance = (8 * longint'(m) * clk_ps) % ring_ps;
+        distance = (distance > target) ? distance - target : target - distance;
+        distance = (ring_ps - distance < distance) ? ring_ps - distance : distance;
+        if (distance < best) begin
+          best = distance;
+          pick = m;
+        end
+      end
+      taken = 0;
+      for (int q = 0; q < phase_count; q++) begin
+        taken |= phase_cycle[q] == 8 * pick;
+      end
+      if (!taken) begin
+        phase_cycle[phase_count] = 8 * pick;
+        shift[phase_count]       = (8 * longint'(pick) * clk_ps) % ring_ps;
+        phase_count++;
+      end
+    end
+
+    // No two neighbouring phases may be a clk cycle or more apart
+    for (int p = 0; p < phase_count; p++) begin
+      gap = ring_ps;
+      for (int q = 0; q < phase_count; q++) begin
+        distance = (shift[q] - shift[p] + ring_ps) % ring_ps;
+        if (q != p && distance < gap) begin
+          gap = distance;
+        end
+      end
+      if (gap > clk_ps) begin
+        fail($sformatf("the sweep's phases leave %0d ps of the ring cycle after %0d ps unmet", gap, shift[p]));
+      end
+    end
+    $display("NOTE  sweep grid of %0d clk cycles of %0d ps and ring cycles of %0d ps, %0d phases", grid_cycles,
+             clk_ps, ring_ps, phase_count);
+  endtask
+
   // Lets the last sweep round's blocks leave before the round is sent again
   task automatic sweep_drain();
     if (sink.pointer > SWEEP_ROUND * LANES * BLOCK_BEATS) begin
@@ -1889,7 +2023,7 @@ module lzd_tile_tb;
     end
   endtask
 
-  // One trial: the sweep round starts PHASE cycles after a grid cycle, and a
+  // One trial: the sweep round starts at the grid cycle of PHASE, and a
   // write is taken at ring edge OFFSET after that cycle. ERR_STATUS and
   // ERRORS_N are read once the round's blocks have left.
   task automatic sweep_trial(input logic [7:0] addr, input logic [31:0] data, input int phase,
@@ -1900,11 +2034,10 @@ module lzd_tile_tb;
     sweep_drain();
     do begin
       @(negedge clk);
-    end while (cycle % GRID_CYCLES != 0);
+    end while (cycle % grid_cycles != phase_cycle[phase]);
     start = ring.cycle;
     fork
       begin
-        repeat (phase) @(negedge clk);
         replay_round(SWEEP_ROUND);
       end
       begin
@@ -1944,7 +2077,7 @@ module lzd_tile_tb;
     sweep_drain();
     do begin
       @(negedge clk);
-    end while (cycle % GRID_CYCLES != 0);
+    end while (cycle % grid_cycles != phase_cycle[0]);
     start = ring.cycle;
     seen  = 4'h0;
     polls = 0;
@@ -2006,7 +2139,8 @@ module lzd_tile_tb;
                set_at[n]);
     end
 
-    // One ring cycle more covers the later events of the later phases
+    // One ring cycle more on each side covers the events of the other phases
+    first--;
     last++;
     if (last - first + 1 > SWEEP_SPAN) begin
       fail($sformatf("error events spread over ring edges %0d to %0d", first, last));
@@ -2037,6 +2171,7 @@ module lzd_tile_tb;
 
     sink.ready_mode = 0;
     trials = 0;
+    sweep_grid();
     sweep_calibrate(first, last);
     span = last - first + 1;
     for (int n = 0; n < LANES; n++) begin
@@ -2051,7 +2186,7 @@ module lzd_tile_tb;
     end
     read_errors(errs_before);
 
-    for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+    for (int phase = 0; phase < phase_count; phase++) begin
       logic [3:0] cleared;
 
       // ERR_STATUS clears at rising offsets, with counting on throughout,
@@ -2113,44 +2248,50 @@ module lzd_tile_tb;
         errs_before = errs;
       end
 
-      // Counter clears at the same offsets leave every bit set
-      if (phase == 0) begin
-        for (int index = 0; index < scanned[phase]; index++) begin
-          if (!wanted[index]) begin
-            continue;
-          end
-          ring.write(ADDR_ERR_STATUS, 32'hF);
-          sweep_trial(ADDR_CONTROL, 32'h3, phase, first + index, bits, errs);
-          trials++;
-          if (bits != 4'hF) begin
-            fail($sformatf("ERR_STATUS reads %04b after a counter clear at ring edge %0d of a malformed round",
-                           bits, first + index));
-          end
-          for (int n = 0; n < LANES; n++) begin
-            if (errs[n] > 1) begin
-              fail($sformatf("ERRORS_%0d reads %0d after a counter clear and one malformed block", n, errs[n]));
-            end
-          end
+      // Counter clears at the same offsets leave every bit set. Phase 0
+      // takes every offset of its CONTROL writes, and each other phase the
+      // offsets at which a lane met its event at the serving edge.
+      for (int index = 0; index < scanned[phase]; index++) begin
+        bit race;
 
-          // An event that the CONTROL write of 0x0 at this edge counted came
-          // at S or before, and the clear at S+1 removes it
-          for (int n = 0; n < LANES; n++) begin
-            if (counted[n][phase][index] == 1 && errs[n] != 0) begin
-              fail($sformatf("ERRORS_%0d reads %0d after a counter clear at ring edge %0d, which an event at S or before must not outlast",
-                             n, errs[n], first + index));
-            end
-            if (counted[n][phase][index] == 1 && bit_set[n][phase][index] == 1) begin
-              clear_same_edge[n]++;
-            end
-          end
-          errs_before = errs;
+        race = 0;
+        for (int n = 0; n < LANES; n++) begin
+          race |= counted[n][phase][index] == 1 && bit_set[n][phase][index] == 1;
         end
+        if (!wanted[index] || (phase != 0 && !race)) begin
+          continue;
+        end
+        ring.write(ADDR_ERR_STATUS, 32'hF);
+        sweep_trial(ADDR_CONTROL, 32'h3, phase, first + index, bits, errs);
+        trials++;
+        if (bits != 4'hF) begin
+          fail($sformatf("ERR_STATUS reads %04b after a counter clear at ring edge %0d of a malformed round",
+                         bits, first + index));
+        end
+        for (int n = 0; n < LANES; n++) begin
+          if (errs[n] > 1) begin
+            fail($sformatf("ERRORS_%0d reads %0d after a counter clear and one malformed block", n, errs[n]));
+          end
+        end
+
+        // An event that the CONTROL write of 0x0 at this edge counted came
+        // at S or before, and the clear at S+1 removes it
+        for (int n = 0; n < LANES; n++) begin
+          if (counted[n][phase][index] == 1 && errs[n] != 0) begin
+            fail($sformatf("ERRORS_%0d reads %0d after a counter clear at ring edge %0d, which an event at S or before must not outlast",
+                           n, errs[n], first + index));
+          end
+          if (counted[n][phase][index] == 1 && bit_set[n][phase][index] == 1) begin
+            clear_same_edge[n]++;
+          end
+        end
+        errs_before = errs;
       end
     end
 
     // Scoreboard
     for (int n = 0; n < LANES; n++) begin
-      for (int phase = 0; phase < SWEEP_PHASES; phase++) begin
+      for (int phase = 0; phase < phase_count; phase++) begin
         int    phase_same;
         int    last_counted;
         bit    any_set;
@@ -2212,6 +2353,8 @@ module lzd_tile_tb;
       end
       if (same_edge[n] == 0) begin
         fail($sformatf("lane %0d: no clear met the error event at its own edge with the bit left set", n));
+      end else if (clear_same_edge[n] == 0) begin
+        fail($sformatf("lane %0d: no counter clear met the error event at its serving edge", n));
       end
     end
     $display("NOTE  error status sweep: %0d trials, same-edge races met %0d %0d %0d %0d", trials,
@@ -2225,7 +2368,9 @@ module lzd_tile_tb;
     status_rounds();
     status_sweep();
 
-    // The rest of ends, counted from a clear
+    // The rest of ends, counted from a clear after the last trial's blocks
+    // have left
+    sweep_drain();
     ring.write(ADDR_CONTROL, 32'h3);
     ring.write(ADDR_ERR_STATUS, 32'hF);
     restart_lanes(SWEEP_ROUND + 1);
@@ -2589,9 +2734,9 @@ module lzd_tile_tb;
     end
     void'($urandom(seed));
 
-    // The ring clock starts at a phase that differs between runs. Its edges
-    // stay at least 50 ps from every clk edge, so no reset or frame is
-    // sampled in a race.
+    // The ring clock starts at a phase that differs between runs. With clk
+    // at 1.0 ns its edges stay at least 50 ps from every clk edge, so no
+    // reset or frame is sampled in a race.
     ring_phase_ns = 0.05 + 0.4 * real'((seed * 37) % 97) / 97.0 + 0.5 * real'(seed % 9);
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     $display("NOTE  test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns from %0.3f ns",
