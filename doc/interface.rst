@@ -28,7 +28,8 @@ the two resets, which are asynchronous.
 ======================  =====  ======  ==============================================
 Port                    Dir    Width   Function
 ======================  =====  ======  ==============================================
-``clk``                 in     1       core clock, 1.0 GHz
+``clk``                 in     1       core clock, 1.1 GHz (909 ps) in this grade,
+                                       1.0 GHz in the other (plan section 7.3)
 ``rst_n``               in     1       core reset, active low, asynchronous
 ``ring_clk``            in     1       ring clock, 200 MHz, asynchronous to ``clk``
 ``ring_rst_n``          in     1       ring reset, active low, asynchronous
@@ -95,8 +96,10 @@ Bits       Field
 4:3        source lane
 =========  ===========================================================
 
-``out_tvalid`` may fall between beats of a block. A malformed block still
-sends its 256 beats.
+With ``out_tready`` high, the beats of a block leave in consecutive cycles,
+except within the 32 beats that follow a cycle in which ``out_tvalid`` is
+high and ``out_tready`` low, where ``out_tvalid`` may fall between beats. A
+malformed block still sends its 256 beats.
 
 3. Decoding
 -----------
@@ -136,7 +139,8 @@ Each lane buffers ``IN_DEPTH`` = 16 beats. ``inN_tready`` is registered. A
 lane decodes one block at a time and writes it into one of its two slots of
 the block buffer, slots 2N and 2N+1, alternating from slot 2N after reset.
 A lane waits for a slot to be read out before it fills it again, so input
-can stall when the output stalls.
+can stall when the output stalls. While both of its slots are full, a lane
+goes on decoding until its write window is full.
 
 4.2 Throughput
 ~~~~~~~~~~~~~~
@@ -144,7 +148,10 @@ can stall when the output stalls.
 A lane writes at most one 64-bit word per cycle, so a block takes at least
 1024 cycles in a lane, and four lanes give one block per 256 cycles. The
 transposer sends one beat per cycle. The sustained target is 28 bytes per
-cycle over the workload of the testbench.
+cycle, measured as output bytes over the cycles from the first to the last
+output beat of the 16- and 32-bit detector workload blocks (reference
+model, section 2), sent back to back with every lane's input offered in
+every cycle and ``out_tready`` held high.
 
 4.3 Malformed blocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -286,14 +293,20 @@ the core edge after the one that serves the write (section 6.4).
 Address    Name            Access  Reset        Function
 =========  ==============  ======  ===========  ==========================================
 0x00       ``ID``          RO      0x4C5A4432   identification, revision 2
-0x01       ``SCRATCH``     RW      0            ring test register, in the ring domain
-0x02       ``CONTROL``     RW      0x1          bit 0 count enable, bit 1 clear (reads 0)
+0x01       ``SCRATCH``     RW      0            32-bit ring test register, in the ring
+                                                domain
+0x02       ``CONTROL``     RW      0x1          bit 0 count enable, bit 1 clear (reads 0),
+                                                bits 31:2 read 0 and ignore writes
 0x03       ``ERR_STATUS``  RW1C    0            bit N set by a malformed block of lane N
                                                 (section 6.4)
 0x10+N     ``BLOCKS_N``    RO      0            blocks lane N has finished
 0x14+N     ``ERRORS_N``    RO      0            malformed blocks of lane N
-0x18+N     ``STALLS_N``    RO      0            cycles lane N held output for the write window
-0x1C       ``OUT_BLOCKS``  RO      0            blocks sent on ``out_*``
+0x18+N     ``STALLS_N``    RO      0            cycles in which lane N held a decoded word
+                                                because its write window was full, also
+                                                while the window waits for a free slot
+0x1C       ``OUT_BLOCKS``  RO      0            blocks sent on ``out_*``, each counted at
+                                                the core edge after the transfer of its
+                                                last beat
 =========  ==============  ======  ===========  ==========================================
 
 A write to ``CONTROL`` always takes bit 0 from its data, so 0x3 clears

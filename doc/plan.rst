@@ -37,8 +37,8 @@ fourth cycle, and sends 32 bytes per cycle.
 
 The main rates follow from the block size. A lane writes at most one word
 per cycle, so a block takes at least 1024 cycles in a lane and four lanes
-give one block per 256 cycles. The transposer drains a block in exactly 256
-cycles. The sustained target of 28 bytes per cycle needs 8192 / 28 = 292.6
+give one block per 256 cycles. The transposer drains a block in 256 cycles
+when the output does not stall. The sustained target of 28 bytes per cycle needs 8192 / 28 = 292.6
 cycles per output block, which is 4 x 292.6 = 1170.3 cycles per lane block.
 A lane therefore has 146 cycles per block for sequence overhead, slot waits
 and write stalls beyond its 1024 write cycles.
