@@ -21,7 +21,7 @@ partition (``lzd_transposer``) and 32 ``fakeram_256x64`` banks in the top
 level. Its views are listed in section 11. Figures are named by their run in
 ``runs/runs.rst``.
 
-Release 1.6 is to be run 020, the ``make signoff`` of commit aa1dbb1 in a
+Release 1.6 is run 022, the ``make signoff`` of commit cca3f03 in a
 clean checkout. It is the 1.1 GHz grade of revision 2 of the tile (doc/plan.rst,
 section 7.3), with the ``ERR_STATUS`` register at ring address 0x03 and
 ``ID`` 0x4C5A4432 (doc/interface.rst, section 6.2). Its function, outline,
@@ -32,7 +32,8 @@ port delays keep their absolute values, so every path inside the tile has
 909 ps, with every spare group of doc/plan.rst, section 5.5, in place and
 no metal-only change selected (section 12). The run wrote the views and
 the pin positions, then ran the whole sign-off of each level on those
-layouts and the project's own checks.
+layouts and the project's own checks, and the release bars ran at each
+level on the same files.
 
 The flow of release 1.6 differs from that of release 1.5 in the following
 points.
@@ -58,45 +59,20 @@ was run 013 (commit 9b16c81). The outline, the pins and the supply pins
 are the same in releases 1.2 to 1.6, and the constraints in releases 1.2
 to 1.5.
 
-The verdicts of run 020 are given in the following table, with the worst
+The verdicts of run 022 are given in the following table, with the worst
 setup slack at SS and hold slack at FF of each level's own sign-off
 (``build/signoff/LEVEL/report.json``).
 
-==============  ============  ========  ========  ======  =============================
-Level           Verdict       Setup     Hold      Passed  Failed
-==============  ============  ========  ========  ======  =============================
-lzd_lane        SIGNOFF FAIL  +30.2 ps  +6.8 ps   23      bench, coverage, mutants,
-                                                          gatesim
-lzd_transposer  SIGNOFF FAIL  +21.9 ps  +1.6 ps   22      bench, coverage, mutants,
-                                                          gatesim
-lzd_tile        SIGNOFF FAIL  +17.3 ps  +9.8 ps   25      bench, coverage, mutants,
-                                                          gatesim, levels
-==============  ============  ========  ========  ======  =============================
+==============  ============  ========  ========  ======  ====================
+Level           Verdict       Setup     Hold      Passed  ``--release``
+==============  ============  ========  ========  ======  ====================
+lzd_lane        SIGNOFF PASS  +30.2 ps  +6.8 ps   27      PASS, 28 checks
+lzd_transposer  SIGNOFF PASS  +21.9 ps  +1.6 ps   26      PASS, 27 checks
+lzd_tile        SIGNOFF PASS  +17.3 ps  +9.8 ps   30      PASS, 31 checks
+==============  ============  ========  ========  ======  ====================
 
-Release 1.6 is therefore not signed off. Every other check passed, or did
-not apply, at every level, among them timing, clocks, electrical rules,
-the grid, the drop, DRC and LVS. The failures share one cause. The
-testbench's test ``malformed`` fails on the RTL and on the synthesized and
-routed netlists alike, since its check of ``ERR_STATUS`` finds, at one
-phase between the clocks, that a clear at ring edge 189 lost an error
-event that came after it
-(``build/signoff/lzd_tile/bench/run.test=malformed.log``). The outcome of
-that order is given in doc/interface.rst, section 6.4. The test's sweep
-takes a clear trial and a ``CONTROL`` trial at the same ring edge to be
-served at the same core edge, and starts each trial on a cycle of a
-40-cycle ``clk`` grid that it takes to be 8 ring cycles, which holds only
-at 1000 ps. The same test fails release 1.5's RTL with a ring clock of
-5.5 ns and passes it at 5.0 ns (``runs/020-release-1.6.rst``, section
-3.4), so the miss follows the clock pair, and the ring node serves both
-trials alike. The four items stand open in ``tb/pending``, and run 021
-repeated the run on the same layouts with them listed and gave SIGNOFF
-OPEN at every level (``runs/021-open-items.rst``). Coverage and
-mutants need every test to pass first, and the tile's levels check fails
-because both partitions fail. The rebuilt check found the committed
-abstract and models equal to those of the run.
-
-Every one of the project's own checks of run 020 passed: flat timing
-(+18.3 ps of setup at SS and +4.7 ps of hold at FF,
+Release 1.6 is signed off, with no open item. Every own check of the run
+passed: flat timing (+18.3 ps of setup at SS and +4.7 ps of hold at FF,
 ``build/checks/flat_timing.txt``), the read latency in RTL and netlist
 simulation, the bank table, the layout targets, the bump feed, the summed
 drop, the partition feed points, the drop of every placement fed at the
@@ -104,12 +80,13 @@ top's straps, the four-state reset, the probe testbench of ``ERR_STATUS``
 (in the simulator and in Verilator), the base fingerprint and the scan
 shift of every level. The figures of sign-off and the budgets were written
 (``make signoff-figures``). Note that the probe testbench runs the core
-clock at 1000 ps (``STATUS_ARGS`` in ``tests/tests.mk``), so its pass does
-not cover the 909 ps of this grade. ``make check-grade-race``, run after
-run 020 on the same RTL, runs the bench and the probe at 909 ps with a
-ring clock of 4.55 ns, on which the sweep's grid holds (README, section
-1). ``signoff run --release`` was not run
-on release 1.6, since its sign-off fails.
+clock at 1000 ps (``STATUS_ARGS`` in ``tests/tests.mk``), while the
+testbench of record, which sign-off runs, checks ``ERR_STATUS`` at 909 ps.
+
+Run 022's routed DEFs hold the base fingerprints recorded from run 020
+(commit aa1dbb1, the same RTL, constraints and flow), and every figure of
+its sign-off equals run 020's. The figures of the sections below that
+name run 020 therefore hold for release 1.6.
 
 2. Outline and keep-outs
 ------------------------

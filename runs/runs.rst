@@ -98,6 +98,9 @@ Run    Commit    Level           Stage      WNS ps    TNS ps    Hold ps  Overflo
 021    692e027   lzd_lane        sign-off   +30.2               +6.8               0    SIGNOFF OPEN, tb/pending
 021    692e027   lzd_transposer  sign-off   +21.9               +1.6               0    SIGNOFF OPEN
 021    692e027   lzd_tile        sign-off   +17.3               +9.8               0    SIGNOFF OPEN, levels open
+022    cca3f03   lzd_lane        sign-off   +30.2               +6.8               0    SIGNOFF PASS, release PASS
+022    cca3f03   lzd_transposer  sign-off   +21.9               +1.6               0    SIGNOFF PASS, release PASS
+022    cca3f03   lzd_tile        sign-off   +17.3               +9.8               0    SIGNOFF PASS, release PASS
 =====  ========  ==============  =========  ========  ========  =======  ========  ===  ==========================
 
 Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
@@ -106,13 +109,15 @@ Records: ``001-first-synthesis.rst``, ``002-placement.rst``,
 ``007-build-by-content.rst``, ``009-hold-budgets.rst``,
 ``010-tile-drc.rst``, ``011-southwest-quarter.rst``,
 ``012-closing-signoff.rst``, ``013-release-1.1.rst``,
-``014-area-recovery.rst``, ``015-release-candidate.rst`` and
+``014-area-recovery.rst``, ``015-release-candidate.rst``,
 ``016-release-1.2.rst``, ``017-release-1.3.rst``,
 ``018-release-1.4.rst``, ``019-release-1.5.rst``,
-``020-release-1.6.rst`` and ``021-open-items.rst``. Trial 014a ran on
+``020-release-1.6.rst``, ``021-open-items.rst`` and
+``022-release-1.6.rst``. Trial 014a ran on
 uncommitted changes after commit 249780a. The pictures
 ``lzd_lane.png``, ``lzd_transposer.png`` and ``lzd_tile.png`` are of the
 routed layouts of run 020, drawn from a working build whose DEFs are the
-same as run 020's, byte for byte, by
+same as run 020's, byte for byte, and run 022's layouts hold the same
+base fingerprints. They were drawn by
 ``make picture-final-LEVEL`` and reduced to 480 pixels and 256 colours
 with ImageMagick's ``convert``.
